@@ -1,0 +1,907 @@
+Barwing-COW interface specification
+===================================
+
+Barwing-COW sits between the front-end and one back-end channel group. For
+every block command it decides whether the command can go to its chunk in
+place or must be redirected to a new chunk, because the chunk is still shared
+with a snapshot. This document gives what is seen at the ports and registers
+of ``barwing_cow``, fully enough to verify the block from it. The plan of the
+design, with its pipeline, floorplan and clocking, is in the Barwing-COW
+specification.
+
+Terms
+-----
+
+A sector is 512 bytes. A chunk is 256 KiB, which is 512 sectors. A chunk
+number is volume-relative (LBA bits 47:9) unless it is called physical. A
+piece is the part of a command that lies inside one chunk. A beat is one
+256-bit AXI data transfer (32 bytes), so a sector is 16 beats and a chunk is
+8,192 beats. A block is 2 KiB of a chunk (64 beats, 4 sectors), and a chunk
+has 128 blocks.
+
+Cycle counts are in ``clk`` cycles unless ``pclk`` is named.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock, and every output
+comes from a flip-flop. The valid and ready outputs of the ``clk`` domain are
+also gated low by the main reset (see Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock, 900 MHz (10 ns in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Main reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously
+   * - ``cmd_valid``
+     - in
+     - 1
+     - clk
+     - Command offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - clk
+     - Command taken when both are high
+   * - ``cmd_data``
+     - in
+     - 128
+     - clk
+     - Command (Command format)
+   * - ``be_valid``
+     - out
+     - 1
+     - clk
+     - Piece offered to the back-end
+   * - ``be_ready``
+     - in
+     - 1
+     - clk
+     - Piece taken when both are high
+   * - ``be_data``
+     - out
+     - 128
+     - clk
+     - Piece (Piece format)
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - clk
+     - Write address handshake
+   * - ``axi_awid``
+     - out
+     - 4
+     - clk
+     - Always 0
+   * - ``axi_awaddr``
+     - out
+     - 48
+     - clk
+     - Physical window address of a block of the new chunk
+   * - ``axi_awlen``
+     - out
+     - 8
+     - clk
+     - Always 63 (64 beats)
+   * - ``axi_awsize``
+     - out
+     - 3
+     - clk
+     - Always 5 (32 bytes)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - clk
+     - Always 1 (INCR)
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - clk
+     - Write data handshake
+   * - ``axi_wdata``
+     - out
+     - 256
+     - clk
+     - Copy data
+   * - ``axi_wstrb``
+     - out
+     - 32
+     - clk
+     - All ones, or all zeros on a beat of a sector that the write covers
+   * - ``axi_wlast``
+     - out
+     - 1
+     - clk
+     - Last beat of a burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - clk
+     - Write response handshake
+   * - ``axi_bid``
+     - in
+     - 4
+     - clk
+     - Ignored
+   * - ``axi_bresp``
+     - in
+     - 2
+     - clk
+     - 0 OKAY, 1 EXOKAY, 2 SLVERR, 3 DECERR
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - clk
+     - Read address handshake
+   * - ``axi_arid``
+     - out
+     - 4
+     - clk
+     - Always 0
+   * - ``axi_araddr``
+     - out
+     - 48
+     - clk
+     - Volume window address of a block of the old chunk
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - out
+     - 8, 3, 2
+     - clk
+     - Always 63, 5 and 1
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - clk
+     - Read data handshake
+   * - ``axi_rid``
+     - in
+     - 4
+     - clk
+     - Ignored
+   * - ``axi_rdata``
+     - in
+     - 256
+     - clk
+     - Copy data
+   * - ``axi_rresp``
+     - in
+     - 2
+     - clk
+     - As ``axi_bresp``
+   * - ``axi_rlast``
+     - in
+     - 1
+     - clk
+     - Ignored; the block counts 64 beats a burst
+   * - ``fl_valid``
+     - in
+     - 1
+     - clk
+     - Free-list word offered by firmware
+   * - ``fl_ready``
+     - out
+     - 1
+     - clk
+     - Word taken when both are high
+   * - ``fl_data``
+     - in
+     - 32
+     - clk
+     - Bits 28:0 physical chunk number; bits 31:29 ignored
+   * - ``log_valid``
+     - out
+     - 1
+     - clk
+     - Remap record offered
+   * - ``log_ready``
+     - in
+     - 1
+     - clk
+     - Record taken when both are high
+   * - ``log_data``
+     - out
+     - 64
+     - clk
+     - Remap record (Remap record format)
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - Access complete
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - Error, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs, chain 15 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs; each chain inverts
+
+Hold ``scan_en`` at 0 in functional operation. While it is 0, ``scan_in`` has
+no effect.
+
+Handshakes
+~~~~~~~~~~
+
+The ``cmd_``, ``be_``, ``fl_``, ``log_`` and AXI channels are valid/ready
+ports. A transfer happens in a cycle in which valid and ready are both high.
+A sender that raises valid keeps it and its data unchanged until the
+transfer. The block follows this rule on every port where it sends, and the
+testbench must follow it where the block receives. Ready may rise and fall
+at any time, and the block never waits for valid before it raises ready.
+Every port can move one transfer per cycle.
+
+Command format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``lba``
+     - First sector, relative to the volume
+   * - 63:48
+     - ``length``
+     - Sectors, 1 to 65,535; 0 is an error
+   * - 79:64
+     - ``tag``
+     - Returned unchanged in every piece
+   * - 87:80
+     - ``volume``
+     - Index into the generation table
+   * - 91:88
+     - ``opcode``
+     - 0 read, 1 write; other values are errors
+   * - 127:92
+     -
+     - Ignored
+
+Piece format
+------------
+
+The splitter cuts each command at 256 KiB chunk boundaries. The first piece
+starts at ``lba`` and ends at the end of the command or of its chunk,
+whichever comes first. Each later piece starts a chunk. A command of length
+0, or one whose opcode is not 0 or 1, gives exactly one piece with the
+command's own ``lba`` and ``length``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``lba``
+     - In place: the piece's first sector, relative to the volume.
+       Redirected: the physical sector, new chunk times 512 plus the
+       piece's offset in its chunk (bits 47:38 zero)
+   * - 63:48
+     - ``length``
+     - Sectors in the piece, 1 to 512 (0 for a zero-length command)
+   * - 79:64
+     - ``tag``
+     - The command's tag
+   * - 87:80
+     - ``volume``
+     - The command's volume
+   * - 91:88
+     - ``opcode``
+     - The command's opcode
+   * - 92
+     - ``redirect``
+     - 1 when ``lba`` is physical
+   * - 93
+     - ``error``
+     - 1 when the piece has an error cause
+   * - 96:94
+     - ``cause``
+     - Error cause (below), 0 when ``error`` is 0
+   * - 97
+     - ``first``
+     - First piece of its command
+   * - 98
+     - ``last``
+     - Last piece of its command
+   * - 127:99
+     -
+     - Zero
+
+.. list-table:: Error causes, highest priority first
+   :header-rows: 1
+
+   * - Cause
+     - Condition
+   * - 1
+     - Opcode is neither read nor write
+   * - 2
+     - Length is 0
+   * - 3
+     - The volume's generation-table entry is not valid
+   * - 4
+     - The piece's chunk number is at or above the volume's size
+   * - 5
+     - Write to a volume that is not writable
+
+A piece with an error leaves in place with ``redirect`` 0, touches no
+ownership bit, and is counted in ``CNT_ERRORS``. It is ordered like a read.
+
+Decisions
+---------
+
+For a piece without an error, the lookup reads the volume's generation-table
+entry and the chunk's ownership bit. A set bit means that the volume's live
+image owns the chunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Ownership bit
+     - Result
+   * - read
+     - any
+     - leaves in place
+   * - write
+     - set
+     - leaves in place
+   * - write, offset 0 and length 512
+     - clear
+     - redirected, no copy
+   * - write covering part of the chunk
+     - clear
+     - redirected, copy of the other sectors
+
+A redirect pops one word from the free list as its new chunk, sets the
+ownership bit, takes a scoreboard entry and leaves on ``be_`` with
+``redirect`` set. The entry covers the volume and chunk until it retires.
+
+Every piece counts once in ``CNT_DECISIONS``, and every redirect in
+``CNT_REDIRECTS``.
+
+Generation-table entry
+~~~~~~~~~~~~~~~~~~~~~~
+
+One 64-bit entry for each of the 256 volumes, written by firmware through
+``GT_*``. Its contents are unknown after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - The volume exists
+   * - 1
+     - ``writable``
+     - Writes are allowed
+   * - 7:2
+     -
+     - Reserved, write 0
+   * - 15:8
+     - ``generation``
+     - Snapshot generation, copied into remap records
+   * - 33:16
+     - ``base``
+     - First bitmap index of the volume
+   * - 52:34
+     - ``size``
+     - Volume size in chunks, 0 to 262,144
+   * - 63:53
+     -
+     - Reserved, write 0
+
+Ownership bitmap
+~~~~~~~~~~~~~~~~
+
+The bitmap holds 262,144 bits in eight banks of 256 words of 128 bits. A
+piece's bitmap index is ``(base + chunk) mod 2**18``. The index selects the
+bit as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index bits
+     - Selects
+   * - 2:0
+     - bank
+   * - 9:3
+     - bit within the 128-bit word
+   * - 17:10
+     - word (row) within the bank
+
+Consecutive chunks of a volume therefore fall in consecutive banks. The
+contents are unknown after power-up, and firmware writes every word before
+it sets ``ENABLE``.
+
+Remap record format
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``generation``
+     - The volume's generation as read at the piece's lookup
+   * - 25:8
+     - ``chunk``
+     - Volume-relative chunk number (bits 17:0)
+   * - 54:26
+     - ``new_chunk``
+     - Physical chunk number from the free list
+   * - 62:55
+     - ``volume``
+     - Volume
+   * - 63
+     - ``error``
+     - 1 when firmware released the entry after a copy error
+
+Copy
+----
+
+A partial redirected write starts a copy of the other sectors from the old
+chunk into the new one. The copy reads through the volume window and writes
+through the physical window of the AXI address map.
+
+.. list-table:: AXI address windows
+   :header-rows: 1
+
+   * - Window
+     - Bit 47
+     - Bits 46:36
+     - Bits 35:18
+     - Bits 17:0
+   * - volume (reads)
+     - 1
+     - 46:39 volume, 38:36 zero
+     - chunk number
+     - byte offset in the chunk
+   * - physical (writes)
+     - 0
+     - 46:36 new chunk bits 28:18
+     - new chunk bits 17:0
+     - byte offset in the chunk
+
+A copy handles the chunk's 128 blocks in ascending order and leaves out
+every block whose four sectors the write covers. For each other block it
+reads one 64-beat burst and then writes one 64-beat burst at the same
+offset. A beat of a sector that the write covers is written with
+``axi_wstrb`` zero, every other beat with all 32 strobes set. Every burst
+uses ID 0, so read data returns in order.
+
+A copy has completed when every read beat and every write response of its
+bursts has arrived with OKAY (EXOKAY counts as OKAY). Up to four copies run
+at once. A job that finds every context busy waits, and the oldest waiting
+job starts when a context frees.
+
+Copy rate
+~~~~~~~~~
+
+A single copy reaches one beat per cycle on each of R and W while the AXI
+slave answers each read burst within 120 cycles of its address and accepts
+write beats without back-pressure. The block holds four 64-beat staging
+buffers in one pool, so at most four read bursts are outstanding.
+
+Copy errors
+~~~~~~~~~~~
+
+A read beat or write response with SLVERR or DECERR stops its copy. The
+context issues no new burst, takes every response still due, and then holds
+the error in ``COPY_ERR``. The entry stays live and posts no record, so any
+piece to the chunk keeps waiting. Firmware then writes ``COPY_ERR_CMD``:
+
+* ``RESTART`` runs the whole copy again from its first block.
+* ``RELEASE`` ends the copy and posts its record with ``error`` set, after
+  which the entry retires as usual.
+
+Other copies go on while one is stopped.
+
+Remap log
+---------
+
+A redirect's record is pushed into the log when its redirected piece has
+been taken on ``be_`` and its copy, if it has one, has completed. Records
+leave on ``log_`` in the order in which they were pushed, one per cycle
+while ``log_ready`` is high. The log cannot overflow, because every record
+belongs to a live scoreboard entry.
+
+A scoreboard entry retires in the cycle after its record is taken on
+``log_``. Until then, every piece to its volume and chunk waits.
+
+Free list
+---------
+
+Firmware pushes physical chunk numbers on ``fl_``. The free list holds 512
+words and leaves them in the order pushed. ``fl_ready`` is low while the list
+is full, during the main reset, and for at most one cycle after a word
+arrives while its bank is busy. Words are not checked, so firmware must push
+each free chunk once.
+
+Order and contention
+--------------------
+
+Pieces of one command leave on ``be_`` in order. Pieces to one volume and
+chunk leave on ``be_`` in the order in which their commands arrived, and
+the order between pieces to different chunks is free. The testbench must
+check order per volume and chunk, and must not check it between chunks.
+
+Without contention the first piece of a command is valid on ``be_valid``
+six cycles after the cycle in which the command was taken, and every further
+piece one cycle after the one before. The requirement is at most eight.
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A piece to the volume and chunk of a live scoreboard entry
+     - Waits until the entry retires, then reads the ownership bit again.
+       It leaves after the redirected piece, and after the remap record has
+       been taken on ``log_``.
+   * - A write to the same chunk as an older write that is still in the
+       lookup
+     - If the older write redirects, the younger waits on its entry. If the
+       older leaves in place, the younger goes on without losing a cycle.
+   * - A read or owned write to the same chunk as an older write in the
+       lookup that leaves in place
+     - No wait.
+   * - Two pieces in a row to one bitmap bank
+     - The second is held one cycle before its bank read, so the bank's
+       write-back is never lost. Decisions run at one per cycle only while
+       consecutive pieces fall in different banks.
+   * - Two pieces to one bitmap word (same bank and row)
+     - The later one sees every bit that the earlier one set.
+   * - A redirect when the scoreboard is full or the free list is empty
+     - The piece waits until both are available. Waiting redirects take
+       freed entries and new free-list words oldest first, ahead of new
+       pieces, so a waiting redirect cannot be starved.
+   * - Waiting pieces
+     - Up to four wait. Later pieces to other chunks pass them. A fifth
+       piece that must wait holds every later piece, and ``cmd_ready``
+       falls when the input buffer is full.
+   * - A piece that finds an older piece to its chunk waiting
+     - Waits behind it.
+   * - ``fl_`` push while the list is read
+     - Both happen. The word waits at most one cycle in a push buffer.
+   * - Several records ready
+     - Pushed one per cycle in the order their conditions were met.
+   * - Several copy jobs waiting for a context
+     - The oldest starts first.
+   * - Fill or indirect bitmap access against commands
+     - See Bitmap fill and indirect access. The access runs only once the
+       command path is drained, so no piece sees a half-done fill.
+   * - Generation-table write against commands
+     - Pieces that read the table after the write's APB access has
+       completed see the new entry. A piece already past its table read
+       keeps the old entry, including the generation for its record.
+   * - APB against the command path
+     - Register reads and writes do not stop the command path, except a
+       generation-table access, which holds the splitter for one cycle.
+
+Bitmap fill and indirect access
+-------------------------------
+
+The fill engine sets or clears the ownership bits ``FILL_FIRST`` up to
+``FILL_FIRST + FILL_COUNT - 1`` (indices modulo ``2**18``). Firmware runs it
+in two steps.
+
+1. Set ``CTRL.HOLD``. ``cmd_ready`` falls in the next cycle. Wait for
+   ``STATUS.DRAINED``, which means that the input buffer, the splitter, the
+   wait queue, the lookup and the east output buffer are empty. Then confirm
+   with the back-end that every write it has taken is complete.
+2. Write ``FILL_CMD`` with ``GO`` and ``VALUE``. ``STATUS.FILL_BUSY`` is set
+   until the fill is done. Then clear ``CTRL.HOLD``.
+
+``GO`` without ``HOLD`` is also safe for the block: it drops ``cmd_ready`` at
+once, waits for ``DRAINED`` and raises ``cmd_ready`` again when the fill is
+done. The back-end step is then left out.
+
+Scoreboard entries, copies and records are not touched by a fill. A chunk
+whose bit a fill clears while its entry is live is redirected again by the
+next write to it, once that entry has retired. The record of the first
+redirect keeps the generation that its piece read.
+
+An indirect bitmap access (``BM_CMD``) follows the same rule as ``GO``: it
+holds ``cmd_ready`` low, waits for ``DRAINED``, reads or writes the word
+named by ``BM_ADDR``, and releases the hold. ``STATUS.BM_BUSY`` is set
+meanwhile.
+
+Registers
+---------
+
+The registers are in the ``clk`` domain, behind the APB bridge. An access
+takes a few ``pclk`` cycles while the request and acknowledge cross. An
+address that no register decodes returns ``apb_pslverr`` with read data 0
+and no effect. A write to a read-only register has no effect and no error.
+Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42574331
+     - Block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     -
+     - 7:0 scoreboard depth, 11:8 copy contexts (4), 15:12 wait places (4),
+       25:16 free-list capacity (512)
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``ENABLE``: commands are taken; 1 ``HOLD``: ``cmd_ready`` held low
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     -
+     - 0 ``OPEN`` (``cmd_ready`` may be high), 1 ``DRAINED``, 2
+       ``FILL_BUSY``, 3 ``BM_BUSY``, 4 ``COPY_ERROR``, 5 ``FL_EMPTY``, 6
+       ``SB_FULL``
+   * - 0x010
+     - ``FL_LEVEL``
+     - RO
+     - 0
+     - 9:0 words in the free list
+   * - 0x014
+     - ``LOG_LEVEL``
+     - RO
+     - 0
+     - 8:0 records waiting in the log
+   * - 0x018
+     - ``SB_LEVEL``
+     - RO
+     - 0
+     - 6:0 live scoreboard entries
+   * - 0x01C
+     - ``COPY_STATE``
+     - RO
+     - 0
+     - 3:0 busy contexts, 15:8 jobs waiting for a context
+   * - 0x020
+     - ``CNT_DECISIONS``
+     - RW
+     - 0
+     - Pieces decided; a write clears it
+   * - 0x024
+     - ``CNT_REDIRECTS``
+     - RW
+     - 0
+     - Redirects; a write clears it
+   * - 0x028
+     - ``CNT_COPIES``
+     - RW
+     - 0
+     - Copies completed with OKAY; a write clears it
+   * - 0x02C
+     - ``CNT_ERRORS``
+     - RW
+     - 0
+     - Pieces with an error cause; a write clears it
+   * - 0x030
+     - ``CNT_STALLS``
+     - RW
+     - 0
+     - Pieces that entered the wait queue; a write clears it
+   * - 0x040
+     - ``GT_INDEX``
+     - RW
+     - 0
+     - 7:0 volume
+   * - 0x044
+     - ``GT_DATA_LO``
+     - RW
+     - 0
+     - Entry bits 31:0
+   * - 0x048
+     - ``GT_DATA_HI``
+     - RW
+     - 0
+     - Entry bits 63:32
+   * - 0x04C
+     - ``GT_CMD``
+     - WO
+     -
+     - 0 ``READ``: entry to ``GT_DATA``; 1 ``WRITE``: ``GT_DATA`` to entry.
+       The access is done when the APB write completes
+   * - 0x050
+     - ``BM_ADDR``
+     - RW
+     - 0
+     - 2:0 bank, 10:3 row
+   * - 0x054
+     - ``BM_DATA0``
+     - RW
+     - 0
+     - Word bits 31:0
+   * - 0x058
+     - ``BM_DATA1``
+     - RW
+     - 0
+     - Word bits 63:32
+   * - 0x05C
+     - ``BM_DATA2``
+     - RW
+     - 0
+     - Word bits 95:64
+   * - 0x060
+     - ``BM_DATA3``
+     - RW
+     - 0
+     - Word bits 127:96
+   * - 0x064
+     - ``BM_CMD``
+     - WO
+     -
+     - 0 ``READ``: word to ``BM_DATA``; 1 ``WRITE``: ``BM_DATA`` to word.
+       Poll ``STATUS.BM_BUSY``
+   * - 0x070
+     - ``FILL_FIRST``
+     - RW
+     - 0
+     - 17:0 first bitmap index
+   * - 0x074
+     - ``FILL_COUNT``
+     - RW
+     - 0
+     - 18:0 number of bits, 0 to 262,144
+   * - 0x078
+     - ``FILL_CMD``
+     - WO
+     -
+     - 0 ``GO``, 1 ``VALUE``. Ignored while ``FILL_BUSY``
+   * - 0x080
+     - ``COPY_ERR``
+     - RO
+     - 0
+     - 0 ``VALID``, 2:1 context, 8:3 scoreboard entry, 10:9 response, 11
+       channel (0 read, 1 write). Shows the lowest stopped context
+   * - 0x084
+     - ``COPY_ERR_CMD``
+     - WO
+     -
+     - 0 ``RESTART``, 1 ``RELEASE``, for the context shown in ``COPY_ERR``
+
+Writing both ``READ`` and ``WRITE`` in ``GT_CMD`` or ``BM_CMD`` performs the
+write. A ``BM_CMD`` while ``BM_BUSY`` or ``FILL_BUSY`` is set is ignored, and
+so is a ``FILL_CMD`` while ``BM_BUSY`` is set.
+
+Counters are 32 bits and wrap.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a reset synchronizer of its
+own domain, two ``clk`` or ``pclk`` cycles after the reset input rises.
+
+Main reset alone
+~~~~~~~~~~~~~~~~
+
+* Every ready and valid output of the ``clk`` domain (``cmd_ready``,
+  ``be_valid``, ``fl_ready``, ``log_valid``, every AXI valid and ready) falls
+  in the same moment as ``rst_n``, without waiting for a clock edge, and
+  stays low until the reset synchronizer releases. No port takes or offers a
+  transfer during the reset.
+* Every pipeline, the wait queue, the scoreboard, the copy contexts, the free
+  list and the log are cleared. Commands, copies and records in flight are
+  lost. Every register resets to its reset value, so ``ENABLE`` is 0.
+* The SRAM contents are kept but are no longer trusted. ``cmd_ready`` stays
+  low until firmware has rebuilt the bitmap, refilled the free list and set
+  ``ENABLE``. ``fl_ready`` rises as soon as the reset ends.
+* An APB access during the main reset completes with ``apb_pslverr`` and no
+  effect.
+* The AXI slave must be reset with ``rst_n``, because an AXI4 burst cut off
+  by a reset cannot be resumed.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+* The APB transfer in progress is abandoned. ``apb_pready`` and
+  ``apb_pslverr`` are low during the reset.
+* The ``clk`` domain keeps running. It finishes an access that it has begun,
+  and takes no new request until the acknowledge has returned low.
+* After the reset the ``pclk`` side starts no request until it has seen the
+  acknowledge low, so an old acknowledge cannot complete a new access. The
+  first access after the reset may therefore take longer but completes
+  correctly.
+
+Throughput figures
+------------------
+
+The workload run of the testbench prints two figures over its steady phase.
+``chunk_decisions_per_cycle`` is the number of pieces taken on ``be_``
+divided by the cycles of a window in which commands are offered at full rate
+with consecutive pieces in different banks and every ready held high.
+``copy_beats_per_cycle`` is the number of W beats taken divided by the
+cycles of a window in which at least one copy is running, with the AXI slave
+at its stated latency. Both must be at least 0.98.
+
+Integration contracts
+---------------------
+
+* The log consumer applies a record to the chunk map before it raises
+  ``log_ready`` for it.
+* The back-end resolves an in-place piece through the chunk map when it
+  takes it on ``be_``, and keeps the order of the pieces it takes to one
+  chunk.
+* The AXI slave resolves volume-window addresses like an in-place piece, is
+  reset with ``rst_n``, and answers read bursts within 120 cycles for the
+  full copy rate.
+* Firmware takes a snapshot by writing the volume's new generation with
+  ``GT_CMD`` and then clearing the volume's ownership bits with a fill, in
+  the two steps above.
