@@ -606,10 +606,12 @@ piece one cycle after the one before. The requirement is at most eight.
    * - A write to the same chunk as an older write that is still in the
        lookup
      - If the older write redirects, the younger waits on its entry. If the
-       older leaves in place, the younger goes on without losing a cycle.
+       older leaves in place, the younger never enters the wait queue. It
+       is only held one cycle by the same-bank rule when it directly
+       follows the older write.
    * - A read or owned write to the same chunk as an older write in the
        lookup that leaves in place
-     - No wait.
+     - Never enters the wait queue. The same-bank rule still applies.
    * - Two pieces in a row to one bitmap bank
      - The second is held one cycle before its bank read, so the bank's
        write-back is never lost. Decisions run at one per cycle only while
