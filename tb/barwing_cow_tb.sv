@@ -1,0 +1,2256 @@
+// Barwing-COW testbench
+
+module barwing_cow_tb;
+
+  import cow_pkg::*;
+  import cow_reference::*;
+
+  // run options
+  string test = "workload";
+  int seed = 1;
+  real period_ns = 1.111;
+  int read_latency = 40;
+  longint watchdog_cycles = 150000;
+
+  cow_model model;
+
+  // clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+  bit checking = 0;
+  bit apb_checking = 0;
+  bit reset_since_edge = 0;
+
+  // block ports
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic be_valid;
+  logic be_ready = 0;
+  logic [127:0] be_data;
+  logic axi_awvalid;
+  logic axi_awready = 0;
+  logic [3:0] axi_awid;
+  logic [47:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready = 0;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid = 0;
+  logic axi_bready;
+  logic [3:0] axi_bid = 0;
+  logic [1:0] axi_bresp = 0;
+  logic axi_arvalid;
+  logic axi_arready = 0;
+  logic [3:0] axi_arid;
+  logic [47:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid = 0;
+  logic axi_rready;
+  logic [3:0] axi_rid = 0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = 0;
+  logic axi_rlast = 0;
+  logic fl_valid = 0;
+  logic fl_ready;
+  logic [31:0] fl_data = '0;
+  logic log_valid;
+  logic log_ready = 0;
+  logic [63:0] log_data;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = '0;
+  logic apb_pready;
+  logic [31:0] apb_prdata;
+  logic apb_pslverr;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  barwing_cow dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .be_valid(be_valid),
+    .be_ready(be_ready),
+    .be_data(be_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .fl_valid(fl_valid),
+    .fl_ready(fl_ready),
+    .fl_data(fl_data),
+    .log_valid(log_valid),
+    .log_ready(log_ready),
+    .log_data(log_data),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pready(apb_pready),
+    .apb_prdata(apb_prdata),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // main clock, period from the command line
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // APB clock, 100 MHz at an unrelated phase
+  initial begin
+    #3.7;
+    forever begin
+      pclk_cycle++;
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  // volumes: valid, writable, generation, bitmap base, size in chunks
+  bit volume_valid[8] = '{1, 1, 1, 1, 0, 1, 1, 1};
+  bit volume_writable[8] = '{1, 1, 1, 0, 1, 1, 1, 0};
+  bit [7:0] volume_generation[8] = '{8'h10, 8'h21, 8'h32, 8'h43, 8'h54, 8'h05, 8'h66, 8'h77};
+  int volume_base[8] = '{0, 256, 2307, 10499, 0, 11520, 261890, 12544};
+  int volume_size[8] = '{0, 2048, 8189, 1021, 64, 1024, 510, 262144};
+  bit volume_owned[8] = '{0, 1, 0, 0, 0, 1, 0, 0};
+
+  // bitmap indices that the volumes can reach, in two runs
+  int tracked_first[2] = '{0, 261890};
+  int tracked_count[2] = '{12544, 254};
+
+  function automatic logic [63:0] volume_entry(int volume);
+    logic [63:0] entry = '0;
+    entry[GT_VALID] = volume_valid[volume];
+    entry[GT_WRITABLE] = volume_writable[volume];
+    entry[GT_GENERATION_MSB:GT_GENERATION_LSB] = volume_generation[volume];
+    entry[GT_BASE_MSB:GT_BASE_LSB] = volume_base[volume];
+    entry[GT_SIZE_MSB:GT_SIZE_LSB] = volume_size[volume];
+    return entry;
+  endfunction
+
+  function automatic int bank_of(int volume, longint chunk);
+    return int'((volume_base[volume] + chunk) & 7);
+  endfunction
+
+  // error reporting
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  task automatic phase(string name);
+    $display("test %s: phase %s at %0.1f ns, cycle %0d", test, name, $realtime, cycle);
+  endtask
+
+  // front-end: command driver
+
+  logic [127:0] command_queue[$];
+  int command_gap_percent = 0;
+  int unsigned accepted = 0;
+  longint last_accept_cycle = 0;
+  bit [15:0] next_tag = 0;
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      model.accept(cmd_data, cycle);
+      accepted++;
+      last_accept_cycle = cycle;
+      void'(command_queue.pop_front());
+    end
+    if (cmd_valid && !cmd_ready)
+      ;
+    else if (command_queue.size() > 0 && !(command_gap_percent > 0 && model.chance(command_gap_percent))) begin
+      cmd_valid <= 1;
+      cmd_data <= command_queue[0];
+    end else
+      cmd_valid <= 0;
+  end
+
+  function automatic logic [127:0] command(bit [3:0] opcode, int volume, longint lba, int length);
+    logic [127:0] data;
+    data[127:92] = {model.rand32(), model.rand32()};
+    data[CMD_LBA_MSB:CMD_LBA_LSB] = lba;
+    data[CMD_LENGTH_MSB:CMD_LENGTH_LSB] = length;
+    data[CMD_TAG_MSB:CMD_TAG_LSB] = next_tag++;
+    data[CMD_VOLUME_MSB:CMD_VOLUME_LSB] = volume;
+    data[CMD_OPCODE_MSB:CMD_OPCODE_LSB] = opcode;
+    return data;
+  endfunction
+
+  function automatic void send(bit [3:0] opcode, int volume, longint lba, int length);
+    command_queue.push_back(command(opcode, volume, lba, length));
+  endfunction
+
+  function automatic void send_read(int volume, longint chunk, int offset = 0, int length = 8);
+    send(OPCODE_READ, volume, chunk * 512 + offset, length);
+  endfunction
+
+  function automatic void send_write(int volume, longint chunk, int offset = 0, int length = 512);
+    send(OPCODE_WRITE, volume, chunk * 512 + offset, length);
+  endfunction
+
+  // back-end: piece sink
+
+  int be_ready_percent = 100;
+  bit be_hold = 0;
+  int unsigned pieces_taken = 0;
+  longint last_piece_cycle = 0;
+  longint be_valid_rise = 0;
+  bit [15:0] watched_tag = 0;
+  bit watch_tag = 0;
+  longint watched_tag_cycle = 0;
+
+  // decision window
+  bit window_open = 0;
+  int unsigned window_pieces = 0;
+  longint window_first = 0;
+  longint window_last = 0;
+
+  always @(posedge clk) begin
+    piece_t piece;
+    if (be_valid && be_ready) begin
+      void'(model.take_piece(be_data, cycle, piece));
+      pieces_taken++;
+      last_piece_cycle = cycle;
+      if (window_open) begin
+        if (window_pieces == 0)
+          window_first = cycle;
+        window_last = cycle;
+        window_pieces++;
+      end
+      if (watch_tag && be_data[CMD_TAG_MSB:CMD_TAG_LSB] == watched_tag)
+        watched_tag_cycle = cycle;
+    end
+    be_ready <= !be_hold && (be_ready_percent >= 100 || model.chance(be_ready_percent));
+  end
+
+  // firmware: free-list refill and log consumer
+
+  logic [31:0] free_queue[$];
+  int free_gap_percent = 0;
+  int free_target = 512;
+  bit free_auto = 1;
+  int unsigned physical_serial = 1;
+  int unsigned words_pushed = 0;
+
+  function automatic logic [31:0] next_free_word();
+    logic [31:0] word;
+    word[28:0] = 29'(physical_serial * 32'h0B5A_D4E7);
+    word[31:29] = model.rand32();
+    physical_serial++;
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    if (fl_valid && fl_ready) begin
+      model.push_free(fl_data);
+      words_pushed++;
+      void'(free_queue.pop_front());
+    end
+    if (free_auto && free_queue.size() < 2 && model.free_level() + free_queue.size() < free_target)
+      free_queue.push_back(next_free_word());
+    if (fl_valid && !fl_ready)
+      ;
+    else if (free_queue.size() > 0 && !(free_gap_percent > 0 && model.chance(free_gap_percent))) begin
+      fl_valid <= 1;
+      fl_data <= free_queue[0];
+    end else
+      fl_valid <= 0;
+  end
+
+  int log_ready_percent = 100;
+  bit log_hold = 0;
+  int log_stall_period = 0;
+  int unsigned records_taken = 0;
+  longint last_record_cycle = 0;
+  logic [63:0] last_record = '0;
+
+  always @(posedge clk) begin
+    if (log_valid && log_ready) begin
+      model.take_record(log_data, cycle);
+      records_taken++;
+      last_record_cycle = cycle;
+      last_record = log_data;
+    end
+    if (log_hold)
+      log_ready <= 0;
+    else if (log_stall_period > 0)
+      log_ready <= (cycle % log_stall_period) != 0;
+    else
+      log_ready <= log_ready_percent >= 100 || model.chance(log_ready_percent);
+  end
+
+  // AXI4 slave memory, reset with rst_n
+
+  typedef struct {
+    bit [7:0] volume;
+    bit [17:0] chunk;
+    int block;
+    longint due;
+    int error_beat;
+    bit [1:0] error_response;
+  } read_burst_t;
+
+  typedef struct {
+    bit [28:0] new_chunk;
+    int block;
+    bit [1:0] response;
+  } write_burst_t;
+
+  typedef struct {
+    longint due;
+    bit [1:0] response;
+    bit [28:0] new_chunk;
+  } write_response_t;
+
+  int ar_ready_percent = 100;
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int r_gap_percent = 0;
+  int b_delay_max = 2;
+  bit scramble_ids = 0;
+  bit exokay = 0;
+
+  read_burst_t read_bursts[$];
+  int read_beat = 0;
+  write_burst_t write_bursts[$];
+  int write_beat = 0;
+  logic [255:0] early_data[$];
+  logic [31:0] early_strobes[$];
+  logic early_last[$];
+  write_response_t write_responses[$];
+
+  // error injection, armed by a test
+  longint unsigned inject_read_key = 0;
+  int inject_read_after = -1;
+  int inject_read_beat = 0;
+  bit [1:0] inject_read_response = 2;
+  longint inject_write_chunk = -1;
+  int inject_write_after = -1;
+  bit [1:0] inject_write_response = 2;
+  longint read_error_cycle = 0;
+  longint write_error_cycle = 0;
+
+  // copy rate window
+  bit copy_window_open = 0;
+  int unsigned copy_beats = 0;
+  longint copy_first = 0;
+  longint copy_last = 0;
+  int unsigned w_beats_total = 0;
+  int unsigned ar_total = 0;
+
+  longint ar_offered = 0;
+  longint aw_offered = 0;
+  bit ar_previous = 0;
+  bit aw_previous = 0;
+
+  function automatic void write_beat_in(logic [255:0] data, logic [31:0] strobes, logic last);
+    write_burst_t burst = write_bursts[0];
+    if (strobes != '0 && strobes != '1)
+      fail($sformatf("W beat %0d of new chunk %h block %0d has strobes %h", write_beat, burst.new_chunk, burst.block, strobes));
+    if (last !== (write_beat == BLOCK_BEATS - 1))
+      fail($sformatf("axi_wlast is %b on beat %0d of a burst", last, write_beat));
+    model.copy_write_beat(burst.new_chunk, burst.block * BLOCK_BEATS + write_beat, data, strobes == '1);
+    write_beat++;
+    if (write_beat == BLOCK_BEATS) begin
+      write_response_t response;
+      response.due = cycle + 1 + (b_delay_max > 1 ? model.range(0, b_delay_max - 1) : 0);
+      response.response = burst.response;
+      response.new_chunk = burst.new_chunk;
+      write_responses.push_back(response);
+      void'(write_bursts.pop_front());
+      write_beat = 0;
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bursts.delete();
+      write_bursts.delete();
+      write_responses.delete();
+      early_data.delete();
+      early_strobes.delete();
+      early_last.delete();
+      read_beat = 0;
+      write_beat = 0;
+      axi_rvalid <= 0;
+      axi_bvalid <= 0;
+      axi_arready <= 0;
+      axi_awready <= 0;
+      axi_wready <= 0;
+      ar_previous = 0;
+      aw_previous = 0;
+    end else begin
+      // burst shape on every cycle
+      if (checking && (axi_arid !== 0 || axi_awid !== 0))
+        fail($sformatf("AXI ID not 0 (arid %0d, awid %0d)", axi_arid, axi_awid));
+      if (checking && (axi_arlen !== AXI_LEN || axi_awlen !== AXI_LEN || axi_arsize !== AXI_SIZE || axi_awsize !== AXI_SIZE
+                       || axi_arburst !== AXI_BURST_INCR || axi_awburst !== AXI_BURST_INCR))
+        fail("AXI burst length, size or type differs from 63, 5 and INCR");
+
+      // read address
+      if (axi_arvalid && !ar_previous)
+        ar_offered = cycle;
+      if (axi_arvalid && axi_arready) begin
+        read_burst_t burst;
+        burst.volume = axi_araddr[46:39];
+        burst.chunk = axi_araddr[35:18];
+        burst.block = axi_araddr[17:11];
+        burst.due = cycle + read_latency;
+        burst.error_beat = -1;
+        burst.error_response = 0;
+        ar_total++;
+        if (!axi_araddr[47] || axi_araddr[38:36] != 0 || axi_araddr[10:0] != 0)
+          fail($sformatf("read address %h is not a block of the volume window", axi_araddr));
+        if ({1'b0, axi_araddr[11:0]} + 13'd2048 > 13'd4096)
+          fail($sformatf("read burst at %h crosses a 4 KiB boundary", axi_araddr));
+        if (read_error_cycle > 0 && ar_offered > read_error_cycle + 2
+            && cow_model::chunk_key(burst.volume, {21'd0, burst.chunk}) == inject_read_key)
+          fail($sformatf("read burst offered at cycle %0d for a copy stopped at cycle %0d", ar_offered, read_error_cycle));
+        model.copy_read(burst.volume, burst.chunk, burst.block);
+        if (inject_read_after >= 0 && cow_model::chunk_key(burst.volume, {21'd0, burst.chunk}) == inject_read_key) begin
+          if (inject_read_after == 0) begin
+            burst.error_beat = inject_read_beat;
+            burst.error_response = inject_read_response;
+          end
+          inject_read_after--;
+        end
+        read_bursts.push_back(burst);
+        if (read_bursts.size() > 4)
+          fail("more than four read bursts outstanding");
+      end
+      ar_previous = axi_arvalid && !axi_arready;
+
+      // read data
+      if (axi_rvalid && axi_rready) begin
+        automatic read_burst_t burst = read_bursts[0];
+        model.copy_read_beat(burst.volume, burst.chunk, axi_rresp, cycle);
+        if (axi_rresp[1])
+          read_error_cycle = cycle;
+        read_beat++;
+        if (read_beat == BLOCK_BEATS) begin
+          void'(read_bursts.pop_front());
+          read_beat = 0;
+        end
+      end
+
+      // write address
+      if (axi_awvalid && !aw_previous)
+        aw_offered = cycle;
+      if (axi_awvalid && axi_awready) begin
+        write_burst_t burst;
+        burst.new_chunk = axi_awaddr[46:18];
+        burst.block = axi_awaddr[17:11];
+        burst.response = exokay && model.chance(30) ? 2'd1 : 2'd0;
+        if (axi_awaddr[47] || axi_awaddr[10:0] != 0)
+          fail($sformatf("write address %h is not a block of the physical window", axi_awaddr));
+        if (write_error_cycle > 0 && aw_offered > write_error_cycle + 2 && burst.new_chunk == inject_write_chunk[28:0])
+          fail($sformatf("write burst offered at cycle %0d for a copy stopped at cycle %0d", aw_offered, write_error_cycle));
+        if (inject_write_after >= 0 && burst.new_chunk == inject_write_chunk[28:0]) begin
+          if (inject_write_after == 0)
+            burst.response = inject_write_response;
+          inject_write_after--;
+        end
+        model.copy_write(burst.new_chunk, burst.block);
+        write_bursts.push_back(burst);
+        while (early_data.size() > 0 && write_bursts.size() > 0)
+          write_beat_in(early_data.pop_front(), early_strobes.pop_front(), early_last.pop_front());
+      end
+      aw_previous = axi_awvalid && !axi_awready;
+
+      // write data, at most one burst ahead of its address
+      if (axi_wvalid && axi_wready) begin
+        w_beats_total++;
+        if (copy_window_open) begin
+          if (copy_beats == 0)
+            copy_first = cycle;
+          copy_last = cycle;
+          copy_beats++;
+        end
+        if (write_bursts.size() > 0)
+          write_beat_in(axi_wdata, axi_wstrb, axi_wlast);
+        else begin
+          early_data.push_back(axi_wdata);
+          early_strobes.push_back(axi_wstrb);
+          early_last.push_back(axi_wlast);
+          if (early_data.size() > BLOCK_BEATS)
+            fail("W beats that belong to no write burst");
+        end
+      end
+
+      // write response
+      if (axi_bvalid && axi_bready) begin
+        automatic write_response_t response = write_responses.pop_front();
+        model.copy_response(response.new_chunk, axi_bresp, cycle);
+        if (axi_bresp[1])
+          write_error_cycle = cycle;
+      end
+
+      // next read beat
+      if (!(axi_rvalid && !axi_rready)) begin
+        if (read_bursts.size() > 0 && cycle + 1 >= read_bursts[0].due && !(r_gap_percent > 0 && model.chance(r_gap_percent))) begin
+          automatic read_burst_t burst = read_bursts[0];
+          axi_rvalid <= 1;
+          axi_rdata <= model.volume_read(burst.volume, burst.chunk, burst.block * BLOCK_BEATS + read_beat);
+          axi_rresp <= read_beat == burst.error_beat ? burst.error_response : (exokay && model.chance(20) ? 2'd1 : 2'd0);
+          axi_rlast <= scramble_ids ? model.chance(50) : read_beat == BLOCK_BEATS - 1;
+          axi_rid <= scramble_ids ? model.rand32() : 0;
+        end else
+          axi_rvalid <= 0;
+      end
+
+      // next write response
+      if (!(axi_bvalid && !axi_bready)) begin
+        if (write_responses.size() > 0 && cycle + 1 >= write_responses[0].due) begin
+          axi_bvalid <= 1;
+          axi_bresp <= write_responses[0].response;
+          axi_bid <= scramble_ids ? model.rand32() : 0;
+        end else
+          axi_bvalid <= 0;
+      end
+
+      axi_arready <= ar_ready_percent >= 100 || model.chance(ar_ready_percent);
+      axi_awready <= aw_ready_percent >= 100 || model.chance(aw_ready_percent);
+      axi_wready <= w_ready_percent >= 100 || model.chance(w_ready_percent);
+    end
+  end
+
+  function automatic bit axi_idle();
+    return read_bursts.size() == 0 && write_bursts.size() == 0 && write_responses.size() == 0 && early_data.size() == 0
+           && !axi_rvalid && !axi_bvalid;
+  endfunction
+
+  // port rules on every edge
+
+  logic previous_cmd_ready = 0;
+  logic previous_be_valid = 0;
+  logic previous_be_ready = 0;
+  logic [127:0] previous_be_data = '0;
+  logic previous_log_valid = 0;
+  logic previous_log_ready = 0;
+  logic [63:0] previous_log_data = '0;
+  logic previous_arvalid = 0;
+  logic previous_arready = 0;
+  logic [47:0] previous_araddr = '0;
+  logic previous_awvalid = 0;
+  logic previous_awready = 0;
+  logic [47:0] previous_awaddr = '0;
+  logic previous_wvalid = 0;
+  logic previous_wready = 0;
+  logic [288:0] previous_w = '0;
+  logic previous_fl_ready = 1;
+  int fl_ready_low = 0;
+  longint released_cycle = 0;
+
+  // CTRL as firmware last wrote it
+  logic [1:0] control = 0;
+  bit control_changing = 1;
+  longint control_cycle = 0;
+
+  function automatic bit gated_outputs_low();
+    return !cmd_ready && !be_valid && !fl_ready && !log_valid && !axi_arvalid && !axi_awvalid && !axi_wvalid
+           && !axi_rready && !axi_bready;
+  endfunction
+
+  always @(negedge rst_n) begin
+    reset_since_edge = 1;
+    model.reset();
+    control = 0;
+    control_changing = 0;
+    control_cycle = cycle;
+    if (checking) begin
+      #0.01;
+      if (!rst_n && !gated_outputs_low())
+        fail("a ready or valid output stayed high after rst_n fell");
+    end
+  end
+
+  always @(posedge rst_n)
+    released_cycle = cycle;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (!rst_n && !gated_outputs_low())
+        fail("a ready or valid output is high during the main reset");
+      if (rst_n && $isunknown({cmd_ready, be_valid, fl_ready, log_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready,
+                               axi_bready}))
+        fail("unknown value on a ready or valid output");
+      if (be_valid === 1 && ($isunknown(be_data) || be_data[127:99] != 0))
+        fail($sformatf("be_data %h unknown or with bits 127:99 set", be_data));
+      if (log_valid === 1 && $isunknown(log_data))
+        fail("log_data unknown while log_valid");
+      if (axi_arvalid === 1 && $isunknown(axi_araddr))
+        fail("axi_araddr unknown while axi_arvalid");
+      if (axi_awvalid === 1 && $isunknown(axi_awaddr))
+        fail("axi_awaddr unknown while axi_awvalid");
+      if (axi_wvalid === 1 && $isunknown({axi_wdata, axi_wstrb, axi_wlast}))
+        fail("W channel unknown while axi_wvalid");
+
+      // valid held and data stable until taken
+      if (!reset_since_edge && rst_n) begin
+        if (previous_be_valid && !previous_be_ready && (!be_valid || be_data !== previous_be_data))
+          fail("be_valid dropped or be_data changed before the piece was taken");
+        if (previous_log_valid && !previous_log_ready && (!log_valid || log_data !== previous_log_data))
+          fail("log_valid dropped or log_data changed before the record was taken");
+        if (previous_arvalid && !previous_arready && (!axi_arvalid || axi_araddr !== previous_araddr))
+          fail("axi_arvalid dropped or axi_araddr changed before the address was taken");
+        if (previous_awvalid && !previous_awready && (!axi_awvalid || axi_awaddr !== previous_awaddr))
+          fail("axi_awvalid dropped or axi_awaddr changed before the address was taken");
+        if (previous_wvalid && !previous_wready && (!axi_wvalid || {axi_wdata, axi_wstrb, axi_wlast} !== previous_w))
+          fail("axi_wvalid dropped or W data changed before the beat was taken");
+      end
+
+      // cmd_ready follows ENABLE and HOLD
+      if (rst_n && cmd_ready && !control_changing && cycle > control_cycle + 2 && (!control[0] || control[1]))
+        fail($sformatf("cmd_ready high with CTRL %b", control));
+
+      // fl_ready low for at most one cycle while the list has room
+      if (rst_n && !reset_since_edge && cycle > released_cycle + 4) begin
+        fl_ready_low = fl_ready ? 0 : fl_ready_low + 1;
+        if (fl_ready_low > 1 && model.free_level() < 510)
+          fail($sformatf("fl_ready low for %0d cycles with %0d words in the free list", fl_ready_low, model.free_level()));
+      end else
+        fl_ready_low = 0;
+
+      if (be_valid && !previous_be_valid)
+        be_valid_rise = cycle;
+    end
+    previous_cmd_ready = cmd_ready;
+    previous_be_valid = be_valid;
+    previous_be_ready = be_ready;
+    previous_be_data = be_data;
+    previous_log_valid = log_valid;
+    previous_log_ready = log_ready;
+    previous_log_data = log_data;
+    previous_arvalid = axi_arvalid;
+    previous_arready = axi_arready;
+    previous_araddr = axi_araddr;
+    previous_awvalid = axi_awvalid;
+    previous_awready = axi_awready;
+    previous_awaddr = axi_awaddr;
+    previous_wvalid = axi_wvalid;
+    previous_wready = axi_wready;
+    previous_w = {axi_wdata, axi_wstrb, axi_wlast};
+    reset_since_edge = 0;
+  end
+
+  // APB outputs low during the APB reset
+  always @(posedge pclk) begin
+    if (apb_checking && !presetn && (apb_pready !== 0 || apb_pslverr !== 0))
+      fail("apb_pready or apb_pslverr high during the APB reset");
+    if (apb_checking && presetn && $isunknown(apb_pready))
+      fail("apb_pready unknown");
+  end
+
+  // firmware: APB3 master
+
+  // Accesses are queued to one process, so each caller waits for its own ticket.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  int unsigned apb_issued = 0;
+  int unsigned apb_completed = 0;
+  logic [31:0] apb_read_data[int unsigned];
+  bit apb_error[int unsigned];
+  bit apb_aborted = 0;
+
+  initial begin
+    apb_request_t request;
+    int waited;
+    forever begin
+      wait (apb_requests.size() > 0);
+      request = apb_requests.pop_front();
+      apb_aborted = 0;
+      apb_read_data[apb_completed] = '0;
+      apb_error[apb_completed] = 0;
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= request.write;
+      apb_paddr <= request.address;
+      apb_pwdata <= request.data;
+      @(posedge pclk);
+      apb_penable <= 1;
+      @(posedge pclk);
+      waited = 0;
+      while (apb_pready !== 1 && presetn && waited < 4000) begin
+        waited++;
+        @(posedge pclk);
+      end
+      if (!presetn)
+        apb_aborted = 1;
+      else if (apb_pready !== 1)
+        fail($sformatf("APB access to %h never completed", request.address));
+      else begin
+        apb_read_data[apb_completed] = apb_prdata;
+        apb_error[apb_completed] = apb_pslverr;
+        if ($isunknown(apb_pslverr) || (!request.write && $isunknown(apb_prdata)))
+          fail($sformatf("unknown read data or error from %h", request.address));
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_completed++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    apb_request_t request;
+    int unsigned ticket = apb_issued++;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    apb_requests.push_back(request);
+    wait (apb_completed > ticket);
+    read_data = apb_read_data[ticket];
+    error = apb_error[ticket];
+    apb_read_data.delete(ticket);
+    apb_error.delete(ticket);
+  endtask
+
+  // start an access on the next edge of pclk
+  task automatic apb_start();
+    @(posedge pclk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit control_write = address == REG_CTRL;
+    if (control_write)
+      control_changing = 1;
+    apb_start();
+    apb_access(1, address, data, ignored, error);
+    if (error)
+      fail($sformatf("APB write of %h to %h ended with pslverr", data, address));
+    if (control_write) begin
+      control = data[1:0];
+      control_cycle = cycle;
+      control_changing = 0;
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_start();
+    apb_access(0, address, 0, data, error);
+    if (error)
+      fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value, int limit = 2000);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(address, data);
+      if ((data & mask) == value)
+        return;
+    end
+    fail($sformatf("register %h never reached %h under mask %h (last %h)", address, value, mask, data));
+  endtask
+
+  // generation-table entry through GT_*
+  task automatic write_volume(int volume, logic [63:0] entry);
+    reg_write(REG_GT_INDEX, volume);
+    reg_write(REG_GT_DATA_LO, entry[31:0]);
+    reg_write(REG_GT_DATA_HI, entry[63:32]);
+    reg_write(REG_GT_CMD, 32'h2);
+    model.gt[volume] = entry;
+  endtask
+
+  task automatic check_volume(int volume);
+    reg_write(REG_GT_INDEX, volume);
+    reg_write(REG_GT_DATA_LO, 32'hDEAD_0001);
+    reg_write(REG_GT_CMD, 32'h1);
+    reg_expect(REG_GT_DATA_LO, model.gt[volume][31:0]);
+    reg_expect(REG_GT_DATA_HI, model.gt[volume][63:32]);
+  endtask
+
+  // bitmap fill, waiting until it is done
+  int unsigned accepted_at_fill = 0;
+
+  // A FILL_CMD is ignored while an indirect access runs and the reverse, so concurrent callers take turns.
+  bit bitmap_port_busy = 0;
+
+  task automatic take_bitmap_port();
+    while (bitmap_port_busy)
+      @(posedge pclk);
+    bitmap_port_busy = 1;
+  endtask
+
+  task automatic fill(int first, int count, bit value, bit wait_done = 1);
+    take_bitmap_port();
+    reg_write(REG_FILL_FIRST, first);
+    reg_write(REG_FILL_COUNT, count);
+    reg_write(REG_FILL_CMD, {30'd0, value, 1'b1});
+    accepted_at_fill = accepted;
+    model.fill(first, count, value);
+    if (wait_done)
+      poll(REG_STATUS, 32'h4, 32'h0);
+    bitmap_port_busy = 0;
+  endtask
+
+  // indirect bitmap word access
+  task automatic write_word(int bank, int row, logic [127:0] value);
+    take_bitmap_port();
+    reg_write(REG_BM_ADDR, {row[7:0], bank[2:0]});
+    reg_write(REG_BM_DATA0, value[31:0]);
+    reg_write(REG_BM_DATA1, value[63:32]);
+    reg_write(REG_BM_DATA2, value[95:64]);
+    reg_write(REG_BM_DATA3, value[127:96]);
+    reg_write(REG_BM_CMD, 32'h2);
+    model.write_word(bank, row, value);
+    poll(REG_STATUS, 32'h8, 32'h0);
+    bitmap_port_busy = 0;
+  endtask
+
+  task automatic read_word(int bank, int row, output logic [127:0] value);
+    logic [31:0] data;
+    take_bitmap_port();
+    reg_write(REG_BM_ADDR, {row[7:0], bank[2:0]});
+    reg_write(REG_BM_CMD, 32'h1);
+    poll(REG_STATUS, 32'h8, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_BM_DATA0 + 4 * i, data);
+      value[32*i +: 32] = data;
+    end
+    bitmap_port_busy = 0;
+  endtask
+
+  task automatic check_word(int bank, int row);
+    logic [127:0] value;
+    logic [127:0] expected = model.word(bank, row);
+    read_word(bank, row, value);
+    for (int position = 0; position < 128; position++)
+      if (expected[position] !== 1'bx && value[position] !== expected[position]) begin
+        fail($sformatf("bitmap bank %0d row %0d reads %h, expected %h", bank, row, value, expected));
+        break;
+      end
+  endtask
+
+  // check every word that holds a bit of the index range
+  task automatic check_words(int first, int count);
+    bit done[int];
+    for (int i = 0; i < count; i++) begin
+      int index = (first + i) & 32'h3FFFF;
+      int word = index & 32'h3FC07;
+      if (!done.exists(word)) begin
+        done[word] = 1;
+        check_word(index & 7, index >> 10);
+      end
+    end
+  endtask
+
+  // write the bitmap as the model holds it, one fill per run of equal bits
+  task automatic rebuild_bitmap();
+    for (int part = 0; part < 2; part++) begin
+      int start = tracked_first[part];
+      int length = 0;
+      bit value = model.bitmap[start];
+      for (int i = 0; i <= tracked_count[part]; i++) begin
+        int index = (tracked_first[part] + i) & 32'h3FFFF;
+        if (i == tracked_count[part] || model.bitmap[index] != value) begin
+          fill(start, length, value);
+          start = index;
+          length = 0;
+          if (i < tracked_count[part])
+            value = model.bitmap[index];
+        end
+        length++;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic longint activity();
+    return pieces_taken + records_taken + w_beats_total + ar_total + accepted + words_pushed;
+  endfunction
+
+  // wait until every command has left and every entry has retired, failing when nothing moves for too long
+  task automatic wait_idle(int limit = 20000, int longest = 150000);
+    int still = 0;
+    int waited = 0;
+    longint seen = activity();
+    while (!(command_queue.size() == 0 && !cmd_valid && model.idle() && axi_idle())) begin
+      @(posedge clk);
+      still = activity() == seen ? still + 1 : 0;
+      seen = activity();
+      waited++;
+      if (still > limit || waited > longest) begin
+        fail($sformatf("not idle after %0d cycles, %0d without a transfer: %0d pieces outstanding, %0d live entries, %0d commands queued",
+                       waited, still, model.outstanding, model.live.size(), command_queue.size()));
+        $display("test %s: %0d pieces, %0d records, %0d W beats, %0d read bursts, %0d commands, %0d free-list words so far",
+                 test, pieces_taken, records_taken, w_beats_total, ar_total, accepted, words_pushed);
+        foreach (model.live[key])
+          $display("test %s: live entry volume %0d chunk %0d new chunk %h, copy %b done %b stopped %b", test,
+                   model.live[key].volume, model.live[key].chunk, model.live[key].new_chunk, model.live[key].copy,
+                   model.live[key].copy_done, model.live[key].stopped);
+        foreach (model.by_tag[tag])
+          foreach (model.by_tag[tag][i])
+            $display("test %s: piece of tag %0d outstanding, volume %0d chunk %0d, taken at cycle %0d", test, tag,
+                     model.by_tag[tag][i].volume, model.by_tag[tag][i].chunk, model.by_tag[tag][i].accept_cycle);
+        break;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // set-up
+
+  int depth = 32;
+
+  task automatic reset_both();
+    checking = 0;
+    apb_checking = 0;
+    rst_n = 0;
+    presetn = 0;
+    repeat (3) @(posedge pclk);
+    wait_cycles(4);
+    checking = 1;
+    apb_checking = 1;
+    wait_cycles(8);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic configure();
+    logic [31:0] data;
+    reg_expect(REG_ID, BLOCK_ID);
+    reg_read(REG_CONFIG, data);
+    depth = data[7:0];
+    model.depth = depth;
+    if (depth < 16 || depth > 48 || data[11:8] != 4 || data[15:12] != 4 || data[25:16] != 512)
+      fail($sformatf("CONFIG reads %h", data));
+    reg_expect(REG_CTRL, 0);
+    reg_expect(REG_STATUS, 0, 32'h1);
+    for (int volume = 0; volume < 8; volume++)
+      write_volume(volume, volume_entry(volume));
+
+    // bitmap, including the range that wraps past index 2**18 - 1
+    fill(tracked_first[1], tracked_count[1] + tracked_count[0], 0);
+    for (int volume = 0; volume < 8; volume++)
+      if (volume_owned[volume])
+        fill(volume_base[volume], volume_size[volume], 1);
+  endtask
+
+  task automatic open_block();
+    int waited = 0;
+    while (model.free_level() < free_target && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+  endtask
+
+  task automatic setup();
+    phase("reset");
+    reset_both();
+    phase("configure");
+    configure();
+    open_block();
+  endtask
+
+  // stream generation
+
+  int last_bank = -1;
+  bit shared_used[longint];
+  int shared_cursor[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int shared_limit = 7000;
+  int owned_first = 0;
+
+  // an unused shared chunk of volume 2 in the given bank
+  function automatic longint fresh_shared(int bank);
+    longint chunk = shared_cursor[bank] * 8 + ((bank - volume_base[2]) & 7);
+    while (shared_used.exists(chunk))
+      chunk += 8;
+    if (chunk >= shared_limit) begin
+      fail("bench ran out of shared chunks");
+      chunk = bank;
+    end
+    shared_cursor[bank] = int'(chunk / 8) + 1;
+    shared_used[chunk] = 1;
+    return chunk;
+  endfunction
+
+  function automatic int other_bank();
+    return last_bank < 0 ? model.range(0, 7) : (last_bank + model.range(1, 7)) & 7;
+  endfunction
+
+  // a chunk of the volume in the bank, from a window of the volume
+  function automatic longint chunk_in_bank(int volume, int bank, longint low, longint high);
+    longint chunk = model.range(low, high);
+    chunk += (bank - bank_of(volume, chunk)) & 7;
+    if (chunk > high)
+      chunk -= 8;
+    return chunk;
+  endfunction
+
+  typedef enum {READ, OWNED_WRITE, WHOLE_REDIRECT, COPY_REDIRECT} kind_t;
+
+  // one command whose first piece avoids the bank of the last piece
+  function automatic void stream_command(kind_t kind, int copy_blocks = 16);
+    int bank = other_bank();
+    longint chunk;
+    case (kind)
+      READ: begin
+        int volume = model.chance(50) ? 7 : (model.chance(50) ? 1 : 3);
+        int pieces = model.chance(25) ? model.range(2, 3) : 1;
+        int offset = model.range(0, 511);
+        int length = pieces == 1 ? model.range(1, 512 - offset) : (pieces - 1) * 512 - offset + model.range(1, 512);
+        chunk = chunk_in_bank(volume, bank, 0, volume_size[volume] > 4096 ? 4000 : volume_size[volume] - 4);
+        send_read(volume, chunk, offset, length);
+        last_bank = bank_of(volume, chunk + pieces - 1);
+      end
+      OWNED_WRITE: begin
+        int offset = model.range(0, 511);
+        chunk = chunk_in_bank(1, bank, owned_first, volume_size[1] - 1);
+        send_write(1, chunk, offset, model.range(1, 512 - offset));
+        last_bank = bank;
+      end
+      WHOLE_REDIRECT: begin
+        chunk = fresh_shared(bank);
+        send_write(2, chunk, 0, 512);
+        last_bank = bank;
+      end
+      COPY_REDIRECT: begin
+        chunk = fresh_shared(bank);
+        send_write(2, chunk, 0, 512 - 4 * copy_blocks);
+        last_bank = bank;
+      end
+    endcase
+  endfunction
+
+  function automatic void mixed_stream(int count, int read_percent, int owned_percent);
+    for (int i = 0; i < count; i++) begin
+      int pick = model.range(0, 99);
+      stream_command(pick < read_percent ? READ : pick < read_percent + owned_percent ? OWNED_WRITE : WHOLE_REDIRECT);
+    end
+  endfunction
+
+  task automatic open_window();
+    window_open = 1;
+    window_pieces = 0;
+  endtask
+
+  function automatic real close_window(string name, bit check = 1);
+    real rate = window_pieces == 0 ? 0.0 : real'(window_pieces) / real'(window_last - window_first + 1);
+    window_open = 0;
+    $display("FIGURE %s %0.4f", name, rate);
+    $display("test %s: %0d pieces in %0d cycles", test, window_pieces, window_last - window_first + 1);
+    if (check && rate < 0.98)
+      fail($sformatf("%s is %0.4f, below 0.98", name, rate));
+    return rate;
+  endfunction
+
+  // closing checks
+
+  task automatic check_counters();
+    logic [31:0] data;
+    reg_expect(REG_CNT_DECISIONS, model.decisions);
+    reg_expect(REG_CNT_REDIRECTS, model.redirects);
+    reg_expect(REG_CNT_COPIES, model.copies);
+    reg_expect(REG_CNT_ERRORS, model.error_pieces);
+  endtask
+
+  task automatic check_quiet();
+    logic [31:0] data;
+    int waited = 0;
+    while (free_queue.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+    check_counters();
+    reg_expect(REG_FL_LEVEL, model.free_level(), 32'h3FF);
+    reg_expect(REG_LOG_LEVEL, 0, 32'h1FF);
+    reg_expect(REG_SB_LEVEL, 0, 32'h7F);
+    reg_expect(REG_COPY_STATE, 0, 32'hFF0F);
+    reg_expect(REG_COPY_ERR, 0, 32'h1);
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1 || data[2] !== 0 || data[3] !== 0 || data[4] !== 0 || data[6] !== 0 || data[5] !== (model.free_level() == 0)
+        || data[0] !== (control == 2'b01))
+      fail($sformatf("STATUS reads %h when idle", data));
+  endtask
+
+  task automatic finish_test();
+    phase("closing checks");
+    wait_idle();
+    check_quiet();
+    $display("test %s: %s", test, model.summary());
+    $display("test %s: %0d commands, %0d W beats, %0d read bursts", test, accepted, w_beats_total, ar_total);
+    if (model.errors == 0) begin
+      $display("test %s: passed", test);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors, first shown above", test, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  int log_valid_cycles = 0;
+
+  always @(posedge clk)
+    if (log_valid === 1)
+      log_valid_cycles++;
+
+  // wait until every queued command has been taken and has left on be_
+  task automatic wait_stream(int limit = 100000);
+    int waited = 0;
+    while ((command_queue.size() > 0 || cmd_valid || model.outstanding > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("stream still running after %0d cycles (%0d pieces outstanding)", limit, model.outstanding));
+  endtask
+
+  // wait until the redirect of a chunk has left on be_
+  task automatic wait_live(int volume, longint chunk, int limit = 2000);
+    longint unsigned key = cow_model::chunk_key(volume, chunk);
+    int waited = 0;
+    while (!model.live.exists(key) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!model.live.exists(key))
+      fail($sformatf("redirect of volume %0d chunk %0d never left on be_", volume, chunk));
+  endtask
+
+  task automatic wait_retired(int volume, longint chunk, int limit = 100000);
+    longint unsigned key = cow_model::chunk_key(volume, chunk);
+    int waited = 0;
+    while (model.live.exists(key) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.live.exists(key))
+      fail($sformatf("entry of volume %0d chunk %0d never retired", volume, chunk));
+  endtask
+
+  task automatic wait_accepted(int unsigned count, int limit = 5000);
+    int waited = 0;
+    while (accepted < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (accepted < count)
+      fail($sformatf("only %0d of %0d commands taken", accepted, count));
+  endtask
+
+  // pieces that entered the wait queue since the last call
+  int unsigned stalls_seen = 0;
+
+  task automatic expect_stalls(int unsigned expected);
+    logic [31:0] data;
+    reg_read(REG_CNT_STALLS, data);
+    if (data - stalls_seen != expected)
+      fail($sformatf("%0d pieces entered the wait queue, expected %0d", data - stalls_seen, expected));
+    stalls_seen = data;
+  endtask
+
+  // workload: full-rate stream and copies, then an idle phase
+  task automatic run_workload();
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    real decisions;
+    real beats;
+    int moved;
+
+    setup();
+    phase("steady");
+    busy_start = $realtime;
+    open_window();
+    copy_window_open = 1;
+    copy_beats = 0;
+    for (int i = 0; i < 3000; i++)
+      if (i % 16 == 0 && i < 96)
+        stream_command(COPY_REDIRECT, 16);
+      else begin
+        int pick = model.range(0, 99);
+        stream_command(pick < 40 ? READ : pick < 70 ? OWNED_WRITE : WHOLE_REDIRECT);
+      end
+    wait_stream();
+    decisions = close_window("chunk_decisions_per_cycle");
+    wait_idle();
+    copy_window_open = 0;
+    beats = copy_beats == 0 ? 0.0 : real'(copy_beats) / real'(copy_last - copy_first + 1);
+    $display("FIGURE copy_beats_per_cycle %0.4f", beats);
+    $display("test %s: %0d W beats in %0d cycles", test, copy_beats, copy_last - copy_first + 1);
+    if (beats < 0.98)
+      fail($sformatf("copy_beats_per_cycle is %0.4f, below 0.98", beats));
+    busy_end = $realtime;
+
+    phase("idle");
+    wait_cycles(200);
+    idle_start = $realtime;
+    moved = pieces_taken + records_taken + w_beats_total + ar_total + accepted + words_pushed;
+    wait_cycles(2000);
+    idle_end = $realtime;
+    if (pieces_taken + records_taken + w_beats_total + ar_total + accepted + words_pushed != moved)
+      fail("transfers during the idle phase");
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+    finish_test();
+  endtask
+
+  // R1, R3 and R6: full-rate streams
+  task automatic run_streams();
+    longint first;
+    longint second;
+
+    setup();
+    phase("R1 redirects alternating banks 0 and 1");
+    open_window();
+    for (int i = 0; i < 800; i++)
+      send_write(2, fresh_shared(i % 2), 0, 512);
+    wait_stream();
+    void'(close_window("alternating_redirect_decisions_per_cycle"));
+    wait_idle();
+
+    phase("R3 owned writes alternating banks 0 and 1");
+    first = chunk_in_bank(1, 0, 100, 1000);
+    second = chunk_in_bank(1, 1, 100, 1000);
+    open_window();
+    for (int i = 0; i < 800; i++) begin
+      int offset = model.range(0, 511);
+      send_write(1, i % 2 ? second : first, offset, model.range(1, 512 - offset));
+    end
+    wait_stream();
+    void'(close_window("alternating_owned_decisions_per_cycle"));
+
+    phase("reads behind owned writes to the same chunks");
+    open_window();
+    for (int i = 0; i < 200; i++) begin
+      send_write(1, first, 0, 64);
+      send_write(1, second, 64, 64);
+      send_read(1, first, 0, 64);
+      send_read(1, second, 64, 64);
+    end
+    wait_stream();
+    void'(close_window("owned_write_read_decisions_per_cycle"));
+    wait_idle();
+
+    phase("R6 whole-chunk redirects with log_ready stalls");
+    log_stall_period = 12;
+    last_bank = -1;
+    open_window();
+    for (int i = 0; i < 1200; i++)
+      stream_command(model.chance(75) ? WHOLE_REDIRECT : READ);
+    wait_stream();
+    void'(close_window("stalled_log_decisions_per_cycle"));
+    log_stall_period = 0;
+    wait_idle();
+
+    phase("two pieces in a row to one bank");
+    for (int i = 0; i < 64; i++)
+      send_write(2, fresh_shared(3), 0, 512);
+    for (int i = 0; i < 64; i++)
+      send_read(7, 8 * i + bank_of(7, 0), 0, 8);
+    finish_test();
+  endtask
+
+  // order on one chunk, bitmap words, latency and splitting
+  task automatic run_ordering();
+    longint chunk;
+    longint start;
+    int latency;
+    int rows[5] = '{3, 4, 5, 6, 7};
+
+    setup();
+    phase("latency of an isolated read");
+    wait_idle();
+    send_read(1, 10, 0, 8);
+    wait_stream();
+    latency = be_valid_rise - last_accept_cycle;
+    $display("FIGURE command_latency_cycles %0d", latency);
+    if (latency > 8)
+      fail($sformatf("first piece valid %0d cycles after its command was taken, more than 8", latency));
+
+    phase("latency of a redirect");
+    wait_idle();
+    send_write(2, fresh_shared(5), 0, 512);
+    wait_stream();
+    latency = be_valid_rise - last_accept_cycle;
+    $display("FIGURE redirect_latency_cycles %0d", latency);
+    if (latency > 8)
+      fail($sformatf("redirect valid %0d cycles after its command was taken, more than 8", latency));
+    wait_idle();
+
+    phase("R2 back-to-back writes to one owned chunk");
+    send_write(1, 40, 0, 16);
+    send_write(1, 40, 16, 16);
+    send_write(1, 40, 32, 480);
+    wait_stream(100);
+
+    phase("R2 back-to-back writes to one shared chunk");
+    chunk = fresh_shared(4);
+    send_write(2, chunk, 0, 512);
+    send_write(2, chunk, 0, 100);
+    chunk = fresh_shared(5);
+    send_write(2, chunk, 10, 400);
+    send_write(2, chunk, 100, 20);
+    send_write(2, chunk, 0, 512);
+    wait_idle();
+
+    phase("read one cycle behind a write to the same chunk");
+    chunk = fresh_shared(6);
+    send_write(2, chunk, 0, 512);
+    send_read(2, chunk, 0, 8);
+    chunk = fresh_shared(7);
+    send_write(2, chunk, 448, 64);
+    send_read(2, chunk, 0, 512);
+    wait_idle();
+
+    phase("error piece behind a redirect of its chunk");
+    chunk = fresh_shared(0);
+    send_write(2, chunk, 0, 448);
+    send(4'd7, 2, chunk * 512 + 3, 8);
+    send(OPCODE_READ, 2, chunk * 512 + 5, 0);
+    wait_idle();
+
+    phase("read held in the east output buffer, then a redirected write to its chunk");
+    be_hold = 1;
+    chunk = fresh_shared(1);
+    send_read(2, chunk, 0, 8);
+    send_write(2, chunk, 0, 512);
+    wait_accepted(accepted + 2);
+    start = log_valid_cycles;
+    wait_cycles(150);
+    if (log_valid_cycles != start)
+      fail("a record was offered on log_ before its redirected piece was taken on be_");
+    be_hold = 0;
+    wait_idle();
+
+    phase("five writes to different rows of one bank");
+    for (int i = 0; i < 5; i++) begin
+      chunk = rows[i] * 1024 + 8 * 5 - volume_base[2];
+      shared_used[chunk] = 1;
+      send_write(2, chunk, 0, 512);
+    end
+    wait_idle();
+    for (int i = 0; i < 5; i++)
+      check_word(0, rows[i]);
+    for (int i = 0; i < 5; i++)
+      send_write(2, rows[i] * 1024 + 8 * 5 - volume_base[2], 0, 512);
+    wait_idle();
+
+    phase("five writes to one bitmap word");
+    for (int i = 0; i < 5; i++) begin
+      chunk = 9 * 1024 + 8 * (i + 1) + 2 - volume_base[2];
+      shared_used[chunk] = 1;
+      send_write(2, chunk, 0, 512);
+    end
+    wait_idle();
+    check_word(2, 9);
+    for (int i = 0; i < 5; i++)
+      send_write(2, 9 * 1024 + 8 * (i + 1) + 2 - volume_base[2], 100, 4);
+
+    phase("writes alternating two banks within one row");
+    for (int i = 0; i < 6; i++) begin
+      chunk = 8 * 1024 + 8 * (20 + i / 2) + 4 + i % 2 - volume_base[2];
+      shared_used[chunk] = 1;
+      send_write(2, chunk, 0, 512);
+    end
+    wait_idle();
+    check_word(4, 8);
+    check_word(5, 8);
+
+    phase("write across three chunks");
+    send_write(2, 7000, 100, 412 + 512 + 412);
+    send_read(2, 7001, 0, 1024);
+    wait_idle();
+
+    phase("zero length and bad opcodes");
+    send(4'd0, 1, 5 * 512 + 7, 0);
+    send(4'd9, 1, 6 * 512, 8);
+    send(4'd15, 4, 0, 8);
+    send(OPCODE_WRITE, 4, 0, 0);
+    send(4'd2, 2, 7002 * 512, 1000);
+    finish_test();
+  endtask
+
+  // wait queue, full scoreboard and empty free list
+  task automatic run_wait_queue();
+    longint chunk;
+    longint other;
+    int unsigned base;
+    longint record_cycle;
+    logic [31:0] word;
+    logic [31:0] data;
+
+    setup();
+    phase("R4 read to a copying chunk with unrelated traffic behind it");
+    chunk = fresh_shared(0);
+    send_write(2, chunk, 0, 512 - 4 * 40);
+    wait_live(2, chunk);
+    send_read(2, chunk, 0, 8);
+    wait_accepted(accepted + 1);
+    base = pieces_taken;
+    last_bank = bank_of(2, chunk);
+    open_window();
+    for (int i = 0; i < 300; i++)
+      stream_command(READ);
+    while (window_pieces < 300 && model.live.exists(cow_model::chunk_key(2, chunk)))
+      @(posedge clk);
+    if (window_pieces < 300)
+      fail("unrelated pieces did not pass the read waiting on a copy");
+    void'(close_window("waiting_read_decisions_per_cycle"));
+    wait_idle();
+    expect_stalls(1);
+
+    phase("five pieces waiting on one chunk hold later pieces");
+    chunk = fresh_shared(1);
+    send_write(2, chunk, 0, 512 - 4 * 24);
+    wait_live(2, chunk);
+    for (int i = 0; i < 5; i++)
+      send_read(2, chunk, 8 * i, 8);
+    watched_tag = next_tag;
+    watch_tag = 1;
+    watched_tag_cycle = 0;
+    for (int i = 0; i < 40; i++)
+      send_read(7, 1000 + i, 0, 8);
+    wait_retired(2, chunk);
+    record_cycle = cycle;
+    wait_idle();
+    watch_tag = 0;
+    if (watched_tag_cycle < record_cycle)
+      fail("a piece passed the fifth waiting piece");
+    expect_stalls(5);
+
+    phase("scoreboard full");
+    log_hold = 1;
+    base = pieces_taken;
+    for (int i = 0; i < depth + 3; i++)
+      send_write(2, fresh_shared(i % 8), 0, 512);
+    for (int i = 0; i < 20; i++)
+      send_read(7, 2000 + i, 0, 8);
+    for (int i = 0; i < 3000 && pieces_taken < base + depth + 20; i++)
+      @(posedge clk);
+    if (pieces_taken != base + depth + 20)
+      fail($sformatf("%0d pieces left with the scoreboard full, expected %0d", pieces_taken - base, depth + 20));
+    reg_expect(REG_STATUS, 32'h40, 32'h40);
+    reg_expect(REG_SB_LEVEL, depth, 32'h7F);
+    reg_expect(REG_LOG_LEVEL, depth, 32'h1FF);
+    log_hold = 0;
+    wait_idle();
+    expect_stalls(3);
+
+    phase("free list empty, one word while another redirect is in flight");
+    free_auto = 0;
+    wait_cycles(4);
+    for (int i = model.free_level(); i > 0; i--)
+      send_write(2, fresh_shared(i % 8), 0, 512);
+    wait_idle();
+    reg_expect(REG_FL_LEVEL, 0, 32'h3FF);
+    reg_expect(REG_STATUS, 32'h20, 32'h20);
+    chunk = fresh_shared(2);
+    send_write(2, chunk, 0, 512);
+    send_read(2, chunk, 0, 8);
+    for (int i = 0; i < 10; i++)
+      send_read(7, 3000 + i, 0, 8);
+    wait_cycles(60);
+    if (model.outstanding != 2)
+      fail($sformatf("%0d pieces outstanding with the free list empty, expected 2", model.outstanding));
+    other = fresh_shared(4);
+    send_write(2, other, 0, 512);
+    wait_accepted(accepted + 1);
+    wait_cycles(2);
+    word = next_free_word();
+    free_queue.push_back(word);
+    for (int i = 0; i < 60 && !model.live.exists(cow_model::chunk_key(2, chunk)); i++)
+      @(posedge clk);
+    if (!model.live.exists(cow_model::chunk_key(2, chunk)))
+      fail("the waiting write did not take the refill word");
+    else if (model.live[cow_model::chunk_key(2, chunk)].new_chunk != word[28:0])
+      fail("the waiting write did not get the refill word");
+    wait_retired(2, chunk);
+    wait_cycles(40);
+    if (model.outstanding != 1)
+      fail($sformatf("%0d pieces outstanding after the first refill word, expected 1", model.outstanding));
+    free_queue.push_back(next_free_word());
+    wait_idle();
+    expect_stalls(3);
+    free_auto = 1;
+    finish_test();
+  endtask
+
+  // fills, snapshots, indirect access and error causes
+  task automatic run_fill();
+    int unsigned start;
+    longint chunk;
+    logic [63:0] entry;
+    logic [127:0] value;
+    logic [31:0] data;
+    int unsigned errors;
+
+    setup();
+    phase("error causes");
+    send(4'd2, 1, 5 * 512, 8);
+    send(4'd15, 4, 0, 8);
+    send(OPCODE_READ, 1, 6 * 512, 0);
+    send(OPCODE_WRITE, 4, 0, 0);
+    send_read(4, 3, 0, 8);
+    send_read(0, 0, 0, 8);
+    send_read(1, 2048, 0, 8);
+    send_write(3, 5, 0, 8);
+    send_read(3, 5, 0, 8);
+    send_read(1, 2047, 500, 30);
+    send_write(3, 100, 0, 1100);
+    send_read(6, 509, 0, 8);
+    send_write(6, 509, 0, 512);
+    send_write(6, 0, 0, 512);
+    send_read(6, 510, 0, 8);
+    send(4'd3, 2, 100 * 512, 0);
+    send_read(7, 262143, 500, 24);
+    wait_idle();
+    check_counters();
+
+    phase("generation table access");
+    entry = {11'd0, 19'd77, 18'd3, 8'hA5, 6'd0, 2'b11};
+    write_volume(9, entry);
+    check_volume(9);
+    reg_write(REG_GT_INDEX, 10);
+    reg_write(REG_GT_DATA_LO, 32'h1234_5601);
+    reg_write(REG_GT_DATA_HI, 32'h0000_0155);
+    reg_write(REG_GT_CMD, 32'h3);
+    model.gt[10] = 64'h0000_0155_1234_5601;
+    check_volume(10);
+    check_volume(2);
+
+    phase("indirect bitmap access");
+    value = {model.rand32(), model.rand32(), model.rand32(), model.rand32()};
+    write_word(3, 250, value);
+    check_word(3, 250);
+    value = ~value;
+    reg_write(REG_BM_DATA0, value[31:0]);
+    reg_write(REG_BM_DATA1, value[63:32]);
+    reg_write(REG_BM_DATA2, value[95:64]);
+    reg_write(REG_BM_DATA3, value[127:96]);
+    reg_write(REG_BM_CMD, 32'h3);
+    model.write_word(3, 250, value);
+    poll(REG_STATUS, 32'h8, 32'h0);
+    check_word(3, 250);
+
+    phase("FILL_CMD ignored while an indirect access waits");
+    be_hold = 1;
+    send_read(7, 3, 0, 8);
+    wait_accepted(accepted + 1);
+    wait_cycles(12);
+    reg_write(REG_BM_ADDR, {8'd250, 3'd3});
+    reg_write(REG_BM_CMD, 32'h1);
+    reg_expect(REG_STATUS, 32'h8, 32'hA);
+    reg_write(REG_FILL_FIRST, 250 * 1024);
+    reg_write(REG_FILL_COUNT, 1024);
+    reg_write(REG_FILL_CMD, 32'h1);
+    reg_expect(REG_STATUS, 32'h8, 32'hE);
+    be_hold = 0;
+    poll(REG_STATUS, 32'hC, 32'h0);
+    check_word(3, 250);
+
+    phase("BM_CMD ignored while a fill runs");
+    reg_write(REG_BM_DATA0, 32'h5A5A_0F0F);
+    fill(102400, 143360, 1, 0);
+    reg_read(REG_STATUS, data);
+    if (data[2]) begin
+      reg_write(REG_BM_ADDR, {8'd100, 3'd0});
+      reg_write(REG_BM_CMD, 32'h1);
+      reg_read(REG_STATUS, data);
+      if (data[2]) begin
+        poll(REG_STATUS, 32'hC, 32'h0);
+        reg_expect(REG_BM_DATA0, 32'h5A5A_0F0F);
+      end else
+        $display("test %s: fill ended before BM_CMD arrived, case not reached", test);
+    end else
+      $display("test %s: fill ended before STATUS was read, case not reached", test);
+    poll(REG_STATUS, 32'hC, 32'h0);
+    check_word(0, 100);
+    check_word(7, 239);
+
+    phase("DRAINED waits for the east output buffer");
+    be_hold = 1;
+    send_write(5, 7, 0, 8);
+    wait_accepted(accepted + 1);
+    wait_cycles(12);
+    reg_write(REG_CTRL, 32'h3);
+    for (int i = 0; i < 8; i++)
+      reg_expect(REG_STATUS, 32'h0, 32'h3);
+    be_hold = 0;
+    poll(REG_STATUS, 32'h2, 32'h2);
+    volume_generation[5] = 8'h06;
+    write_volume(5, volume_entry(5));
+    fill(volume_base[5], volume_size[5], 0);
+    reg_write(REG_CTRL, 32'h1);
+
+    phase("R17 snapshot during a copy");
+    send_write(5, 20, 0, 512 - 4 * 48);
+    wait_live(5, 20);
+    wait_cycles(300);
+    volume_generation[5] = 8'h07;
+    write_volume(5, volume_entry(5));
+    fill(volume_base[5], volume_size[5], 0);
+    if (!model.live.exists(cow_model::chunk_key(5, 20)))
+      fail("copy ended before the snapshot, case not reached");
+    send_write(5, 20, 0, 480);
+    send_write(5, 21, 0, 512);
+    wait_idle();
+
+    // While the fill request crosses from APB, the stream holds only pieces whose outcome the fill cannot change:
+    // reads, and redirects of volume 6 chunks whose bits share bitmap words with the filled range.
+    phase("R5 fill started under full traffic");
+    last_bank = -1;
+    for (int i = 0; i < 400; i++) begin
+      int pick = model.range(0, 99);
+      stream_command(pick < 40 ? READ : pick < 75 ? OWNED_WRITE : WHOLE_REDIRECT);
+    end
+    start = accepted + 400;
+    for (int i = 0; i < 300; i++)
+      if (i % 3 == 0)
+        send_write(6, 254 + i / 3, 0, 512);
+      else
+        send_read(7, 9000 + 8 * i + (i % 2) * 3, 0, 8);
+    owned_first = 1024;
+    for (int i = 0; i < 800; i++) begin
+      int pick = model.range(0, 99);
+      if (i % 40 == 0)
+        send_write(1, 8 * (i / 40) + model.range(0, 7), 0, 512);
+      else
+        stream_command(pick < 40 ? READ : pick < 75 ? OWNED_WRITE : WHOLE_REDIRECT);
+    end
+    wait_accepted(start, 20000);
+    fill(volume_base[1], 1024, 0);
+    if (accepted_at_fill > start + 250)
+      fail("case not reached: the fill request took longer than the stream that covers it");
+    wait_idle();
+    check_words(volume_base[1], 1024);
+
+    phase("fill of zero bits");
+    fill(volume_base[1], 0, 1);
+    check_words(volume_base[1], 8);
+
+    phase("bitmap words of the snapshot volume");
+    check_words(volume_base[5], volume_size[5]);
+    finish_test();
+  endtask
+
+  // R10, R12 and R16
+  task automatic arm_read_error(int volume, longint chunk, int after, bit [1:0] response);
+    inject_read_key = cow_model::chunk_key(volume, chunk);
+    inject_read_after = after;
+    inject_read_beat = 10;
+    inject_read_response = response;
+    read_error_cycle = 0;
+  endtask
+
+  task automatic arm_write_error(int volume, longint chunk, int after, bit [1:0] response);
+    wait_live(volume, chunk);
+    inject_write_chunk = model.live[cow_model::chunk_key(volume, chunk)].new_chunk;
+    inject_write_after = after;
+    inject_write_response = response;
+    write_error_cycle = 0;
+  endtask
+
+  // wait for COPY_ERR and check it
+  task automatic expect_copy_error(int volume, longint chunk, bit [1:0] response, bit channel);
+    logic [31:0] data;
+    longint unsigned key = cow_model::chunk_key(volume, chunk);
+    poll(REG_STATUS, 32'h10, 32'h10);
+    reg_read(REG_COPY_ERR, data);
+    if (!data[0] || data[10:9] != response || data[11] != channel || data[8:3] >= depth)
+      fail($sformatf("COPY_ERR reads %h, expected response %0d on channel %0d", data, response, channel));
+    foreach (read_bursts[i])
+      if (cow_model::chunk_key(read_bursts[i].volume, {21'd0, read_bursts[i].chunk}) == key)
+        fail("COPY_ERR valid with read data of the stopped copy still due");
+    if (model.live.exists(key)) begin
+      foreach (write_responses[i])
+        if (write_responses[i].new_chunk == model.live[key].new_chunk)
+          fail("COPY_ERR valid with a write response of the stopped copy still due");
+      model.stop_copy(key);
+    end else
+      fail($sformatf("copy error for volume %0d chunk %0d, whose redirect has not left", volume, chunk));
+  endtask
+
+  task automatic restart_copy(int volume, longint chunk);
+    model.restart_copy(cow_model::chunk_key(volume, chunk));
+    read_error_cycle = 0;
+    write_error_cycle = 0;
+    reg_write(REG_COPY_ERR_CMD, 32'h1);
+  endtask
+
+  task automatic release_copy(int volume, longint chunk);
+    model.release_copy(cow_model::chunk_key(volume, chunk));
+    read_error_cycle = 0;
+    write_error_cycle = 0;
+    reg_write(REG_COPY_ERR_CMD, 32'h2);
+  endtask
+
+  task automatic single_copy(string name);
+    real beats;
+    wait_idle();
+    copy_window_open = 1;
+    copy_beats = 0;
+    send_write(2, fresh_shared(0), 0, 512 - 4 * 64);
+    wait_idle();
+    copy_window_open = 0;
+    beats = copy_beats == 0 ? 0.0 : real'(copy_beats) / real'(copy_last - copy_first + 1);
+    $display("FIGURE %s %0.4f", name, beats);
+    if (beats < 0.98)
+      fail($sformatf("%s is %0.4f, below 0.98", name, beats));
+  endtask
+
+  task automatic run_copy_errors();
+    longint chunk;
+    longint other;
+    int unsigned copies;
+    logic [31:0] data;
+
+    setup();
+    scramble_ids = 1;
+    exokay = 1;
+    phase("R16 one copy at the stated read latency");
+    single_copy("single_copy_beats_per_cycle");
+    phase("one copy at a read latency of 100 cycles");
+    read_latency = 100;
+    single_copy("slow_memory_copy_beats_per_cycle");
+    read_latency = 40;
+
+    phase("R10 SLVERR on a read beat, then restart");
+    chunk = fresh_shared(1);
+    other = fresh_shared(2);
+    arm_read_error(2, chunk, 2, 2);
+    send_write(2, chunk, 0, 512 - 4 * 20);
+    send_write(2, other, 0, 512 - 4 * 10);
+    send_read(2, chunk, 0, 8);
+    expect_copy_error(2, chunk, 2, 0);
+    wait_retired(2, other);
+    wait_cycles(300);
+    if (model.outstanding != 1)
+      fail("the read of the stopped copy's chunk did not wait");
+    reg_expect(REG_SB_LEVEL, 1, 32'h7F);
+    reg_expect(REG_COPY_STATE, 0, 32'hFF00);
+    restart_copy(2, chunk);
+    wait_idle();
+    reg_expect(REG_COPY_ERR, 0, 32'h1);
+    reg_expect(REG_STATUS, 0, 32'h10);
+
+    phase("R10 SLVERR on a write response, then release");
+    chunk = fresh_shared(3);
+    send_write(2, chunk, 0, 512 - 4 * 10);
+    arm_write_error(2, chunk, 1, 2);
+    send_read(2, chunk, 0, 8);
+    expect_copy_error(2, chunk, 2, 1);
+    wait_cycles(200);
+    if (model.outstanding != 1)
+      fail("the read of the stopped copy's chunk did not wait");
+    release_copy(2, chunk);
+    wait_idle();
+    if (!last_record[REC_ERROR])
+      fail("released copy posted its record without the error flag");
+
+    phase("DECERR on a read beat, then release");
+    chunk = fresh_shared(4);
+    arm_read_error(2, chunk, 0, 3);
+    send_write(2, chunk, 0, 512 - 4 * 6);
+    expect_copy_error(2, chunk, 3, 0);
+    release_copy(2, chunk);
+    wait_idle();
+
+    phase("DECERR on a write response, then restart");
+    chunk = fresh_shared(5);
+    send_write(2, chunk, 0, 512 - 4 * 6);
+    arm_write_error(2, chunk, 0, 3);
+    expect_copy_error(2, chunk, 3, 1);
+    restart_copy(2, chunk);
+    wait_idle();
+
+    phase("two stopped copies");
+    chunk = fresh_shared(6);
+    other = fresh_shared(7);
+    arm_read_error(2, chunk, 1, 2);
+    send_write(2, chunk, 0, 512 - 4 * 8);
+    send_write(2, other, 0, 512 - 4 * 8);
+    arm_write_error(2, other, 2, 2);
+    poll(REG_STATUS, 32'h10, 32'h10);
+    for (int i = 0; i < 2000 && (read_error_cycle == 0 || write_error_cycle == 0); i++)
+      @(posedge clk);
+    wait_cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      reg_read(REG_COPY_ERR, data);
+      if (!data[0])
+        fail("COPY_ERR not valid with two copies stopped");
+      else if (data[11]) begin
+        expect_copy_error(2, other, 2, 1);
+        restart_copy(2, other);
+      end else begin
+        expect_copy_error(2, chunk, 2, 0);
+        release_copy(2, chunk);
+      end
+      wait_cycles(20);
+    end
+    wait_idle();
+    finish_test();
+  endtask
+
+  // R7, R8 and R9
+  task automatic main_reset(string why);
+    int unsigned pushed;
+    logic [31:0] data;
+    bit error;
+
+    phase($sformatf("rst_n asserted between edges, %s", why));
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    wait_cycles(3);
+    apb_start();
+    apb_access(1, REG_CTRL, 32'h1, data, error);
+    if (!error)
+      fail("APB write during the main reset completed without pslverr");
+    apb_start();
+    apb_access(0, REG_ID, 0, data, error);
+    if (!error)
+      fail("APB read during the main reset completed without pslverr");
+    wait_cycles(10);
+    #(period_ns * 0.3);
+    pushed = words_pushed;
+    rst_n = 1;
+    wait_cycles(5);
+    if (words_pushed == pushed)
+      fail("fl_ready did not rise as the main reset ended");
+
+    phase("registers after the main reset");
+    reg_expect(REG_CTRL, 0);
+    reg_expect(REG_STATUS, 0, 32'h5D);
+    reg_expect(REG_CNT_DECISIONS, 0);
+    reg_expect(REG_CNT_REDIRECTS, 0);
+    reg_expect(REG_CNT_COPIES, 0);
+    reg_expect(REG_CNT_ERRORS, 0);
+    reg_expect(REG_CNT_STALLS, 0);
+    reg_expect(REG_LOG_LEVEL, 0);
+    reg_expect(REG_SB_LEVEL, 0);
+    reg_expect(REG_COPY_STATE, 0);
+    reg_expect(REG_COPY_ERR, 0);
+
+    phase("rebuild after the main reset");
+    for (int volume = 0; volume < 8; volume++)
+      write_volume(volume, model.gt[volume]);
+    rebuild_bitmap();
+    free_target = 512;
+    phase("enable with a command waiting");
+    pushed = accepted;
+    open_block();
+    wait_cycles(20);
+    if (accepted == pushed && command_queue.size() > 0)
+      fail("the waiting command was not taken after ENABLE");
+  endtask
+
+  task automatic run_main_reset();
+    longint chunk;
+
+    setup();
+    phase("traffic with a copy in flight");
+    chunk = fresh_shared(0);
+    send_write(2, chunk, 0, 512 - 4 * 64);
+    command_gap_percent = 30;
+    mixed_stream(80, 50, 20);
+    for (int i = 0; i < 300; i++)
+      send_read(7, 5000 + i, 0, 8);
+    free_target = 600;
+    for (int i = 0; i < 40000 && !(write_bursts.size() > 0 && write_beat == 20); i++)
+      @(posedge clk);
+    if (write_beat != 20)
+      fail("no write burst reached its twentieth beat");
+    main_reset("a write burst 20 beats in");
+    wait_idle();
+
+    phase("write to the chunk whose copy the reset cut");
+    send_write(2, chunk, 0, 512 - 4 * 8);
+    wait_idle();
+
+    phase("pieces and records waiting");
+    command_gap_percent = 0;
+    log_hold = 1;
+    for (int i = 0; i < 4; i++)
+      send_write(2, fresh_shared(i), 0, 512);
+    wait_stream();
+    be_hold = 1;
+    for (int i = 0; i < 30; i++)
+      send_read(7, 6000 + i, 0, 8);
+    wait_cycles(30);
+    if (!be_valid || !log_valid || !cmd_valid)
+      fail("case not reached: be_, log_ and cmd_ not all waiting");
+    free_target = 600;
+    fork
+      main_reset("valid high on be_, log_, cmd_ and fl_");
+      begin
+        wait (!rst_n);
+        be_hold = 0;
+        log_hold = 0;
+      end
+    join
+    wait_idle();
+    finish_test();
+  endtask
+
+  // R11 and the register map
+  bit traffic_on = 0;
+
+  task automatic background_traffic();
+    while (traffic_on) begin
+      if (command_queue.size() < 4) begin
+        int pick = model.range(0, 99);
+        stream_command(pick < 50 ? READ : pick < 80 ? OWNED_WRITE : WHOLE_REDIRECT);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit error;
+    logic [11:0] unmapped[11] = '{12'h034, 12'h038, 12'h03C, 12'h068, 12'h06C, 12'h07C, 12'h088, 12'h0FC, 12'h100, 12'h800,
+                                  12'hFFC};
+
+    setup();
+    phase("register map");
+    reg_expect(REG_ID + 1, BLOCK_ID);
+    reg_expect(REG_ID + 3, BLOCK_ID);
+    reg_write(REG_ID, 0);
+    reg_expect(REG_ID, BLOCK_ID);
+    reg_read(REG_CONFIG, data);
+    reg_write(REG_CONFIG, 0);
+    reg_expect(REG_CONFIG, data);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_FL_LEVEL, 32'hFFFF_FFFF);
+    reg_write(REG_COPY_ERR, 32'hFFFF_FFFF);
+    reg_expect(REG_COPY_ERR, 0);
+    reg_write(REG_GT_INDEX, 32'hFFFF_FFFF);
+    reg_expect(REG_GT_INDEX, 32'hFF);
+    reg_write(REG_BM_ADDR, 32'hFFFF_FFFF);
+    reg_expect(REG_BM_ADDR, 32'h7FF);
+    reg_write(REG_FILL_FIRST, 32'hFFFF_FFFF);
+    reg_expect(REG_FILL_FIRST, 32'h3FFFF);
+    reg_write(REG_FILL_COUNT, 32'hFFFF_FFFF);
+    reg_expect(REG_FILL_COUNT, 32'h7FFFF);
+    for (int i = 0; i < 4; i++) begin
+      pattern = model.rand32();
+      reg_write(REG_BM_DATA0 + 4 * i, pattern);
+      reg_expect(REG_BM_DATA0 + 4 * i, pattern);
+    end
+    for (int i = 0; i < 2; i++) begin
+      pattern = model.rand32();
+      reg_write(REG_GT_DATA_LO + 4 * i, pattern);
+      reg_expect(REG_GT_DATA_LO + 4 * i, pattern);
+    end
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h3);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1);
+    foreach (unmapped[i]) begin
+      apb_start();
+      apb_access(0, unmapped[i], 0, data, error);
+      if (!error || data !== 0)
+        fail($sformatf("read of unmapped %h gave %h, pslverr %b", unmapped[i], data, error));
+      apb_start();
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, data, error);
+      if (!error)
+        fail($sformatf("write of unmapped %h without pslverr", unmapped[i]));
+    end
+
+    phase("counters clear on write");
+    mixed_stream(200, 50, 30);
+    send(4'd5, 1, 0, 8);
+    wait_idle();
+    check_counters();
+    reg_write(REG_CNT_DECISIONS, 32'hFFFF_FFFF);
+    reg_write(REG_CNT_REDIRECTS, 0);
+    reg_write(REG_CNT_COPIES, 0);
+    reg_write(REG_CNT_ERRORS, 1);
+    reg_write(REG_CNT_STALLS, 0);
+    model.decisions = 0;
+    model.redirects = 0;
+    model.copies = 0;
+    model.error_pieces = 0;
+    check_counters();
+    reg_expect(REG_CNT_STALLS, 0);
+
+    phase("R11 APB reset during accesses, with traffic running");
+    command_gap_percent = 20;
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+    for (int round = 0; round < 12; round++) begin
+      bit write = round % 3 == 1;
+      bit indirect = round % 3 == 2;
+      if (indirect) begin
+        be_hold = 1;
+        wait_cycles(20);
+      end
+      fork
+        begin
+          apb_start();
+          if (indirect)
+            apb_access(1, REG_BM_CMD, 32'h1, data, error);
+          else
+            apb_access(write, write ? REG_GT_DATA_HI : REG_STATUS, 32'h0BAD_0BAD, data, error);
+        end
+      join_none
+      @(posedge pclk);
+      #(1.0 + 1.7 * (round / 3));
+      presetn = 0;
+      repeat (2 + round % 2)
+        @(posedge pclk);
+      #3.0;
+      presetn = 1;
+      pattern = model.rand32();
+      apb_access(1, REG_GT_DATA_HI, pattern, data, error);
+      if (error)
+        fail("first APB write after the APB reset ended with pslverr");
+      reg_expect(REG_GT_DATA_HI, pattern);
+      if (indirect) begin
+        be_hold = 0;
+        poll(REG_STATUS, 32'h8, 32'h0);
+      end
+    end
+    traffic_on = 0;
+    wait_idle();
+    finish_test();
+  endtask
+
+  // R13: random traffic with back-pressure on every port
+  bit shadow[int];
+
+  function automatic bit will_own(int volume, longint chunk);
+    int index = (volume_base[volume] + chunk) & 32'h3FFFF;
+    return shadow.exists(index) ? shadow[index] : model.bitmap[index];
+  endfunction
+
+  function automatic void random_command(longint pools[8][$]);
+    int pick = model.range(0, 99);
+    int volume;
+    longint chunk;
+    int offset;
+    int length;
+    if (pick < 4) begin
+      send(model.chance(50) ? 4'(model.range(2, 15)) : 4'(model.range(0, 1)), model.range(0, 7), model.range(0, 3000) * 512,
+           model.chance(50) ? 0 : model.range(1, 600));
+      return;
+    end
+    volume = pick < 40 ? (model.chance(50) ? 1 : 2) : pick < 55 ? 5 : pick < 65 ? 6 : pick < 75 ? 3 : pick < 82 ? 7 : 2;
+    chunk = pools[volume][model.range(0, pools[volume].size() - 1)];
+    if (volume == 7 || volume == 3 || model.chance(40)) begin
+      offset = model.range(0, 511);
+      length = model.chance(20) ? model.range(1, 1100) : model.range(1, 512 - offset);
+      if (chunk * 512 + offset + length > volume_size[volume] * 512 + 600)
+        length = 8;
+      send(OPCODE_READ, volume, chunk * 512 + offset, length);
+      return;
+    end
+    if (!will_own(volume, chunk))
+      case (model.range(0, 2))
+        0: begin
+          offset = 0;
+          length = model.range(480, 512);
+        end
+        1: begin
+          offset = model.range(1, 32);
+          length = 512 - offset;
+        end
+        default: begin
+          offset = 0;
+          length = 512;
+        end
+      endcase
+    else begin
+      offset = model.range(0, 511);
+      length = model.range(1, 512 - offset);
+    end
+    shadow[(volume_base[volume] + chunk) & 32'h3FFFF] = 1;
+    send(OPCODE_WRITE, volume, chunk * 512 + offset, length);
+  endfunction
+
+  task automatic background_reads();
+    logic [31:0] data;
+    while (traffic_on) begin
+      reg_read(REG_FL_LEVEL, data);
+      if (data[9:0] > 512)
+        fail($sformatf("FL_LEVEL reads %0d", data[9:0]));
+      reg_read(REG_SB_LEVEL, data);
+      if (data[6:0] > depth)
+        fail($sformatf("SB_LEVEL reads %0d", data[6:0]));
+      reg_read(REG_LOG_LEVEL, data);
+      if (data[8:0] > depth)
+        fail($sformatf("LOG_LEVEL reads %0d", data[8:0]));
+      reg_read(REG_COPY_STATE, data);
+      if (data[3:0] > 4)
+        fail($sformatf("COPY_STATE reads %h", data));
+      reg_read(REG_STATUS, data);
+      check_word(3, 10);
+      repeat (20)
+        @(posedge pclk);
+    end
+  endtask
+
+  task automatic run_random();
+    longint pools[8][$];
+    int count = 500;
+
+    setup();
+    phase("random traffic with back-pressure on every port");
+    be_ready_percent = 60 + 10 * (seed % 3);
+    log_ready_percent = 50 + 15 * (seed % 3);
+    ar_ready_percent = 70;
+    aw_ready_percent = 75;
+    w_ready_percent = 80 + 5 * (seed % 3);
+    r_gap_percent = 20;
+    b_delay_max = 8;
+    free_gap_percent = 20;
+    command_gap_percent = 15;
+    exokay = 1;
+    if (seed % 3 == 0)
+      free_target = 6;
+    for (int volume = 0; volume < 8; volume++)
+      for (int i = 0; i < 24; i++)
+        pools[volume].push_back(volume == 2 ? 7100 + 3 * i : volume == 7 ? model.range(0, 200000)
+                                : model.range(0, volume_size[volume] > 0 ? volume_size[volume] - 1 : 0));
+    traffic_on = 1;
+    fork
+      background_reads();
+    join_none
+    for (int batch = 0; batch < count / 250; batch++) begin
+      for (int i = 0; i < 250; i++)
+        random_command(pools);
+      while (command_queue.size() > 0)
+        @(posedge clk);
+      phase($sformatf("snapshot of volumes 2 and 5 after batch %0d", batch));
+      fill(volume_base[2] + 7100, 80, 0);
+      fill(volume_base[5], volume_size[5], 0);
+      for (int i = 0; i < 80; i++)
+        shadow[volume_base[2] + 7100 + i] = 0;
+      for (int i = 0; i < volume_size[5]; i++)
+        shadow[volume_base[5] + i] = 0;
+    end
+    traffic_on = 0;
+    be_ready_percent = 100;
+    log_ready_percent = 100;
+    wait_idle();
+    check_words(volume_base[2] + 7100, 80);
+    finish_test();
+  endtask
+
+  // run selection and watchdog
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("latency=%d", read_latency));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    model = new(seed);
+    void'($value$plusargs("slow=%d", model.slow_limit));
+    $display("test %s: seed %0d, read latency %0d cycles", test, seed, read_latency);
+    fork
+      begin
+        wait (cycle >= watchdog_cycles);
+        fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test)
+      "workload": run_workload();
+      "streams": run_streams();
+      "ordering": run_ordering();
+      "wait_queue": run_wait_queue();
+      "fill": run_fill();
+      "copy_errors": run_copy_errors();
+      "main_reset": run_main_reset();
+      "apb_reset": run_apb_reset();
+      "random": run_random();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
