@@ -1,0 +1,271 @@
+// APB3 slave and clock crossing
+
+module cow_apb_bridge (
+  // APB domain
+  input  logic pclk,
+  input  logic prst_n,
+  input  logic [11:0] apb_paddr,
+  input  logic apb_psel,
+  input  logic apb_penable,
+  input  logic apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic apb_pready,
+  output logic [31:0] apb_prdata,
+  output logic apb_pslverr,
+
+  // main domain
+  input  logic clk,
+  input  logic rst_n,
+  output logic reg_req,
+  output logic [11:0] reg_addr,
+  output logic reg_write,
+  output logic [31:0] reg_wdata,
+  input  logic reg_ack,
+  input  logic [31:0] reg_rdata,
+  input  logic reg_slverr
+);
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_DONE
+  } apb_state_t;
+
+  typedef enum logic [1:0] {
+    MAIN_IDLE,
+    MAIN_BUSY,
+    MAIN_ACK
+  } main_state_t;
+
+  // APB side
+  apb_state_t apb_state;
+  logic request;
+  logic [11:0] request_addr;
+  logic request_write;
+  logic [31:0] request_wdata;
+  logic acknowledge_synced;
+  logic main_running_synced;
+  logic [1:0] acknowledge_low_count;
+  logic [1:0] start_count;
+  logic stale_synced;
+  logic acknowledge_clear;
+  logic pready_q;
+  logic pslverr_q;
+
+  // main side
+  main_state_t main_state;
+  logic acknowledge;
+  logic request_synced;
+  logic stale;
+  logic abandoned;
+  logic [1:0] request_low_count;
+  logic [31:0] answer_rdata;
+  logic answer_slverr;
+
+  // Synchronize the handshake and the main reset state
+  cow_sync u_acknowledge_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(acknowledge),
+    .q(acknowledge_synced)
+  );
+
+  cow_sync u_main_running_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(rst_n),
+    .q(main_running_synced)
+  );
+
+  cow_sync u_stale_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(stale),
+    .q(stale_synced)
+  );
+
+  cow_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_synced)
+  );
+
+  // Count acknowledge-low samples on the APB side.
+  // The synchronizer reads 0 while it refills after a reset, so only the
+  // third low sample in a row proves that the acknowledge is really low.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      acknowledge_low_count <= 2'd0;
+    end else if (acknowledge_synced) begin
+      acknowledge_low_count <= 2'd0;
+    end else if (!acknowledge_clear) begin
+      acknowledge_low_count <= acknowledge_low_count + 2'd1;
+    end
+  end
+
+  assign acknowledge_clear = acknowledge_low_count == 2'd3;
+
+  // Count edges since the access was seen.
+  // The main reset state is judged two edges after the access starts, when
+  // the synchronizer shows the state at its start, so an access just after
+  // a release goes through and one during a reset fails.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      start_count <= 2'd0;
+    end else if (apb_state != APB_IDLE || !apb_psel) begin
+      start_count <= 2'd0;
+    end else if (start_count != 2'd2) begin
+      start_count <= start_count + 2'd1;
+    end
+  end
+
+  // Run the APB access
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      apb_state <= APB_IDLE;
+      request <= 1'b0;
+      request_addr <= 12'd0;
+      request_write <= 1'b0;
+      request_wdata <= 32'd0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      apb_prdata <= 32'd0;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (apb_psel && start_count == 2'd2 && !main_running_synced) begin
+            apb_prdata <= 32'd0;
+            pslverr_q <= 1'b1;
+            pready_q <= 1'b1;
+            apb_state <= APB_DONE;
+          end else if (apb_psel && start_count == 2'd2 && acknowledge_clear && !stale_synced) begin
+            request_addr <= apb_paddr;
+            request_write <= apb_pwrite;
+            request_wdata <= apb_pwdata;
+            request <= 1'b1;
+            apb_state <= APB_WAIT;
+          end
+        end
+        APB_WAIT: begin
+          if (acknowledge_synced) begin
+            apb_prdata <= answer_rdata;
+            pslverr_q <= answer_slverr;
+            pready_q <= 1'b1;
+            request <= 1'b0;
+            apb_state <= APB_DONE;
+          end else if (!main_running_synced) begin
+            apb_prdata <= 32'd0;
+            pslverr_q <= 1'b1;
+            pready_q <= 1'b1;
+            request <= 1'b0;
+            apb_state <= APB_DONE;
+          end
+        end
+        default: begin
+          pready_q <= 1'b0;
+          pslverr_q <= 1'b0;
+          apb_state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Drop the answer at once in an APB reset
+  assign apb_pready = pready_q & prst_n;
+  assign apb_pslverr = pslverr_q & prst_n;
+
+  // Hold requests that were already up at a main reset as stale.
+  // They are answered with an error and no access until the request has
+  // been seen low, so an access cut by a main reset never takes effect.
+  // The APB side starts no request while this is set, so a late stale
+  // answer cannot complete a new access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b1;
+      request_low_count <= 2'd0;
+    end else if (request_synced) begin
+      request_low_count <= 2'd0;
+    end else if (request_low_count == 2'd3) begin
+      stale <= 1'b0;
+    end else begin
+      request_low_count <= request_low_count + 2'd1;
+    end
+  end
+
+  // Serve the request in the main domain.
+  // A request that falls before its answer was abandoned by an APB reset,
+  // so the access is finished without an acknowledge that a later request
+  // could mistake for its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_state <= MAIN_IDLE;
+      acknowledge <= 1'b0;
+      reg_req <= 1'b0;
+      reg_addr <= 12'd0;
+      reg_write <= 1'b0;
+      reg_wdata <= 32'd0;
+      answer_rdata <= 32'd0;
+      answer_slverr <= 1'b0;
+      abandoned <= 1'b0;
+    end else begin
+      case (main_state)
+        MAIN_IDLE: begin
+          abandoned <= 1'b0;
+          if (request_synced && !stale) begin
+            reg_addr <= request_addr;
+            reg_write <= request_write;
+            reg_wdata <= request_wdata;
+            reg_req <= 1'b1;
+            main_state <= MAIN_BUSY;
+          end else if (request_synced) begin
+            answer_rdata <= 32'd0;
+            answer_slverr <= 1'b1;
+            acknowledge <= 1'b1;
+            main_state <= MAIN_ACK;
+          end
+        end
+        MAIN_BUSY: begin
+          reg_req <= 1'b0;
+          if (!request_synced) begin
+            abandoned <= 1'b1;
+          end
+          if (reg_ack && (abandoned || !request_synced)) begin
+            main_state <= MAIN_IDLE;
+          end else if (reg_ack) begin
+            answer_rdata <= reg_rdata;
+            answer_slverr <= reg_slverr;
+            acknowledge <= 1'b1;
+            main_state <= MAIN_ACK;
+          end
+        end
+        default: begin
+          if (!request_synced) begin
+            acknowledge <= 1'b0;
+            main_state <= MAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Check the handshake
+  property request_held;
+    @(posedge pclk) disable iff (!prst_n)
+      request && !acknowledge_synced && main_running_synced |=> request;
+  endproperty
+  assert property (request_held);
+
+  property request_data_stable;
+    @(posedge pclk) disable iff (!prst_n)
+      request |=> $stable(request_addr) && $stable(request_wdata) && $stable(request_write);
+  endproperty
+  assert property (request_data_stable);
+
+  property pready_in_access;
+    @(posedge pclk) disable iff (!prst_n)
+      pready_q |-> apb_psel && apb_penable;
+  endproperty
+  assert property (pready_in_access);
+
+endmodule
