@@ -18,6 +18,7 @@ package cow_pkg;
   localparam int WAIT_PLACES = 4;
   localparam int FREE_LIST_WORDS = 512;
   localparam int LOG_WORDS = 128;
+  localparam int EAST_PLACES = 6;
 
   // command fields
   localparam int CMD_LBA_LSB = 0;
@@ -38,6 +39,16 @@ package cow_pkg;
   localparam int PIECE_CAUSE_MSB = 96;
   localparam int PIECE_FIRST = 97;
   localparam int PIECE_LAST = 98;
+  localparam int PIECE_BITS = 99;
+
+  // piece with its lookup results, carried from edge 2 to edge 5
+  localparam int BUNDLE_GENERATION_LSB = 99;
+  localparam int BUNDLE_GENERATION_MSB = 106;
+  localparam int BUNDLE_INDEX_LSB = 107;
+  localparam int BUNDLE_INDEX_MSB = 124;
+  localparam int BUNDLE_SEQUENCE_LSB = 125;
+  localparam int BUNDLE_SEQUENCE_MSB = 128;
+  localparam int BUNDLE_BITS = 129;
 
   // opcodes
   localparam logic [3:0] OPCODE_READ = 4'd0;
@@ -78,6 +89,12 @@ package cow_pkg;
   localparam logic [1:0] AXI_BURST_INCR = 2'd1;
   localparam int BLOCK_BEATS = 64;
   localparam int CHUNK_BLOCKS = 128;
+  localparam int AXI_ID_BITS = 4;
+  localparam int AXI_ADDR_BITS = 48;
+  localparam int AXI_DATA_BITS = 256;
+  localparam int AXI_STRB_BITS = 32;
+  localparam int BLOCK_OFFSET_BITS = 11;
+  localparam int STAGING_BUFFERS = 4;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
