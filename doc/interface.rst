@@ -566,8 +566,12 @@ Remap log
 A redirect's record is pushed into the log when its redirected piece has
 been taken on ``be_`` and its copy, if it has one, has completed. Records
 leave on ``log_`` in the order in which they were pushed, one per cycle
-while ``log_ready`` is high. The log cannot overflow, because every record
-belongs to a live scoreboard entry.
+while ``log_ready`` is high and the log memory is empty. Three records
+wait in flip-flops ahead of the memory, so a ``log_ready`` stall of one
+cycle costs nothing. After a longer stall under a push every cycle, the
+single-port memory must take every push, and records leave at about one
+every two cycles until pushes pause. The log cannot overflow, because
+every record belongs to a live scoreboard entry.
 
 A scoreboard entry retires in the cycle after its record is taken on
 ``log_``. Until then, every piece to its volume and chunk waits.
@@ -584,10 +588,14 @@ each free chunk once.
 Order and contention
 --------------------
 
-Pieces of one command leave on ``be_`` in order. Pieces to one volume and
-chunk leave on ``be_`` in the order in which their commands arrived, and
-the order between pieces to different chunks is free. The testbench must
-check order per volume and chunk, and must not check it between chunks.
+Pieces to one volume and chunk leave on ``be_`` in the order in which
+their commands arrived. The order between pieces to different chunks is
+free, also between pieces of one command, because a piece that waits is
+passed by the pieces behind it. Pieces of a command that nothing holds
+leave in order. The back-end reassembles a command by its ``tag`` with the
+``first`` and ``last`` flags and the pieces' ``lba`` and ``length``. The
+testbench must check order per volume and chunk, and must not check it
+between chunks.
 
 Without contention the first piece of a command is valid on ``be_valid``
 six cycles after the cycle in which the command was taken, and every further
@@ -733,7 +741,8 @@ Fields not listed read as 0.
      - ``COPY_STATE``
      - RO
      - 0
-     - 3:0 busy contexts, 15:8 jobs waiting for a context
+     - 3:0 number of busy contexts (0 to 4), 15:8 jobs waiting for a
+       context
    * - 0x020
      - ``CNT_DECISIONS``
      - RW
@@ -842,7 +851,13 @@ Writing both ``READ`` and ``WRITE`` in ``GT_CMD`` or ``BM_CMD`` performs the
 write. A ``BM_CMD`` while ``BM_BUSY`` or ``FILL_BUSY`` is set is ignored, and
 so is a ``FILL_CMD`` while ``BM_BUSY`` is set.
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. A counter counts an event one cycle after
+it happens. When a clearing write and an event meet in one cycle, the
+clear wins and the event is not counted.
+
+``COPY_ERR_CMD`` acts on the context that ``COPY_ERR`` shows when the
+write arrives. With both bits set, only ``RELEASE`` acts. A write while
+``COPY_ERR.VALID`` is 0 has no effect.
 
 Resets
 ------
