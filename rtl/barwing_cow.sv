@@ -112,7 +112,6 @@ module barwing_cow
   logic [VOLUME_BITS-1:0] next_volume;
   logic s1_valid;
   logic [PIECE_BITS-1:0] s1_piece;
-  logic [BUNDLE_SEQUENCE_MSB-BUNDLE_SEQUENCE_LSB:0] s1_sequence;
   logic s1_advance;
 
   // lookup
@@ -278,7 +277,6 @@ module barwing_cow
     .next_volume(next_volume),
     .s1_valid(s1_valid),
     .s1_piece(s1_piece),
-    .s1_sequence(s1_sequence),
     .idle(splitter_idle)
   );
 
@@ -291,7 +289,6 @@ module barwing_cow
     .next_volume(next_volume),
     .s1_valid(s1_valid),
     .s1_piece(s1_piece),
-    .s1_sequence(s1_sequence),
     .s1_advance(s1_advance),
     .gt_steal(gt_steal),
     .s2_leave(s2_leave),
@@ -317,8 +314,6 @@ module barwing_cow
     .s1_volume(s1_piece[CMD_VOLUME_MSB:CMD_VOLUME_LSB]),
     .s1_chunk(s1_piece[SECTOR_BITS +: CHUNK_BITS]),
     .s1_chunk_high(|s1_piece[CMD_LBA_MSB:SECTOR_BITS + CHUNK_BITS]),
-    .s1_first(s1_piece[PIECE_FIRST]),
-    .s1_sequence(s1_sequence),
     .s1_advance(s1_advance),
     .s2_valid(s2_valid),
     .s2_write(s2_write),

@@ -140,7 +140,7 @@ module cow_decide
   end
 
   // decide
-  // A write released from the wait queue holds its own entry and word. A
+  // A redirect released from the wait queue holds its own entry and word. A
   // write admitted while resources were plentiful is sure to find them.
   assign s4_error = s4_bundle[PIECE_ERROR];
   assign s4_potential = s4_valid & s4_write & ~s4_error & ~owned;

@@ -13,7 +13,6 @@ module cow_lookup
   input  logic [VOLUME_BITS-1:0] next_volume,
   input  logic s1_valid,
   input  logic [PIECE_BITS-1:0] s1_piece,
-  input  logic [BUNDLE_SEQUENCE_MSB-BUNDLE_SEQUENCE_LSB:0] s1_sequence,
   input  logic s1_advance,
   output logic gt_steal,
 
@@ -149,7 +148,7 @@ module cow_lookup
     piece = s1_piece;
     piece[PIECE_ERROR] = cause != CAUSE_NONE;
     piece[PIECE_CAUSE_MSB:PIECE_CAUSE_LSB] = cause;
-    bundle = {s1_sequence, index, entry_generation, piece};
+    bundle = {index, entry_generation, piece};
   end
 
   // register the piece at edge 2

@@ -46,9 +46,7 @@ package cow_pkg;
   localparam int BUNDLE_GENERATION_MSB = 106;
   localparam int BUNDLE_INDEX_LSB = 107;
   localparam int BUNDLE_INDEX_MSB = 124;
-  localparam int BUNDLE_SEQUENCE_LSB = 125;
-  localparam int BUNDLE_SEQUENCE_MSB = 128;
-  localparam int BUNDLE_BITS = 129;
+  localparam int BUNDLE_BITS = 125;
 
   // opcodes
   localparam logic [3:0] OPCODE_READ = 4'd0;

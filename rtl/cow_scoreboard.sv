@@ -3,8 +3,7 @@
 module cow_scoreboard
   import cow_pkg::*;
 #(
-  parameter int DEPTH = 32,
-  localparam int SEQUENCE_BITS = BUNDLE_SEQUENCE_MSB - BUNDLE_SEQUENCE_LSB + 1
+  parameter int DEPTH = 32
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -15,8 +14,6 @@ module cow_scoreboard
   input  logic [VOLUME_BITS-1:0] s1_volume,
   input  logic [CHUNK_BITS-1:0] s1_chunk,
   input  logic s1_chunk_high,
-  input  logic s1_first,
-  input  logic [SEQUENCE_BITS-1:0] s1_sequence,
   output logic s1_advance,
 
   // piece at edge 2
@@ -189,10 +186,10 @@ module cow_scoreboard
   // wait queue
   logic [PLACES-1:0] queue_valid;
   logic [PLACES-1:0] queue_write;
+  logic [PLACES-1:0] queue_redirect;
   logic [BUNDLE_BITS-1:0] queue_bundle [PLACES];
   logic [DEPTH-1:0] queue_hit [PLACES];
   logic [PLACES-1:0] queue_match [PLACES];
-  logic [PLACES-1:0] queue_chunk_match [PLACES];
   logic [PLACES-1:0] queue_pending3;
   logic [PLACES-1:0] queue_pending4;
   logic [PLACES-1:0] queue_older [PLACES];
@@ -203,7 +200,6 @@ module cow_scoreboard
   // piece at edge 2
   logic [DEPTH-1:0] s2_hit;
   logic [PLACES-1:0] s2_match;
-  logic [PLACES-1:0] s2_chunk_match;
   logic s2_pending3;
   logic s2_pending4;
 
@@ -230,16 +226,6 @@ module cow_scoreboard
   logic [CHUNK_BITS-1:0] queue_chunk [PLACES];
   logic [PLACES-1:0] queue_chunk_high;
   logic [2:0] queue_bank [PLACES];
-  logic [SEQUENCE_BITS-1:0] queue_sequence [PLACES];
-  logic [SEQUENCE_BITS-1:0] s2_sequence;
-  logic [SEQUENCE_BITS-1:0] s3_sequence;
-  logic [SEQUENCE_BITS-1:0] s4_sequence;
-  logic s2_first;
-  logic s1_same_s2;
-  logic s1_same_s4;
-  logic [PLACES-1:0] s1_same_queue;
-  logic s2_same_s4;
-  logic s2_follows;
 
   // decisions
   logic [PLACES-1:0] queue_ready;
@@ -263,20 +249,18 @@ module cow_scoreboard
   logic [PLACES-1:0] match_fold;
   logic [DEPTH-1:0] s2_hit_next;
   logic [PLACES-1:0] s2_match_next;
-  logic [PLACES-1:0] s2_chunk_match_next;
   logic s2_pending3_next;
   logic s2_pending4_next;
   logic [DEPTH-1:0] s2_held_hit;
   logic [PLACES-1:0] s2_held_match;
-  logic [PLACES-1:0] s2_held_chunk_match;
   logic s2_held_pending3;
   logic [DEPTH-1:0] queue_hit_next [PLACES];
   logic [PLACES-1:0] queue_match_next [PLACES];
-  logic [PLACES-1:0] queue_chunk_match_next [PLACES];
   logic [PLACES-1:0] queue_pending3_next;
   logic [PLACES-1:0] queue_pending4_next;
   logic [PLACES-1:0] queue_valid_next;
   logic [PLACES-1:0] queue_write_next;
+  logic [PLACES-1:0] queue_redirect_next;
 
   // stall count
   logic [2:0] stall_pending;
@@ -294,10 +278,6 @@ module cow_scoreboard
   assign s4_volume = s4_bundle[CMD_VOLUME_MSB:CMD_VOLUME_LSB];
   assign s4_chunk = s4_bundle[CHUNK_LSB +: CHUNK_BITS];
   assign s4_chunk_high = |s4_bundle[CMD_LBA_MSB:HIGH_LSB];
-  assign s2_sequence = s2_bundle[BUNDLE_SEQUENCE_MSB:BUNDLE_SEQUENCE_LSB];
-  assign s3_sequence = s3_bundle[BUNDLE_SEQUENCE_MSB:BUNDLE_SEQUENCE_LSB];
-  assign s4_sequence = s4_bundle[BUNDLE_SEQUENCE_MSB:BUNDLE_SEQUENCE_LSB];
-  assign s2_first = s2_bundle[PIECE_FIRST];
 
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
@@ -305,7 +285,6 @@ module cow_scoreboard
       queue_chunk[i] = queue_bundle[i][CHUNK_LSB +: CHUNK_BITS];
       queue_chunk_high[i] = |queue_bundle[i][CMD_LBA_MSB:HIGH_LSB];
       queue_bank[i] = queue_bundle[i][BUNDLE_INDEX_LSB +: 3];
-      queue_sequence[i] = queue_bundle[i][BUNDLE_SEQUENCE_MSB:BUNDLE_SEQUENCE_LSB];
     end
   end
 
@@ -329,21 +308,6 @@ module cow_scoreboard
       & (s3_volume == s1_volume) & (s3_chunk == s1_chunk);
     s1_match_s4 = s4_valid & ~s4_chunk_high & ~s1_chunk_high
       & (s4_volume == s1_volume) & (s4_chunk == s1_chunk);
-  end
-
-  // find earlier pieces of the same command
-  // A later piece of a command goes to another chunk, but must still leave
-  // after the pieces before it, so it waits behind them as if it matched.
-  always_comb begin
-    for (int i = 0; i < PLACES; i++) begin
-      s1_same_queue[i] = queue_valid[i] & ~s1_first & (queue_sequence[i] == s1_sequence);
-    end
-    s1_same_s2 = s2_valid & ~s1_first & (s2_sequence == s1_sequence);
-    s1_same_s4 = s4_valid & ~s1_first & (s4_sequence == s1_sequence);
-    s2_same_s4 = s4_valid & ~s2_first & (s4_sequence == s2_sequence);
-    s2_follows = ~s2_first
-      & ((s3_valid & s3_holds_place & (s3_sequence == s2_sequence))
-        | (s4_valid & s4_holds_place & s4_potential & (s4_sequence == s2_sequence)));
   end
 
   // count resources
@@ -396,7 +360,7 @@ module cow_scoreboard
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
       queue_ready[i] = queue_valid[i] & ~|queue_hit[i] & ~|queue_match[i] & ~queue_pending3[i] & ~queue_pending4[i];
-      queue_waiter[i] = queue_ready[i] & queue_write[i];
+      queue_waiter[i] = queue_ready[i] & queue_redirect[i];
     end
     waiter_any = |queue_waiter;
     for (int i = 0; i < PLACES; i++) begin
@@ -415,11 +379,14 @@ module cow_scoreboard
   assign release_allowed = avail_one;
 
   // release the oldest waiting piece that may read now
+  // Only a redirect that waited for a free slot or word is released with
+  // them reserved. A write that waited on its chunk is released without them
+  // and holds a wait place instead, so it can wait again at edge 5.
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
       release_can[i] = release_candidate[i] & credit_ok
         & ~(queue_write[i] & s3_read & (s3_bank == queue_bank[i]))
-        & (~queue_write[i] | (release_allowed & oldest_waiter[i]));
+        & (~queue_redirect[i] | (release_allowed & oldest_waiter[i]));
     end
     for (int i = 0; i < PLACES; i++) begin
       release_onehot[i] = release_can[i];
@@ -438,7 +405,7 @@ module cow_scoreboard
   // or wait, so the younger piece waits behind it either way. A write in
   // edge 3 to the same chunk is not resolved yet and holds the piece.
   assign s2_must_wait = |s2_hit | |s2_match | (s2_pending4 & s4_potential);
-  assign s2_hold = s2_pending3 | s2_follows | (s2_write & s3_read & (s3_bank == s2_bank));
+  assign s2_hold = s2_pending3 | (s2_write & s3_read & (s3_bank == s2_bank));
   assign s2_wait = s2_valid & ~s2_hold & s2_must_wait & place_free;
   assign s2_read = s2_valid & ~s2_hold & ~s2_must_wait & credit_ok & ~release_pending
     & (~s2_write | plentiful | place_free);
@@ -456,8 +423,8 @@ module cow_scoreboard
       if (release_onehot[i]) begin
         read_slot_write = queue_write[i];
         read_slot_bundle = queue_bundle[i];
-        read_slot_reserved = queue_write[i];
-        read_slot_holds_place = 1'b0;
+        read_slot_reserved = queue_redirect[i];
+        read_slot_holds_place = queue_write[i] & ~queue_redirect[i];
       end
     end
   end
@@ -488,19 +455,15 @@ module cow_scoreboard
   // update the piece held at edge 2, also when it moves to the queue
   always_comb begin
     s2_held_hit = (s2_hit & ~retire_mask) | (s2_pending4 ? hit_fold : '0);
-    s2_held_match = (s2_match & ~release_onehot) | (s2_pending4 | s2_same_s4 ? match_fold : '0);
-    s2_held_chunk_match = (s2_chunk_match & ~release_onehot) | (s2_pending4 ? match_fold : '0);
-    s2_held_pending3 = |(s2_chunk_match & release_write);
+    s2_held_match = (s2_match & ~release_onehot) | (s2_pending4 ? match_fold : '0);
+    s2_held_pending3 = |(s2_match & release_write);
   end
 
   // load the piece from edge 1 or keep the one at edge 2
   always_comb begin
     if (s1_advance) begin
       s2_hit_next = s1_entry_hit | (s1_match_s4 ? hit_fold : '0);
-      s2_match_next = ((s1_queue_hit | s1_same_queue) & ~release_onehot)
-        | ((s1_match_s2 | s1_same_s2) & s2_wait ? s2_place : '0)
-        | (s1_match_s4 | s1_same_s4 ? match_fold : '0);
-      s2_chunk_match_next = (s1_queue_hit & ~release_onehot)
+      s2_match_next = (s1_queue_hit & ~release_onehot)
         | (s1_match_s2 & s2_wait ? s2_place : '0)
         | (s1_match_s4 ? match_fold : '0);
       s2_pending3_next = (s1_match_s2 & s2_read & s2_write & ~s2_bundle[PIECE_ERROR])
@@ -509,7 +472,6 @@ module cow_scoreboard
     end else begin
       s2_hit_next = s2_held_hit;
       s2_match_next = s2_held_match;
-      s2_chunk_match_next = s2_held_chunk_match;
       s2_pending3_next = s2_held_pending3;
       s2_pending4_next = s2_pending3;
     end
@@ -522,26 +484,26 @@ module cow_scoreboard
     for (int i = 0; i < PLACES; i++) begin
       queue_valid_next[i] = queue_valid[i] & ~release_onehot[i];
       queue_write_next[i] = queue_write[i];
+      queue_redirect_next[i] = queue_redirect[i];
       queue_hit_next[i] = (queue_hit[i] & ~retire_mask) | (queue_pending4[i] ? hit_fold : '0);
-      queue_match_next[i] = queue_match[i] & ~release_onehot;
-      queue_chunk_match_next[i] = queue_chunk_match[i] & ~release_onehot;
-      queue_pending3_next[i] = |(queue_chunk_match[i] & release_write);
+      queue_match_next[i] = (queue_match[i] & ~release_onehot) | (queue_pending4[i] ? match_fold : '0);
+      queue_pending3_next[i] = |(queue_match[i] & release_write);
       queue_pending4_next[i] = queue_pending3[i];
       if (wait_valid & s4_place[i]) begin
         queue_valid_next[i] = 1'b1;
         queue_write_next[i] = 1'b1;
+        queue_redirect_next[i] = 1'b1;
         queue_hit_next[i] = '0;
         queue_match_next[i] = '0;
-        queue_chunk_match_next[i] = '0;
         queue_pending3_next[i] = 1'b0;
         queue_pending4_next[i] = 1'b0;
       end
       if (s2_wait & s2_place[i]) begin
         queue_valid_next[i] = 1'b1;
         queue_write_next[i] = s2_write;
+        queue_redirect_next[i] = 1'b0;
         queue_hit_next[i] = s2_held_hit;
         queue_match_next[i] = s2_held_match;
-        queue_chunk_match_next[i] = s2_held_chunk_match;
         queue_pending3_next[i] = s2_held_pending3;
         queue_pending4_next[i] = s2_pending3;
       end
@@ -556,7 +518,7 @@ module cow_scoreboard
     for (int i = 0; i < PLACES; i++) begin
       release_candidate_next[i] = queue_valid[i] & ~release_onehot[i] & ~queue_pending3[i] & ~queue_pending4[i]
         & ~|(queue_hit[i] & ~retire_mask) & ~|queue_match[i]
-        & (~queue_write[i] | avail_one);
+        & (~queue_redirect[i] | avail_one);
     end
   end
 
@@ -564,11 +526,11 @@ module cow_scoreboard
     if (!rst_n) begin
       s2_hit <= '0;
       s2_match <= '0;
-      s2_chunk_match <= '0;
       s2_pending3 <= 1'b0;
       s2_pending4 <= 1'b0;
       queue_valid <= '0;
       queue_write <= '0;
+      queue_redirect <= '0;
       queue_pending3 <= '0;
       queue_pending4 <= '0;
       release_candidate <= '0;
@@ -576,17 +538,16 @@ module cow_scoreboard
       for (int i = 0; i < PLACES; i++) begin
         queue_hit[i] <= '0;
         queue_match[i] <= '0;
-        queue_chunk_match[i] <= '0;
         queue_older[i] <= '0;
       end
     end else begin
       s2_hit <= s2_hit_next;
       s2_match <= s2_match_next;
-      s2_chunk_match <= s2_chunk_match_next;
       s2_pending3 <= s2_pending3_next;
       s2_pending4 <= s2_pending4_next;
       queue_valid <= queue_valid_next;
       queue_write <= queue_write_next;
+      queue_redirect <= queue_redirect_next;
       queue_pending3 <= queue_pending3_next;
       queue_pending4 <= queue_pending4_next;
       release_candidate <= release_candidate_next;
@@ -594,7 +555,6 @@ module cow_scoreboard
       for (int i = 0; i < PLACES; i++) begin
         queue_hit[i] <= queue_hit_next[i];
         queue_match[i] <= queue_match_next[i];
-        queue_chunk_match[i] <= queue_chunk_match_next[i];
       end
       // keep the arrival order: a new piece is younger than every other
       for (int i = 0; i < PLACES; i++) begin
@@ -1001,10 +961,8 @@ module cow_scoreboard
         assert (free_at_least[n] == ((7'(DEPTH) - live_count - 7'(retire_last)) >= 7'(n)))
           else $error("free entry flags lost track");
       end
-      for (int i = 0; i < PLACES; i++) begin
-        assert (!(queue_pending4[i] & wait_valid))
-          else $error("released write at edge 4 went back to the wait queue");
-      end
+      assert (!(wait_valid & s4_reserved))
+        else $error("reserved write at edge 4 went back to the wait queue");
       assert ((order_write - order_retire) <= (SLOT_BITS+1)'(DEPTH))
         else $error("remap log holds more records than live entries");
       assert (!(pop_taken & (order_push == order_retire)))

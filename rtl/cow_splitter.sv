@@ -22,7 +22,6 @@ module cow_splitter
   output logic [VOLUME_BITS-1:0] next_volume,
   output logic s1_valid,
   output logic [PIECE_BITS-1:0] s1_piece,
-  output logic [BUNDLE_SEQUENCE_MSB-BUNDLE_SEQUENCE_LSB:0] s1_sequence,
   output logic idle
 );
 
@@ -55,7 +54,6 @@ module cow_splitter
   logic piece_last;
   logic [PIECE_BITS-1:0] piece;
   logic busy_fits;
-  logic [BUNDLE_SEQUENCE_MSB-BUNDLE_SEQUENCE_LSB:0] command_sequence;
   logic gated_clk_piece;
   logic piece_gate_enable;
 
@@ -157,19 +155,8 @@ module cow_splitter
   always_ff @(posedge gated_clk_piece) begin
     if (!rst_n) begin
       s1_piece <= '0;
-      s1_sequence <= '0;
     end else if (s1_load) begin
       s1_piece <= piece;
-      s1_sequence <= command_sequence;
-    end
-  end
-
-  // number the commands so that the pieces of one command keep their order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_sequence <= '0;
-    end else if (s1_load & piece_last) begin
-      command_sequence <= command_sequence + 1'b1;
     end
   end
 
