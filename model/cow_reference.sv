@@ -329,7 +329,25 @@ package cow_reference;
         fail($sformatf("unexpected piece on be_: %h", data));
         return 0;
       end
-      piece = by_tag[tag].pop_front();
+      // pick the oldest piece of the tag that may leave now
+      // Pieces of one command to different chunks may pass one another when one of them waits.
+      begin
+        int pick = 0;
+        for (int i = 0; i < by_tag[tag].size(); i++) begin
+          logic [127:0] candidate_mask = '1;
+          if (by_tag[tag][i].redirect)
+            candidate_mask[CMD_LBA_MSB:CMD_LBA_LSB] = '0;
+          if ((data & candidate_mask) === (by_tag[tag][i].data & candidate_mask)
+              && order[by_tag[tag][i].key].size() > 0
+              && order[by_tag[tag][i].key][0] == by_tag[tag][i].serial
+              && !live.exists(by_tag[tag][i].key)) begin
+            pick = i;
+            break;
+          end
+        end
+        piece = by_tag[tag][pick];
+        by_tag[tag].delete(pick);
+      end
       if (by_tag[tag].size() == 0)
         by_tag.delete(tag);
       outstanding--;
