@@ -3,7 +3,7 @@
 module barwing_cow
   import cow_pkg::*;
 #(
-  parameter int SCOREBOARD_DEPTH = 32
+  parameter int SCOREBOARD_DEPTH = 29
 ) (
   // clocks and resets
   input  logic clk,
