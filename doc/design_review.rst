@@ -7,10 +7,15 @@ budgets were computed again. Each row below is a case in which the plan
 failed or was shown to be at risk, with the fix that the Barwing-COW
 specification now carries and the run that covers it. No requirement was
 eased. Rows R20 to R23 come from a second review of the plan, and their
-fixes are stated in the Barwing-COW interface specification.
+fixes are stated in the Barwing-COW interface specification. Rows R24 to R27
+are counterexamples that the pipeline model found beyond that review, and
+rows R28 and R29 come from the RTL and its testbench runs. Their fixes are
+described in the Barwing-COW specification, sections Pipeline, Wait queue,
+Free list and remap log, and Protocol models.
 
-Runs named ``+test=NAME`` are runs of the testbench. The others are steps of
-the flow or of sign-off.
+Runs named ``+test=NAME`` are runs of the testbench, each with
+``+seed=1`` unless seeds are given. The others are steps of the flow or of
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +33,18 @@ the flow or of sign-off.
        waits, so only two decisions are made in three cycles.
      - A one-word write-back buffer for each bank, written in the bank's
        next free cycle and covered by the read bypass.
-     - ``+test=banks``, with ``chunk_decisions_per_cycle`` at least 0.98.
-       Pipeline model.
+     - ``+test=streams``, with ``alternating_redirect_decisions_per_cycle``
+       at least 0.98. Pipeline model.
    * - R2
      - serious
      - Two writes to one chunk a cycle apart. If the first owns its chunk,
        the second waits for an entry that never comes and the block hangs.
        If the first redirects, the second is released before the insert,
        sees the bit set by bypass and writes the snapshot's chunk in place.
-     - A match with a write in edges 2 to 5 is pending on that write and
-       becomes a hit only if the write redirects. A waiting piece is
-       compared every cycle, a retiring entry is masked, and a released
-       piece reads the bitmap again.
+     - A match with a write in the lookup is pending on that write and
+       becomes a wait only if the write redirects or waits. A waiting piece
+       keeps dependency vectors whose entry bits clear when the entry
+       retires, and a released write reads its bank again.
      - Pipeline model. ``+test=ordering``.
    * - R3
      - serious
@@ -47,7 +52,8 @@ the flow or of sign-off.
        matches the write two ahead of it and stalls, so at most 0.5
        decisions are made per cycle.
      - As R2. Only a match with a redirect holds a piece.
-     - ``+test=banks``, with the figure at least 0.98.
+     - ``+test=streams``, with ``alternating_owned_decisions_per_cycle`` at
+       least 0.98.
    * - R4
      - serious
      - A read to a chunk whose copy runs for about 8,000 cycles, or a full
@@ -56,7 +62,7 @@ the flow or of sign-off.
      - A wait queue of four places for pieces that wait on an entry, a full
        scoreboard or an empty free list. Order is kept per chunk and is free
        between chunks.
-     - ``+test=waits``.
+     - ``+test=wait_queue``.
    * - R5
      - serious
      - The fill engine waits for an empty pipeline while ``cmd_ready``
@@ -72,8 +78,9 @@ the flow or of sign-off.
      - The single-port log cannot take and give a record in one cycle.
        After one cycle of ``log_ready`` low, whole-chunk redirect streams
        run at 0.5 per cycle.
-     - Two records in flip-flops pass the log macro while it is empty.
-     - ``+test=log``.
+     - Three records in flip-flops ahead of the log macro. A push goes
+       around the macro while it holds nothing older.
+     - ``+test=streams``, with ``log_ready`` low one cycle in twelve.
    * - R7
      - serious
      - A main reset during a copy leaves the ownership bit set with no
@@ -100,8 +107,8 @@ the flow or of sign-off.
        same.
      - Each ready and valid output of the ``clk`` domain is gated by the
        reset synchronizer's output, which falls at once.
-     - ``+test=main_reset`` and ``+test=apb_reset``, which assert each reset
-       between edges with valid high.
+     - ``+test=main_reset``, which asserts ``rst_n`` between edges with
+       valid high on ``be_``, ``log_``, ``cmd_`` and ``fl_``.
    * - R10
      - serious
      - A copy burst answered with SLVERR or DECERR counts as complete, the
@@ -125,7 +132,8 @@ the flow or of sign-off.
        beats of different IDs, the staging pool fills one buffer at a time,
        and the read channel deadlocks.
      - All copy reads and writes use ID 0.
-     - ``+test=workload``, with the AXI slave checking IDs in all runs.
+     - ``+test=copy_errors``, whose slave returns random IDs. The AXI slave
+       checks IDs in all runs.
    * - R13
      - serious
      - On sending ports the incoming ready goes straight into a flip-flop,
@@ -134,7 +142,7 @@ the flow or of sign-off.
      - On a sending port the incoming ready drives the load enables of a
        two-entry output buffer. A one-word push buffer stands in front of
        the free list.
-     - ``+test=workload`` figures. ``+test=backpressure``.
+     - ``+test=workload`` figures. ``+test=random`` with seeds 1, 2 and 3.
    * - R14
      - moderate
      - The output budgets were read as if the clock insertion came out of
@@ -161,13 +169,14 @@ the flow or of sign-off.
      - The interface specification states the assumption, and the
        testbench states its latency.
      - ``+test=workload``, with ``copy_beats_per_cycle`` at least 0.98 at
-       the stated latency.
+       the stated latency. ``+test=copy_errors`` at latencies of 40 and 100
+       cycles.
    * - R17
      - moderate
      - The record is built when the copy completes, after a snapshot may
        have changed the volume's generation.
      - Each entry keeps the generation read at lookup.
-     - ``+test=snapshot``.
+     - ``+test=fill``, with two snapshots during a copy.
    * - R18
      - moderate
      - The SRAM inputs need about 25 ps more hold at the fast corner than a
@@ -191,7 +200,8 @@ the flow or of sign-off.
        holds no data yet.
      - The record is pushed only after the redirected piece has left on
        ``be_``. The back-end resolves each in-place piece when it takes it.
-     - ``+test=ordering`` and ``+test=backpressure``. Message model.
+     - ``+test=ordering``, with a read held in the east output ahead of a
+       redirect of its chunk. Message model.
    * - R21
      - serious
      - Firmware takes a snapshot while an in-place write to a chunk still
@@ -201,7 +211,8 @@ the flow or of sign-off.
      - The fill also waits for an empty east output buffer, and firmware
        confirms with the back-end that every write it has taken is complete
        before it starts the fill.
-     - ``+test=snapshot``. Message model.
+     - ``+test=fill``, with ``DRAINED`` waiting for the east output.
+       Message model.
    * - R22
      - serious
      - A redirect released from the wait queue loses the freed scoreboard
@@ -210,13 +221,77 @@ the flow or of sign-off.
      - A scoreboard entry and a free-list word are reserved for a waiting
        redirect at its release, oldest first and ahead of new pieces. The
        queue keeps arrival order.
-     - ``+test=waits``. Pipeline model.
+     - ``+test=wait_queue``, with an empty free list and a younger redirect
+       competing for the refill word. Pipeline model.
    * - R23
      - serious
      - Consecutive pieces to one bitmap bank keep the bank busy, so its
        single write-back buffer is overwritten and an ownership bit is
        lost. A read one cycle behind a write to its chunk reaches its stall
        decision before the write's pending match has resolved.
-     - A piece is held for one cycle before its bank read when the piece
-       ahead of it read the same bank.
-     - ``+test=banks`` and ``+test=ordering``. Pipeline model.
+     - A write is held for one cycle before its bank read when the piece
+       ahead of it read the same bank. Any piece is held at edge 2 while a
+       write to its chunk is at edge 3.
+     - ``+test=ordering``, with five writes to rows of one bank, and
+       ``+test=streams``, with runs of pieces to one bank. Pipeline model.
+   * - R24
+     - serious
+     - A ``be_`` stall holds a write at edge 5 while a write to another row
+       of its bank reads the bank. The two decisions on the bank come
+       closer together than their reads, a read in the next cycle blocks the
+       first write-back, and the second redirect overwrites the buffer. An
+       ownership bit is lost despite the same-bank hold.
+     - No stage after the bank read stalls. The east output has six places,
+       and a piece enters edge 3 only while edges 3 to 5 and the east output
+       hold fewer than six pieces, so a ``be_`` stall holds pieces at
+       edge 2.
+     - Pipeline model only. No testbench case reproduces it yet.
+   * - R25
+     - serious
+     - Only writes are compared at edge 1. An older read of a chunk enters
+       the wait queue at edge 5 behind a redirect, and a younger read whose
+       hit the entry's retire has cleared goes on and leaves first.
+     - Reads never wait at edge 5, so an older read in edges 3 to 5 always
+       leaves first. A read that enters the queue gives the piece behind it
+       a match on its queue place.
+     - Pipeline model only. No testbench case reproduces it yet.
+   * - R26
+     - serious
+     - A younger piece with a hit enters the wait queue at edge 3, one cycle
+       before an older piece of its chunk enters at edge 5, and leaves
+       first.
+     - A piece behind an unresolved write at edge 3 is held at edge 2.
+       Behind a write at edge 4 it enters the queue in the same cycle as the
+       write and is recorded as younger.
+     - Pipeline model only. No testbench case reproduces it yet.
+   * - R27
+     - serious
+     - The free list is empty and the wait queue is full of redirects that
+       hold reservations. A redirect at edge 5 finds no free word and no
+       queue place, holds edges 3 to 5, and the waiting redirects can never
+       reach their bank read. The block deadlocks.
+     - Edge 5 never stalls. A write reserves a wait place at edge 3 when
+       fewer than five slots or words are free beyond the reservations, and
+       a redirect released with its reservation always redirects.
+     - Pipeline model only. No testbench case reproduces it yet.
+   * - R28
+     - serious
+     - A four-bit sequence tag kept the pieces of each command in order. It
+       aliased after sixteen commands, so unrelated pieces were held behind
+       a read waiting on a copy, the wait queue filled and traffic stopped.
+       Found by ``+test=wait_queue``.
+     - The tag is removed. Order is kept per volume and chunk only, as
+       specified, and pieces of one command to different chunks may pass
+       one another.
+     - ``+test=wait_queue``, with unrelated traffic passing a read that
+       waits on a copy.
+   * - R29
+     - moderate
+     - After a ``log_ready`` stall of two or more cycles under a push in
+       every cycle, the single-port log memory must take every push, and
+       records leave at about one every two cycles until pushes pause.
+     - None. It is a limit of the single-port log memory, stated in the
+       Barwing-COW interface specification, section Remap log.
+     - ``+test=streams`` covers one-cycle stalls only, which cost nothing.
+       The random runs have longer stalls, but their drain rate is not
+       measured.

@@ -581,8 +581,7 @@ Free list
 
 Firmware pushes physical chunk numbers on ``fl_``. The free list holds 512
 words and leaves them in the order pushed. ``fl_ready`` is low while the list
-is full, during the main reset, and for at most one cycle after a word
-arrives while its bank is busy. Words are not checked, so firmware must push
+is full and during the main reset. Words are not checked, so firmware must push
 each free chunk once.
 
 Order and contention
@@ -621,9 +620,11 @@ piece one cycle after the one before. The requirement is at most eight.
        lookup that leaves in place
      - Never enters the wait queue. The same-bank rule still applies.
    * - Two pieces in a row to one bitmap bank
-     - The second is held one cycle before its bank read, so the bank's
-       write-back is never lost. Decisions run at one per cycle only while
-       consecutive pieces fall in different banks.
+     - Only writes read a bank. A write directly behind a write to the same
+       bank is held one cycle before its bank read, so the bank's
+       write-back is never lost. Writes run at one per cycle while
+       consecutive writes fall in different banks, and reads at one per
+       cycle in any bank.
    * - Two pieces to one bitmap word (same bank and row)
      - The later one sees every bit that the earlier one set.
    * - A redirect when the scoreboard is full or the free list is empty
@@ -637,7 +638,8 @@ piece one cycle after the one before. The requirement is at most eight.
    * - A piece that finds an older piece to its chunk waiting
      - Waits behind it.
    * - ``fl_`` push while the list is read
-     - Both happen. The word waits at most one cycle in a push buffer.
+     - Both happen in the same cycle. The word waits at most one cycle in a
+       push buffer, and ``fl_ready`` stays high.
    * - Several records ready
      - Pushed one per cycle in the order their conditions were met.
    * - Several copy jobs waiting for a context

@@ -50,11 +50,13 @@ cells appear nowhere else in the RTL.
      - Decision for each piece, redirected piece, remap record and bitmap
        write-back
    * - ``cow_free_list``
-     - Free-chunk FIFO in two banks, north refill port
+     - Free-chunk FIFO in two banks with a three-word head, north refill
+       port
    * - ``cow_remap_log``
-     - Record FIFO, north drain port
+     - Record FIFO with three head records, north drain port
    * - ``cow_cmd_out``
-     - Two-entry output buffer on the east command port
+     - Six-place east output, a four-entry queue ahead of a two-entry
+       output buffer
    * - ``cow_copy_engine``
      - Four copy contexts, AXI4 read and write channels, sector skipping
    * - ``cow_staging``
@@ -80,68 +82,87 @@ first piece.
    * - Edge
      - Stage
    * - 0
-     - ``cow_cmd_in`` captures the command.
+     - ``cow_cmd_in`` captures the command in its two-entry skid buffer.
+       ``cmd_ready`` comes from a register.
    * - 1
-     - ``cow_splitter`` registers the first piece. The generation table is
-       read with the volume as its address. In the following cycle the
-       piece's volume and chunk are compared with all scoreboard entries,
-       the pieces in the wait queue and the writes in edges 2 to 5.
+     - ``cow_splitter`` registers the first piece, and the generation table
+       is read with the piece's volume as its address. A piece held at
+       edge 1 keeps its entry in a saved register. In the following cycle
+       the piece goes through the overlap compare, and its bounds, write
+       permission, error cause and bitmap index are computed from the
+       entry.
    * - 2
-     - ``cow_lookup`` registers the table entry, checks bounds and write
-       permission and computes the bitmap index. The overlap result is
-       registered.
+     - ``cow_lookup`` registers the piece with its cause, index, generation
+       and dependency state. In the following cycle the scoreboard decides
+       whether the piece is held at edge 2, moves to the wait queue or
+       takes the bank-read slot.
    * - 3
-     - A piece whose hit holds moves to the wait queue. Any other piece
-       reads its bitmap bank, after a hold of one cycle if the piece ahead
-       of it read the same bank.
+     - The piece in the bank-read slot reads its bitmap bank if it is a
+       write without an error. Reads and error pieces pass without a bank
+       access. In the following cycle each bank selects the bit beside its
+       pins, with the bypass from its write-back buffer, and an 8:1 choice
+       picks the piece's bank.
    * - 4
-     - The ownership bit is selected, with the bypass from the bank's
-       write-back buffer, and registered.
+     - The ownership bit and the bank word are registered. In the following
+       cycle ``cow_decide`` decides whether the piece is a read, goes in
+       place, redirects or waits for a scoreboard slot or a free-list word.
    * - 5
-     - ``cow_decide`` decides. A redirect pops the free list, loads its
-       bank's write-back buffer and inserts its scoreboard entry. The
-       outgoing piece is registered.
+     - The outgoing piece is registered. A redirect pops the free list,
+       inserts its scoreboard entry and loads its bank's write-back buffer.
    * - 6
-     - The piece stands in the east output buffer and is valid on
-       ``be_valid``.
+     - The piece stands in the east output, and ``be_valid`` is high.
 
 The first piece is therefore valid six cycles after the command was taken,
 against the eight that the requirements allow. The two spare cycles are kept
 for register stages that placed timing may ask for. If a stage is added
-between edges 1 and 5, the overlap check must also compare against the
-write in that stage.
+between edges 1 and 5, the overlap check must also compare against the piece
+in that stage.
 
-While consecutive pieces fall in different bitmap banks, the pipeline makes
+The east output has six places, a four-entry queue ahead of the two-entry
+output buffer of ``cow_cmd_out``. A piece enters edge 3 only while edges 3
+to 5 and the east output together hold fewer than six pieces. No stage after
+the bank read ever stalls, so a stall on ``be_`` holds pieces at edge 2 and
+before, and two decisions on one bank stay as far apart as their bank reads.
+The write-back of the bitmap depends on this (see Bitmap read-modify-write).
+
+While consecutive writes fall in different bitmap banks, the pipeline makes
 one decision per cycle, whatever the mix of reads, owned writes and
-redirects. Consecutive chunks of one command fall in consecutive banks.
+redirects. Reads never use a bank, so reads to one bank also run at one per
+cycle, while writes to one bank run at one every two cycles. Consecutive
+chunks of one command fall in consecutive banks. A generation-table access
+from the registers takes the table port for one edge, and the splitter waits
+for that cycle.
 
 Overlap check
 ~~~~~~~~~~~~~
 
-The overlap check takes two cycles. The compare runs in the cycle after
-edge 1, and its result is registered at edge 2. The stall acts in the next
-cycle, so a piece with a hit goes to the wait queue at edge 3 instead of
-reading its bank. An entry covers its whole chunk, because the copy writes
-the sectors that the redirected write does not, so a hit is an equal volume
-and chunk.
+The overlap check takes two cycles. In the cycle after edge 1 the piece is
+compared with every scoreboard entry, every wait-queue place, the pieces at
+edges 2 and 4 and the write at edge 3. The result is registered at edge 2 as
+the piece's dependency state, which names the matching entries, the matching
+queue places and the pending matches. The scoreboard acts on it in the cycle
+after edge 2, so a piece with a dependency enters the wait queue at edge 3
+instead of reading its bank. An entry covers its whole chunk, because the
+copy writes the sectors that the redirected write does not, so a hit is an
+equal volume and chunk.
 
-A write in edges 2 to 5 has no entry yet. A match with such a write is
-pending on it. It becomes a hit on the write's entry if the write
-redirects, and it clears if the write leaves in place. The write's
-ownership bit, registered at edge 4, tells which. A read or owned write to
-the same chunk as an older in-place write therefore goes on without
-waiting.
+A write in the lookup has no entry yet, so a match with it stays pending
+until the write is decided. The piece is held at edge 2 while a write to its
+chunk is at edge 3, because that write's ownership bit is not yet known. Once
+the write is at edge 4, its bit is known. If the bit is clear, the write will
+redirect or wait for resources, and the younger piece enters the wait queue
+in the same cycle, recorded as younger than the write. If the bit is set,
+the write leaves in place and the match clears, so a read or owned write
+behind an in-place write to its chunk goes on without waiting.
 
-A piece directly behind a write to its chunk would reach edge 3 before that
-write's bit is known. The two pieces use the same bank, so the same-bank
-hold at edge 3 delays the younger piece by one cycle, and its pending match
-has resolved when it acts.
+Reads never wait at edge 5, so an older read in edges 3 to 5 always leaves
+before a younger piece of its chunk. A read that enters the wait queue gives
+the pieces behind it a match on its queue place.
 
-A waiting piece is compared with the entries again in each cycle. An entry
-that retires in the compare cycle is masked, so the piece is released in
-that cycle. A released piece reads its bitmap bank again before its
-decision, because the entry that held it has set the bit or a fill may have
-cleared it.
+Two more rules hold a piece at edge 2 for one cycle. A write is held when
+the piece at edge 3 read the same bank, which is the same-bank hold. A piece
+released from the wait queue takes the bank-read slot ahead of new pieces,
+and the piece at edge 2 is held for that cycle.
 
 Bitmap read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,26 +171,26 @@ The bitmap index is the volume's bitmap base plus the piece's chunk number,
 modulo 2\ :sup:`18`. Its split into bank, row and bit is given in the
 Barwing-COW interface specification, section Ownership bitmap. A bank word
 is 128 bits and is always written whole, so each change of a bit is a
-read-modify-write.
+read-modify-write. Only writes without an error read a bank.
 
 A redirect reads its bank word at edge 3 and loads the word, with its bit
 set, into the bank's one-word write-back buffer at edge 5. The buffer writes
-the bank in the next cycle in which the bank is not read. Because two reads
-of one bank are at least two cycles apart, such a cycle always comes before
-the buffer is loaded again, so no read waits for a write-back and no
-write-back is overwritten. Without the same-bank hold, a run of pieces to
-one bank would keep the bank busy and a waiting write-back would be
-overwritten, losing an ownership bit.
+the bank in the next cycle in which the bank is not read. The same-bank hold
+keeps two reads of one bank at least two cycles apart, and because no stage
+after the bank read stalls, the loads of the buffer are as far apart as the
+reads. A read can therefore delay a write-back by one cycle at most, and the
+buffer always drains before it is loaded again. An assertion in the RTL
+flags a buffer that is overwritten before it has drained.
 
 At edge 4 the ownership bit is the bit just read, ORed with the same bit of
 the bank's write-back buffer when the buffer holds the same row. Bits are
 only set between fills, so the OR gives the current bit. A piece to the
 chunk of a redirect that is still in edges 4 and 5 does not depend on this
-select, because its pending match sends it to the wait queue. When a
-redirect loads the write-back buffer at edge 5, its word is ORed with the
-buffer's word if that holds the same row. The buffer keeps its word for this
-merge after it has drained, until a fill or indirect write changes the bank.
-A word read before an earlier write-back reached the bank therefore never
+select, because its dependency sends it to the wait queue. When a redirect
+loads the write-back buffer at edge 5, its word is ORed with the buffer's
+word if that holds the same row. The buffer keeps its word for this merge
+after it has drained, until a fill or indirect write changes the bank. A
+word read before an earlier write-back reached the bank therefore never
 clears the earlier bit when it is written back whole.
 
 The bit select, bypass and write-back logic of each bank sits in the
@@ -178,12 +199,15 @@ cross the array.
 
 The fill engine and the indirect bitmap access in ``cow_regs`` use the
 banks only while the command path is drained. The request drops
-``cmd_ready`` at once, and the banks are taken when the input buffer, the
-splitter, the wait queue, edges 1 to 5 and the east output buffer are
-empty. The firmware steps are given in the Barwing-COW interface
-specification, section Bitmap fill and indirect access. The east output
-buffer is included so that a copy started after a snapshot cannot read an
-old chunk before an earlier in-place write to it has left the block.
+``cmd_ready`` at once. The banks are taken when the input buffer, the
+splitter, edges 1 to 5, the wait queue, the write-back buffers and the east
+output are empty and no command is being accepted. The register file trusts
+this state only from the fourth cycle of its hold, so a command taken while
+``cmd_ready`` was falling cannot slip past. The firmware steps are given in
+the Barwing-COW interface specification, section Bitmap fill and indirect
+access. The east output is included so that a copy started after a snapshot
+cannot read an old chunk before an earlier in-place write to it has left
+the block.
 
 Scoreboard
 ----------
@@ -206,66 +230,102 @@ together.
 Wait queue
 ~~~~~~~~~~
 
-A piece that must wait moves into the wait queue at edge 3. It waits on a
-live entry of its chunk, on an older waiting piece of its chunk, or, as a
-redirect, on a full scoreboard or an empty free list. The queue has four
-places and keeps the pieces in arrival order. The rules at the ports are
-given in the Barwing-COW interface specification, section Order and
-contention. Inside the block they work as follows.
+A piece that must wait on its chunk moves into the wait queue at edge 3. A
+redirect that finds no free scoreboard slot or free-list word at its
+decision moves in at edge 5. The queue has four places and records the
+arrival order. A waiting piece is not compared with every entry again.
+Instead it keeps dependency vectors of the entries that match it, the older
+queue places of its chunk and the released pieces of its chunk still at
+edges 3 and 4. An entry's bit clears when the entry retires and is set when
+a matching write inserts its entry. A piece may leave when its vectors are
+empty. The rules at the ports are given in the Barwing-COW interface
+specification, section Order and contention. Inside the block they work as
+follows.
 
-* Later pieces that match nothing pass the waiting pieces, so order is kept
-  per chunk and is free between chunks.
+* Order is kept per volume and chunk only. Later pieces that match nothing
+  pass the waiting pieces, and pieces of one command to different chunks
+  may pass one another when one of them waits.
 * A piece that matches a waiting piece of its chunk waits behind it.
-* A fifth piece that must wait holds the pipeline at edge 3, and
-  ``cmd_ready`` falls once the input buffer is full.
-* When a scoreboard entry frees or a free-list word arrives, it is reserved
-  for the oldest waiting redirect that needs it, before any new piece can
-  take it. A redirect is released only when it holds both a slot and a word.
-  It then cannot be starved by younger pieces or fall behind a younger read
-  of its chunk.
-* A released piece rejoins the pipeline at the bank read ahead of new
-  pieces. The same-bank hold applies to it as to any other piece.
+* A piece that must wait while all four places are taken is held at edge 2,
+  and ``cmd_ready`` falls once the input buffer is full.
+* A write reserves a wait place at edge 3 when fewer than five scoreboard
+  slots or fewer than five free-list words are free beyond those reserved.
+  A redirect that finds no slot or word at edge 5 then always has a place,
+  and edge 5 never stalls.
+* The oldest waiting redirect gets the next free slot and word. A new
+  redirect goes ahead of it only while at least two slots and two words
+  are free beyond the reservations, so a waiting redirect is never starved.
+* A redirect that entered the queue at edge 5 for lack of a slot or word is
+  released only when a slot and a word are free beyond those already
+  reserved, and carries that reservation to its decision, where it always
+  redirects. A write that waited on its own chunk is released without a
+  reservation. It holds a wait place instead, so that it can wait again at
+  edge 5.
+* A released piece takes the bank-read slot ahead of new pieces, and the
+  same-bank hold applies to it as to any other piece.
 
 Copy engine and staging
 -----------------------
 
-The copy engine has four contexts. A copy handles the 128 blocks of its
-chunk in ascending order and leaves out each block whose four sectors the
-redirected write covers. For each other block it reads one 64-beat burst
-from the old chunk through the volume window and writes one 64-beat burst to
-the new chunk through the physical window, with the strobes cleared on beats
-of covered sectors. Burst shape, addresses and strobes are given in the
-Barwing-COW interface specification, section Copy.
+The copy engine has four contexts, each in a clock-gated group of its own.
+A copy handles the 128 blocks of its chunk in ascending order. The context
+computes the range of blocks whose four sectors the redirected write covers
+and steps over it. For each other block it reads one 64-beat burst from the
+old chunk through the volume window and writes one 64-beat burst to the new
+chunk through the physical window. The covered-sector mask of the block
+travels with each burst and clears the write strobes of covered sectors.
+Burst shape, addresses and strobes are given in the Barwing-COW interface
+specification, section Copy.
 
 Every burst uses AXI ID 0, so read data returns in order and one staging
-buffer fills at a time. The four staging macros form one pool of 2 KiB
-buffers, not one buffer per context, so a single copy can stream one
-beat per cycle. At most four read bursts are outstanding.
+buffer fills at a time. The four staging macros form one pool of four 2 KiB
+slots, not one buffer per context, so a single copy can stream one beat per
+cycle. Slots are allocated and freed in order. A slot is allocated when its
+read burst is issued and freed when its last beat has been read out, so at
+most four read bursts are outstanding. The contexts take turns to issue read
+bursts, at most one every two cycles. Because every burst has a slot before
+it starts, ``axi_rready`` and ``axi_bready`` stay high after reset. On the
+write side a staging read passes a one-hot bank select into a three-place
+output buffer with three credits, and ``axi_wready`` drives only the load
+enable of the output register.
 
-At one beat per cycle a buffer must turn over every 256 cycles (four
-buffers of 64 beats). It spends 64 cycles filling and 64 draining, which
-leaves 128 cycles for the read latency and the block's few cycles of
-address and data pipeline. The full copy rate therefore holds while the AXI
-slave answers a read burst within 120 cycles. A copy completes when all its
-read beats and write responses have arrived with OKAY. Error handling is
-given in the Barwing-COW interface specification, section Copy errors.
+At one beat per cycle a slot must turn over every 256 cycles (four slots of
+64 beats). It spends 64 cycles filling and 64 draining, which leaves 128
+cycles for the read latency and the block's few cycles of address and data
+pipeline. The full copy rate therefore holds while the AXI slave answers a
+read burst within 120 cycles. A copy completes when all its read beats and
+write responses have arrived with OKAY. Error handling is given in the
+Barwing-COW interface specification, section Copy errors.
 
 Free list and remap log
 -----------------------
 
 The free list holds 512 physical chunk numbers in two 256x32 banks that
-alternate by entry. The words at its head are read ahead into flip-flops,
-so redirects in consecutive cycles each find a word. A refill word that
-needs the bank being read goes into a one-word push buffer and is written in
-the next cycle, so ``fl_ready`` falls for at most one cycle.
+alternate by entry. Bit 0 of the entry picks the bank and bits 8 to 1 the
+row. A refill word passes an input register and then goes straight into a
+three-word head in flip-flops when the banks hold nothing older, or into the
+banks otherwise. The head sustains a pop every cycle. A word whose bank is
+being read goes into a one-word push buffer and is written in the next
+cycle. Reads alternate banks, so the push buffer always drains in one cycle
+and never drops ``fl_ready``.
 
-The remap log is one 128x64 macro with two records in flip-flops that pass
-it while it is empty, so records leave at one per cycle while ``log_ready``
-is high. A record is pushed when its redirected piece has been taken on
-``be_`` and its copy, if it has one, has completed. Waiting for ``be_``
-keeps the record behind the older in-place pieces of its chunk. A record
-belongs to a live entry, so the log holds no more records than the
-scoreboard has entries (at most 48) and cannot overflow.
+A record is pushed into the remap log when its redirected piece has been
+taken on ``be_`` and its copy, if it has one, has completed. Waiting for
+``be_`` keeps the record behind the older in-place pieces of its chunk. The
+scoreboard reads the heads of its record and copy-job orders one cycle
+ahead, which adds two to three cycles to the record path but still lets
+records leave one per cycle. A record belongs to a live entry, so the log
+holds no more records than the scoreboard has entries (at most 48) and
+cannot overflow.
+
+The log is one 128x64 macro behind three head records in flip-flops. A push
+goes around the macro only while the macro holds nothing older, and the
+third head record lets the macro drain at one record per cycle. A
+``log_ready`` stall of one cycle therefore costs nothing. After a stall of
+two or more cycles under a push in every cycle, the single-port macro must
+take every push, and records leave at about one every two cycles until the
+pushes pause. This is a limit of the single-port log memory, and the
+Barwing-COW interface specification states it in section Remap log.
 
 Memories
 --------
@@ -735,82 +795,301 @@ self-checking testbench is written from the interface specification by an
 engineer other than the RTL's author. It drives the ports, models the
 back-end, the AXI slave, the log consumer and firmware, and checks each
 piece, record and AXI transfer against the model. It checks order only per
-volume and chunk. Its AXI slave is reset with ``rst_n``, uses the read
-latency that the run states, and flags a beat that belongs to no burst.
+volume and chunk, and takes the pieces of one command in any order across
+chunks. Its AXI slave is reset with ``rst_n``, uses the read latency that
+the run states, checks that every AXI ID is 0 and flags a beat that belongs
+to no burst.
 
-Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS``.
+Each run is selected by its plusargs and ends with ``BENCH PASS`` or
+``BENCH FAIL``. Throughput figures are printed as ``FIGURE`` lines and
+checked against the limit given in the Barwing-COW interface specification,
+section Throughput figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 60 22
+   :widths: 26 56 18
 
    * - Run
-     - What it does
+     - What it covers
      - Review findings
-   * - ``workload``
+   * - ``+test=workload +seed=1``
      - Commands and copies at full rate, then an idle phase. Prints
        ``chunk_decisions_per_cycle`` and ``copy_beats_per_cycle`` over the
-       steady phase, both at least 0.98, and marks the busy and idle windows
-       for power
-     - R12, R13, R16
-   * - ``banks``
-     - Redirect streams alternating two banks, owned writes alternating two
-       banks, runs of pieces to one bank
-     - R1, R3, R23
-   * - ``ordering``
-     - Back-to-back writes to one owned and one shared chunk, a read one
-       cycle behind a write to its chunk, an in-place read ahead of a
-       whole-chunk redirect with ``be_ready`` low
+       steady phase and marks the busy and idle windows for power.
+     - R13, R16
+   * - ``+test=streams +seed=1``
+     - Redirects alternating banks 0 and 1, owned writes alternating two
+       banks, reads behind owned writes to the same chunks, whole-chunk
+       redirects with ``log_ready`` low one cycle in twelve, and runs of
+       pieces to one bank. Each stream but the last prints its decision rate.
+     - R1, R3, R6, R23, R29
+   * - ``+test=ordering +seed=1``
+     - Latency of an isolated read and of a redirect, back-to-back writes
+       to one owned and to one shared chunk, a read one cycle behind a write
+       to its chunk, error pieces behind a redirect, a read held in the east
+       output ahead of a redirect of its chunk, five writes to rows of one
+       bank, five writes to one bitmap word, writes alternating two banks in
+       one row, a write across three chunks, zero lengths and bad opcodes.
      - R2, R20, R23
-   * - ``waits``
-     - A read to a copying chunk with unrelated traffic behind it, a full
-       scoreboard, an empty free list, younger redirects competing for freed
-       resources, a fifth waiting piece
-     - R4, R22
-   * - ``fill``
-     - A fill started under full traffic, then every word of its range read
-       back
-     - R5
-   * - ``log``
-     - Whole-chunk redirect streams with ``log_ready`` stalls
-     - R6
-   * - ``main_reset``
-     - ``rst_n`` in mid-copy and mid-burst and between clock edges with
-       valid high, a command in the first cycle after the reset and after
-       ``ENABLE``
+   * - ``+test=wait_queue +seed=1``
+     - A read waiting on a copy with unrelated traffic passing it, five
+       waiting pieces holding later pieces, a full scoreboard, an empty free
+       list with a younger redirect competing for the refill word, and the
+       exact count in ``CNT_STALLS``.
+     - R4, R22, R28
+   * - ``+test=fill +seed=1``
+     - All five error causes, including a bitmap index that wraps past
+       2\ :sup:`18` - 1, generation-table and indirect bitmap access,
+       ``FILL_CMD`` ignored while an indirect access waits, ``DRAINED``
+       waiting for the east output, two snapshots during a copy, and a fill
+       under full traffic with every word of its range read back.
+     - R5, R17, R21
+   * - ``+test=copy_errors +seed=1``
+     - One copy at read latencies of 40 and 100 cycles, SLVERR and DECERR
+       on R and on B followed by ``RESTART`` or ``RELEASE``, the error
+       record, two stopped copies, and a slave that returns random IDs,
+       random ``rlast`` and EXOKAY.
+     - R10, R12, R16
+   * - ``+test=main_reset +seed=1``
+     - ``rst_n`` asserted between edges 20 beats into a write burst and
+       again with ``be_``, ``log_``, ``cmd_`` and ``fl_`` all waiting, APB
+       accesses during the reset, reset values, the bitmap rebuild and a
+       waiting command taken after ``ENABLE``.
      - R7, R8, R9
-   * - ``apb_reset``
-     - ``presetn`` during an indirect access and between clock edges, an
-       access in the first cycle after it
-     - R9, R11
-   * - ``copy_errors``
-     - SLVERR and DECERR on R and on B, then ``RESTART`` and ``RELEASE``
-     - R10
-   * - ``backpressure``
-     - Random ready on all ports
-     - R13, R20
-   * - ``random``
-     - Random commands, refills and log stalls against the model
-     - all
-   * - ``snapshot``
-     - A snapshot during a copy, and an in-place write held in the east
-       output buffer across a snapshot before a redirect copies its chunk
-     - R17, R21
+   * - ``+test=apb_reset +seed=1``
+     - The register map, masks, writes to read-only registers, unmapped
+       addresses and counter clearing, then twelve ``presetn`` resets at
+       varied phases under traffic, each followed by an access in the first
+       cycle after it.
+     - R11
+   * - ``+test=random +seed=1``
+     - Random commands against the model with back-pressure on every port,
+       colliding chunks, snapshots under traffic and register reads in the
+       background.
+     - R13
+   * - ``+test=random +seed=2``
+     - As seed 1, with other ready rates.
+     - R13
+   * - ``+test=random +seed=3``
+     - As seed 1, with the free list kept short.
+     - R13
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The ownership, redirect, copy and retire rules are model-checked in Murphi
-before their RTL is written, at the smallest size at which requests collide.
-The message model covers the pipeline, scoreboard, copy engine, log and
-firmware as messages, with two volumes, two chunks and one copy context, and
-treats an unexpected message as an error. The pipeline model covers edges 1
-to 5 cycle by cycle, with the scoreboard, the wait queue, the write-back
-buffers, the bypass and only the stalls that this plan states. Both check
-ownership, data, order and deadlock. They leave out sector ranges, copy
-data beats, the APB crossing and the counters. ``make model`` runs them
-outside CI. What they find and what their writer had to decide will be added
-to this section, and each counterexample becomes a test case.
+Two Murphi models check the ordering rules at the smallest size at which
+requests collide. The message model follows a piece from the command port
+through the scoreboard, the copy engine, the remap log and the back-end's
+chunk map, with firmware refilling the free list and taking a snapshot. A
+message that its receiver does not expect in its state is an error. The
+pipeline model follows edges 1 to 5 cycle by cycle, with the scoreboard,
+the pending matches, the wait queue, the bitmap banks with their write-back
+buffers and bypass, the same-bank hold and the reservations. Both check
+ownership, data, order per chunk and deadlock. ``make model`` runs them
+outside CI, each under a limit of five minutes, and ``make model-faults``
+turns each fix off in turn and passes only when its counterexample appears.
+
+.. list-table:: Sizes and run times
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Message model
+     - Pipeline model
+   * - Volumes and chunks
+     - 2 volumes of one chunk each
+     - 1 volume of 4 chunks. Chunks 0 and 2 share a word of bank 0, chunk 3
+       is on the other row of bank 0 and chunk 1 is in bank 1.
+   * - Commands or pieces
+     - 3 commands (whole-chunk read, write of either half, whole-chunk
+       write)
+     - 4 pieces
+   * - Bitmap
+     - One bit for each chunk
+     - 2 banks of 2 rows of 2 bits
+   * - Scoreboard
+     - 2 entries
+     - 2 entries
+   * - Copy contexts
+     - 1
+     - None. An entry may retire in any cycle after its insert.
+   * - Wait queue
+     - 2 places
+     - 3 places, 2 for the wait-credit case
+   * - Output buffer and log
+     - 2 places each
+     - Reduced to whether edge 5 may move
+   * - Free list
+     - 2 words, 3 fresh chunks pushed in all
+     - 2 words
+   * - Snapshots and copy errors
+     - 1 snapshot and 1 copy error followed by a restart
+     - None
+   * - States
+     - 1,677,158
+     - 3,314,002
+   * - Run time with four threads
+     - 35 s, and about 20 s to generate and compile
+     - 183 s, and about 20 s to generate and compile
+
+The models leave out the splitter, commands of more than one chunk, error
+pieces, the generation table and the generation in the record. A copy is
+one read and one write of the other half of the chunk, without blocks,
+bursts, strobes or staging. They also leave out ``RELEASE`` after a copy
+error, the back-end's own queue (the back-end completes an access when it
+takes it), indirect bitmap access and the fill engine's use of the banks
+(the fill is one step once ``DRAINED`` holds), resets, the APB crossing,
+the counters and throughput. Four pieces cannot fill a wait queue of three
+places and still hold edge 5, so the deadlock is shown with two places. In
+the pipeline model deadlock is checked as a bound instead of a liveness
+property, which cannot be proved at this size within the time limit. From
+every state, an environment that keeps ``be_`` ready, pushes a word and
+retires the oldest entry in every cycle must let every piece leave within
+24 cycles.
+
+The plan left some choices open, and the pipeline model needs each of them.
+The rules below are the answers under which the fixed model passes. The
+right column says how the RTL keeps each one, in several cases by other
+means that give the same order at the ports.
+
+.. list-table:: Rules of the protocol models
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - Rule
+     - Statement
+     - As built
+   * - 1
+     - A write-back buffer that holds a word must write its bank before the
+       next read of that bank. The same-bank hold alone is not enough,
+       because a stall at edge 5 moves two decisions closer together than
+       their reads.
+     - No stage after the bank read stalls, so a read delays a write-back
+       by one cycle at most, before the next load. An assertion checks it
+       (Bitmap read-modify-write).
+   * - 2
+     - The ownership bit at edge 4 is the bit read at edge 3, replaced by
+       the bank's write-back buffer as it stood at edge 3 when the row
+       matches, and updated by every redirect decided at edges 3 and 4 on
+       the same bank and row.
+     - The bank's bit is ORed with the buffer's bit when the row matches,
+       which equals the replacement because bits are only set between
+       fills. A redirect of the same chunk ahead of the piece sends it to
+       the wait queue.
+   * - 3
+     - The compare at edge 1 holds a match pending on every older piece of
+       the chunk in edges 2 to 5, reads as well as writes. A pending match
+       on a read clears when the read is decided and becomes a wait if the
+       read enters the wait queue.
+     - Reads never wait at edge 5, so an older read in edges 3 to 5 always
+       decides before a younger piece. A read that enters the queue gives
+       the piece behind it a match on its queue place (Overlap check).
+   * - 4
+     - A piece with a match still pending does its bank read and enters the
+       wait queue, if it must, at edge 5. Only a piece without a pending
+       match enters the queue at edge 3, so the queue stays in arrival
+       order for each chunk.
+     - A piece behind a write at edge 3 is held at edge 2. A piece behind a
+       write at edge 4 enters the queue in the same cycle as that write and
+       is recorded as younger.
+   * - 5
+     - A registered hit clears when its slot retires, so a reused slot does
+       not hold an unrelated piece.
+     - Kept. The entry's bit in the dependency vector clears on retire.
+   * - 6
+     - A waiting piece is compared in every cycle with the live entries, the
+       pieces ahead of it in the queue and the pieces released earlier that
+       are still in edges 3 to 5. Younger pieces in the lookup do not hold
+       it.
+     - Kept by the dependency vectors of the Wait queue section instead of a
+       compare in every cycle. Younger pieces do not hold it.
+   * - 7
+     - A released piece does its bank read at edge 3 in place of the piece
+       at edge 2, which is held for that cycle.
+     - Kept.
+   * - 8
+     - A piece leaves edge 2, for its bank read or for the wait queue, only
+       while the queue has a free place for it and for every piece in
+       edges 3 to 5. A piece at edge 5 then always finds a place.
+     - Edge 5 never stalls. A write that may wait at edge 5 holds a wait
+       place from edge 3, and a redirect released with its reservation
+       always redirects (Wait queue).
+   * - 9
+     - In each cycle the oldest waiting redirect without a reservation
+       reserves a slot and a word if both are free beyond the reservations
+       held. This happens before the decision at edge 5, which uses only
+       what is not reserved. A waiting redirect is released only with its
+       reservation.
+     - Kept. A write that waited on its own chunk needs no reservation and
+       is released without one.
+   * - 10
+     - A new redirect waits while any redirect waits.
+     - Kept in a weaker form, the oldest-first rule of the Wait queue
+       section. A waiting redirect is never starved, but a new redirect to
+       another chunk may still go ahead of it while slots and words are
+       plentiful.
+
+Each of the following counterexamples was found with its fix turned off.
+The review finding of each is given with its name. The first four match
+rows R20 to R23 of the Barwing-COW design review. The last four were found
+by the pipeline model alone and are rows R24 to R27.
+
+.. list-table:: Counterexamples of the protocol models
+   :header-rows: 1
+   :widths: 20 40 16 24
+
+   * - Counterexample
+     - Failing case
+     - Fix
+     - Bench case
+   * - ``record-before-issue`` (R20)
+     - A record is applied while an older in-place read of its chunk waits
+       in the east output, and the read resolves to the unwritten new chunk.
+     - Record pushed after its piece leaves (Free list and remap log)
+     - ``ordering``, read held in the east output ahead of a redirect
+   * - ``fill-before-output`` (R21)
+     - ``DRAINED`` is reported with an in-place write in the east output,
+       and a later copy reads the old chunk before that write lands.
+     - ``DRAINED`` includes the east output
+     - ``fill``, ``DRAINED`` waits for the east output
+   * - ``no-bank-hold`` (R23)
+     - Writes to two rows of one bank read it in consecutive cycles, and
+       the second redirect overwrites a buffer that a read kept full.
+     - Same-bank hold
+     - ``ordering``, five writes to rows of one bank, and ``streams``, runs
+       to one bank
+   * - ``no-reservation`` (R22)
+     - A released redirect loses the refill word to a younger redirect,
+       waits again behind a younger read of its chunk, and the read leaves
+       first.
+     - Rule 9
+     - ``wait_queue``, empty free list with a competing redirect
+   * - ``stall-before-write-back`` (R24)
+     - A ``be_`` stall at edge 5 pulls two decisions on one bank together,
+       a read blocks the write-back, and a bit is lost despite the
+       same-bank hold.
+     - Rule 1
+     - None yet
+   * - ``reads-not-matched`` (R25)
+     - An older read enters the queue at edge 5 and is passed by a younger
+       read whose hit the retire has cleared.
+     - Rule 3
+     - None yet
+   * - ``queue-out-of-order`` (R26)
+     - A younger piece enters the queue at edge 3, one cycle before an
+       older piece of its chunk enters at edge 5, and leaves first.
+     - Rule 4
+     - None yet
+   * - ``no-wait-credit`` (R27)
+     - The queue fills with redirects holding reservations, a redirect at
+       edge 5 finds no word and no place, and nothing moves again.
+     - Rule 8
+     - None yet
+
+No testbench case reproduces the last four counterexamples yet, so only the
+pipeline model covers them. The random runs stall ``be_`` over colliding
+chunks and, with seed 3, keep the free list short, but they are not shown to
+reach these cases.
 
 Sign-off runs
 ~~~~~~~~~~~~~
