@@ -248,6 +248,11 @@ module barwing_cow_tb;
 
   int be_ready_percent = 100;
   bit be_hold = 0;
+
+  // ready pattern from a start cycle, bit 0 first, 1 for ready
+  longint be_pattern_start = -1;
+  logic [63:0] be_pattern = '1;
+
   int unsigned pieces_taken = 0;
   longint last_piece_cycle = 0;
   longint be_valid_rise = 0;
@@ -276,7 +281,10 @@ module barwing_cow_tb;
       if (watch_tag && be_data[CMD_TAG_MSB:CMD_TAG_LSB] == watched_tag)
         watched_tag_cycle = cycle;
     end
-    be_ready <= !be_hold && (be_ready_percent >= 100 || model.chance(be_ready_percent));
+    if (be_pattern_start >= 0 && cycle >= be_pattern_start && cycle < be_pattern_start + 64)
+      be_ready <= be_pattern[cycle - be_pattern_start];
+    else
+      be_ready <= !be_hold && (be_ready_percent >= 100 || model.chance(be_ready_percent));
   end
 
   // firmware: free-list refill and log consumer
@@ -316,6 +324,8 @@ module barwing_cow_tb;
   int log_ready_percent = 100;
   bit log_hold = 0;
   int log_stall_period = 0;
+  longint log_pattern_start = -1;
+  logic [63:0] log_pattern = '1;
   int unsigned records_taken = 0;
   longint last_record_cycle = 0;
   logic [63:0] last_record = '0;
@@ -327,7 +337,9 @@ module barwing_cow_tb;
       last_record_cycle = cycle;
       last_record = log_data;
     end
-    if (log_hold)
+    if (log_pattern_start >= 0 && cycle >= log_pattern_start && cycle < log_pattern_start + 64)
+      log_ready <= log_pattern[cycle - log_pattern_start];
+    else if (log_hold)
       log_ready <= 0;
     else if (log_stall_period > 0)
       log_ready <= (cycle % log_stall_period) != 0;
@@ -1043,6 +1055,17 @@ module barwing_cow_tb;
     return chunk;
   endfunction
 
+  // an unused shared chunk of volume 2 in the given bank and bitmap row
+  function automatic longint shared_in_row(int bank, int row);
+    longint chunk = row * 1024 + bank - volume_base[2];
+    while (chunk < 0 || shared_used.exists(chunk))
+      chunk += 8;
+    if (((volume_base[2] + chunk) >> 10) != row || chunk >= shared_limit)
+      fail($sformatf("bench ran out of shared chunks in bank %0d row %0d", bank, row));
+    shared_used[chunk] = 1;
+    return chunk;
+  endfunction
+
   function automatic int other_bank();
     return last_bank < 0 ? model.range(0, 7) : (last_bank + model.range(1, 7)) & 7;
   endfunction
@@ -1327,6 +1350,196 @@ module barwing_cow_tb;
     finish_test();
   endtask
 
+  // directed contention cases
+
+  longint unrelated_chunk = 20000;
+  int unsigned commands_refused = 0;
+
+  always @(posedge clk)
+    if (cmd_valid && !cmd_ready)
+      commands_refused++;
+
+  function automatic void unrelated_read();
+    send_read(7, unrelated_chunk++, 0, 8);
+  endfunction
+
+  task automatic arm_be_pattern(int offset, logic [63:0] pattern);
+    be_pattern = pattern;
+    be_pattern_start = cycle + offset;
+  endtask
+
+  task automatic arm_log_pattern(int offset, logic [63:0] pattern);
+    log_pattern = pattern;
+    log_pattern_start = cycle + offset;
+  endtask
+
+  // number of commands taken once every queued command is in
+  function automatic int unsigned queued_target();
+    return accepted + command_queue.size();
+  endfunction
+
+  // Six unrelated reads go first, so that the east output is full when be_ready falls and the writes behind
+  // them are released to their bank reads at the pace of the pattern.
+  task automatic stall_before_write_back();
+    int banks[2] = '{1, 6};
+    int rows[3] = '{4, 5, 6};
+    logic [63:0] patterns[4] = '{64'hFFFF_FFFF_FFFF_FFE0, 64'hFFFF_FFFF_FFFF_F000, 64'hFFFF_FFFF_5555_5555,
+                                 64'hFFFF_FFFF_3333_3333};
+    longint written[$];
+    int iteration = 0;
+
+    phase("stall-before-write-back");
+    for (int offset = 1; offset <= 15; offset += 2)
+      for (int p = 0; p < 4; p++)
+        for (int log_low = 0; log_low <= 24; log_low += 24) begin
+          int bank = banks[iteration % 2];
+          longint first = shared_in_row(bank, rows[iteration % 3]);
+          longint second = shared_in_row(bank, rows[(iteration + 1) % 3]);
+          longint third = shared_in_row(bank, rows[(iteration + 2) % 3]);
+          longint owned = chunk_in_bank(1, bank, 100, 2000);
+          $display("test %s: stall-before-write-back, bank %0d, be_ready %h from cycle +%0d, log_ready low %0d cycles",
+                   test, bank, patterns[p], offset, log_low);
+          written.push_back(first);
+          written.push_back(second);
+          written.push_back(third);
+          for (int i = 0; i < 6; i++)
+            unrelated_read();
+          send_read(2, first, 0, 8);
+          send_write(2, first, 0, 512);
+          send_write(2, second, 0, 512);
+          send_read(2, first, 8, 8);
+          send_write(1, owned, 0, 16);
+          send_write(2, third, 0, 512);
+          send_write(2, first, 16, 16);
+          send_write(2, second, 32, 16);
+          send_read(2, third, 0, 8);
+          arm_be_pattern(offset, patterns[p]);
+          arm_log_pattern(1, ~64'd0 << log_low);
+          wait_idle(2000);
+          iteration++;
+        end
+
+    phase("stall-before-write-back, bitmap words read back");
+    foreach (banks[b])
+      foreach (rows[r])
+        check_word(banks[b], rows[r]);
+
+    phase("stall-before-write-back, second writes in place");
+    foreach (written[i])
+      send_write(2, written[i], 300, 8);
+    wait_idle(2000);
+  endtask
+
+  // An older read waits on a redirect of its chunk while a younger read arrives around the entry's retire.
+  task automatic reads_not_matched();
+    phase("reads-not-matched");
+    for (int variant = 0; variant < 3; variant++)
+      for (int delay = -1; delay <= 20; delay++) begin
+        longint chunk = fresh_shared((delay + 3 * variant) & 7);
+        $display("test %s: reads-not-matched, %s, younger read %0d cycles behind", test,
+                 variant == 0 ? "no stall" : variant == 1 ? "be_ready low 9 cycles" : "log_ready low 12 cycles", delay);
+        if (variant == 1) begin
+          for (int i = 0; i < 6; i++)
+            unrelated_read();
+          arm_be_pattern(4, 64'hFFFF_FFFF_FFFF_FE00);
+        end
+        if (variant == 2)
+          arm_log_pattern(1, ~64'd0 << 12);
+        send_write(2, chunk, 0, 512);
+        send_read(2, chunk, 0, 8);
+        if (delay >= 0) begin
+          wait_accepted(queued_target());
+          wait_cycles(delay);
+        end
+        send_read(2, chunk, 8, 8);
+        send_read(2, chunk, 16, 496);
+        wait_idle(2000);
+      end
+  endtask
+
+  // A redirect waits for a free-list word with younger pieces of its chunk behind it, and one word arrives later.
+  task automatic queue_out_of_order();
+    phase("queue-out-of-order");
+    for (int variant = 0; variant < 2; variant++)
+      for (int spacing = 0; spacing < 3; spacing++)
+        for (int refill = 0; refill <= 13; refill++) begin
+          longint chunk = fresh_shared((refill + spacing) & 7);
+          int word_cycle = refill < 12 ? refill : 20 + 10 * (refill - 12);
+          bit counted = word_cycle == 0 || word_cycle >= 20;
+          logic [31:0] data;
+          $display("test %s: queue-out-of-order, %s, %0d pieces between, word after %0d cycles", test,
+                   variant == 0 ? "be_ready high" : "be_ready alternating", spacing, word_cycle);
+          if (model.free_level() != 0)
+            fail($sformatf("free list holds %0d words at the start of the case", model.free_level()));
+          if (counted) begin
+            reg_read(REG_CNT_STALLS, data);
+            stalls_seen = data;
+          end
+          send_write(2, chunk, 0, 512);
+          for (int i = 0; i < 3; i++) begin
+            for (int j = 0; j < spacing; j++)
+              unrelated_read();
+            case (i)
+              0: send_read(2, chunk, 0, 8);
+              1: send_write(2, chunk, 64, 8);
+              default: send_read(2, chunk, 128, 8);
+            endcase
+          end
+          if (variant == 1)
+            arm_be_pattern(3, 64'hFFFF_FFFF_5555_5555);
+          wait_cycles(word_cycle);
+          free_queue.push_back(next_free_word());
+          wait_idle(2000);
+
+          // the three younger pieces wait on the entry, and the write itself waits without a word
+          if (counted)
+            expect_stalls(word_cycle == 0 ? 3 : 4);
+        end
+  endtask
+
+  // The wait queue fills with redirects that have no free-list word, more pieces press behind them, and the
+  // words then arrive one at a time.
+  task automatic no_wait_credit();
+    int spacings[4] = '{0, 1, 3, 9};
+    int starts[5] = '{6, 9, 12, 15, 42};
+    phase("no-wait-credit");
+    for (int variant = 0; variant < 3; variant++)
+      foreach (spacings[s])
+        foreach (starts[t]) begin
+          int start = starts[t];
+          longint chunks[$];
+          int waiting = variant == 1 ? 2 : 4;
+          int unsigned refused = commands_refused;
+          $display("test %s: no-wait-credit, %s, words from cycle +%0d, %0d cycles apart", test,
+                   variant == 0 ? "four redirects" : variant == 1 ? "two redirects, each with a read behind"
+                   : "four redirects to one bank", start, spacings[s]);
+          if (model.free_level() != 0)
+            fail($sformatf("free list holds %0d words at the start of the case", model.free_level()));
+          for (int i = 0; i < waiting; i++) begin
+            chunks.push_back(fresh_shared(variant == 2 ? 3 : i));
+            send_write(2, chunks[i], 0, 512);
+            if (variant == 1)
+              send_read(2, chunks[i], 0, 8);
+          end
+          for (int i = 0; i < 4; i++) begin
+            unrelated_read();
+            chunks.push_back(fresh_shared(variant == 2 ? 3 : 4 + i));
+            send_write(2, chunks[$], 0, 512);
+            send_read(2, chunks[i % waiting], 8, 8);
+            send_write(2, chunks[i % waiting], 16, 8);
+            send_write(1, chunk_in_bank(1, i, 100, 2000), 0, 8);
+          end
+          wait_cycles(start);
+          if (start > 40 && commands_refused == refused)
+            fail("case not reached: cmd_ready stayed high with the wait queue full");
+          foreach (chunks[i]) begin
+            free_queue.push_back(next_free_word());
+            wait_cycles(spacings[s]);
+          end
+          wait_idle(2000);
+        end
+  endtask
+
   // order on one chunk, bitmap words, latency and splitting
   task automatic run_ordering();
     longint chunk;
@@ -1438,6 +1651,9 @@ module barwing_cow_tb;
     send_read(2, 7001, 0, 1024);
     wait_idle();
 
+    stall_before_write_back();
+    reads_not_matched();
+
     phase("zero length and bad opcodes");
     send(4'd0, 1, 5 * 512 + 7, 0);
     send(4'd9, 1, 6 * 512, 8);
@@ -1548,6 +1764,9 @@ module barwing_cow_tb;
     free_queue.push_back(next_free_word());
     wait_idle();
     expect_stalls(3);
+
+    queue_out_of_order();
+    no_wait_credit();
     free_auto = 1;
     finish_test();
   endtask
