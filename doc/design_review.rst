@@ -245,7 +245,7 @@ sign-off.
        and a piece enters edge 3 only while edges 3 to 5 and the east output
        hold fewer than six pieces, so a ``be_`` stall holds pieces at
        edge 2.
-     - Pipeline model only. No testbench case reproduces it yet.
+     - Pipeline model, and ``ordering`` (same-bank redirects with ``be_ready`` toggled, every bit read back).
    * - R25
      - serious
      - Only writes are compared at edge 1. An older read of a chunk enters
@@ -254,7 +254,7 @@ sign-off.
      - Reads never wait at edge 5, so an older read in edges 3 to 5 always
        leaves first. A read that enters the queue gives the piece behind it
        a match on its queue place.
-     - Pipeline model only. No testbench case reproduces it yet.
+     - Pipeline model, and ``ordering`` (younger reads of a chunk while its entry retires).
    * - R26
      - serious
      - A younger piece with a hit enters the wait queue at edge 3, one cycle
@@ -263,7 +263,7 @@ sign-off.
      - A piece behind an unresolved write at edge 3 is held at edge 2.
        Behind a write at edge 4 it enters the queue in the same cycle as the
        write and is recorded as younger.
-     - Pipeline model only. No testbench case reproduces it yet.
+     - Pipeline model, and ``wait_queue`` (younger pieces behind a write waiting for a word).
    * - R27
      - serious
      - The free list is empty and the wait queue is full of redirects that
@@ -273,7 +273,7 @@ sign-off.
      - Edge 5 never stalls. A write reserves a wait place at edge 3 when
        fewer than five slots or words are free beyond the reservations, and
        a redirect released with its reservation always redirects.
-     - Pipeline model only. No testbench case reproduces it yet.
+     - Pipeline model, and ``wait_queue`` (queue filled with redirects that lack words, refilled one word at a time).
    * - R28
      - serious
      - A four-bit sequence tag kept the pieces of each command in order. It

@@ -1069,27 +1069,29 @@ by the pipeline model alone and are rows R24 to R27.
        a read blocks the write-back, and a bit is lost despite the
        same-bank hold.
      - Rule 1
-     - None yet
+     - ``ordering``, same-bank redirects with ``be_ready`` toggled, every
+       bit read back
    * - ``reads-not-matched`` (R25)
      - An older read enters the queue at edge 5 and is passed by a younger
        read whose hit the retire has cleared.
      - Rule 3
-     - None yet
+     - ``ordering``, younger reads of a chunk while its entry retires
    * - ``queue-out-of-order`` (R26)
      - A younger piece enters the queue at edge 3, one cycle before an
        older piece of its chunk enters at edge 5, and leaves first.
      - Rule 4
-     - None yet
+     - ``wait_queue``, younger pieces behind a write waiting for a word
    * - ``no-wait-credit`` (R27)
      - The queue fills with redirects holding reservations, a redirect at
        edge 5 finds no word and no place, and nothing moves again.
      - Rule 8
-     - None yet
+     - ``wait_queue``, queue filled with redirects that lack words
 
-No testbench case reproduces the last four counterexamples yet, so only the
-pipeline model covers them. The random runs stall ``be_`` over colliding
-chunks and, with seed 3, keep the free list short, but they are not shown to
-reach these cases.
+The bench cases of the last four counterexamples sweep the timing of the
+colliding request, because the ports do not show the pipeline stages. A
+stall between the bank read and the decision, as in
+``stall-before-write-back``, cannot happen in this design, so its case can
+only show at the ports that no bit is lost while ``be_ready`` toggles.
 
 Sign-off runs
 ~~~~~~~~~~~~~
