@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/barwing_cow.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,214 @@
+# Clock tree
+
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint 4_place {slow fast}
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Detach the SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers, so their pins stay off the tree until the register tree is built.
+set sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  dict set sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "cts: [dict size $sram_clock_nets] SRAM clock pins detached"
+
+# Route the trunk on M6 and M7
+# Only nets that reach no register or macro clock pin take this range, so leaf nets stay low.
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# Build the trees
+set root_cell BUFx24_ASAP7_75t_L
+set tree_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf $root_cell \
+  -buf_list $tree_cells \
+  -max_skew 50 \
+  -no_inverters
+lappend tree_cells $root_cell
+set sram_leaf_cell BUFx12_ASAP7_75t_L
+report_cts -out_file $reports_dir/5_cts_cells.rpt
+
+# Hang each SRAM on the nearest leaf of its own clock
+# Leaves are found from the net that fed the SRAM before the tree, through the tree's buffers,
+# so an SRAM behind a clock gate stays behind that gate. Only nets that clock flip-flops count,
+# so no SRAM hangs on another SRAM's new leaf.
+proc clock_leaves {net tree_cells} {
+  set todo [list $net]
+  set leaves {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set registers 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $tree_cells $master] >= 0} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getAvgXY]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list 1 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+# Give each SRAM a leaf buffer of its own beside its pin, driven from the same net as the
+# nearest register leaf, so the SRAM sits at leaf depth without loading that leaf.
+set sram_report [open $reports_dir/5_cts_sram_leaves.rpt w]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {name net_name} $sram_clock_nets {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Find the nearest register leaf
+  set root [$block findNet $net_name]
+  set best $root
+  set best_distance {}
+  foreach leaf [clock_leaves $root $tree_cells] {
+    lassign [driver_location $leaf] ok x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  # Connect to the leaf buffer's input net
+  set parent $best
+  set behind_tree 0
+  foreach term [$best getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      if {[lsearch -exact $tree_cells [[$driver getMaster] getName]] >= 0} {
+        set parent [[$driver findITerm A] getNet]
+        set behind_tree 1
+      }
+    }
+  }
+  $pin connect $parent
+
+  # Add the SRAM's leaf buffer outside the macro's pin edge
+  set buffer_name {}
+  if {$behind_tree} {
+    set outside [expr {$pin_x < ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 ? -2.0 : 2.0}]
+    set location [list [expr {$pin_x / double($dbu) + $outside}] [expr {$pin_y / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell $sram_leaf_cell -load_pins [get_pins $name/clk] \
+      -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
+    set_dont_touch $buffer
+    set buffer_name [get_full_name $buffer]
+    incr index
+  }
+  puts $sram_report [format "%-40s %-24s %-32s %-24s" $name $net_name [$parent getName] $buffer_name]
+}
+close $sram_report
+puts "cts: SRAM clock pins hung on the register tree"
+
+# Time with the built tree
+set ::clock_tree_built 1
+read_constraints
+set_scene slow
+estimate_parasitics -placement
+run_hook cts_tree
+report_stage 5_cts_tree
+record_metrics 5_cts_tree
+
+# Keep a buffer at every port
+# Sign-off asks for a buffer between each port and the logic. A port whose net reaches anything
+# else gets a buffer of its own beside it, and the port nets are then kept as they are, so that
+# hold repair puts its delay cells behind the port buffers and not on the ports themselves.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach term [$net getITerms] {
+    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {[llength [$net getBTerms]] > 1} {
+    set bare 1
+  }
+  if {$bare} {
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$added]
+    set inner [odb::dbNet_create $block port_net_$added]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach term [$net getITerms] {
+        set pin [$term getMTerm]
+        set inst [$term getInst]
+        $term disconnect
+        [$inst findITerm [$pin getName]] connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      set outer [odb::dbNet_create $block port_out_$added]
+      $bterm connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+      set net $outer
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  $net setDoNotTouch 1
+  incr kept
+}
+global_connect
+puts "cts: $added port buffers added, $kept port nets kept"
+
+# Repair slew, setup and hold
+# Slew and load keep a fifth in hand for the routed wires.
+repair_slew 20
+repair_corners 10 15
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage 5_cts
+record_metrics 5_cts
+
+write_db $results_dir/5_cts.odb
+write_def $results_dir/5_cts.def
