@@ -436,6 +436,12 @@ package cow_reference;
       return entry.taken_cycle;
     endfunction
 
+    // Two redirects without a copy are ready when their pieces are taken on be_, so their records keep be_ order
+    // exactly. A copy completes some cycles after its last write response, so a pair with a copy has slack.
+    static function int order_slack(entry_t older, entry_t younger);
+      return older.copy || younger.copy ? 4 : 0;
+    endfunction
+
     // a record taken on log_
     function void take_record(logic [63:0] data, longint cycle);
       bit [7:0] volume = data[REC_VOLUME_MSB:REC_VOLUME_LSB];
@@ -460,7 +466,7 @@ package cow_reference;
       if (!entry.released)
         foreach (live[other])
           if (other != key && !live[other].released && (!live[other].copy || live[other].copy_done)
-              && ready_cycle(live[other]) + 4 < ready_cycle(entry))
+              && ready_cycle(live[other]) + order_slack(live[other], entry) < ready_cycle(entry))
             fail($sformatf("record of volume %0d chunk %0d left before the older record of volume %0d chunk %0d",
                            volume, chunk, live[other].volume, live[other].chunk));
 

@@ -897,8 +897,10 @@ module barwing_cow_tb;
     logic [127:0] value;
     logic [127:0] expected = model.word(bank, row);
     read_word(bank, row, value);
+    // Bits that the bench never wrote hold what the memory held at power-up. They are skipped by index, because
+    // a two-state simulator reads an X in the expected word as a value.
     for (int position = 0; position < 128; position++)
-      if (expected[position] !== 1'bx && value[position] !== expected[position]) begin
+      if (model.bitmap.exists(cow_model::word_index(bank, row, position)) && value[position] !== expected[position]) begin
         fail($sformatf("bitmap bank %0d row %0d reads %h, expected %h", bank, row, value, expected));
         break;
       end
@@ -1201,6 +1203,18 @@ module barwing_cow_tb;
       fail($sformatf("stream still running after %0d cycles (%0d pieces outstanding)", limit, model.outstanding));
   endtask
 
+  // redirects that waited for free-list words, in arrival order, take them in push order
+  function automatic void expect_words(int volume, longint chunks[$], logic [31:0] words[$]);
+    foreach (chunks[i]) begin
+      longint unsigned key = cow_model::chunk_key(volume, chunks[i]);
+      if (!model.chunk_map.exists(key))
+        fail($sformatf("no record for the redirect of volume %0d chunk %0d", volume, chunks[i]));
+      else if (model.chunk_map[key] != words[i][28:0])
+        fail($sformatf("redirect %0d of the case (volume %0d chunk %0d) took new chunk %h, expected %h, word %0d pushed",
+                       i, volume, chunks[i], model.chunk_map[key], words[i][28:0], i));
+    end
+  endfunction
+
   // wait until the redirect of a chunk has left on be_
   task automatic wait_live(int volume, longint chunk, int limit = 2000);
     longint unsigned key = cow_model::chunk_key(volume, chunk);
@@ -1294,6 +1308,31 @@ module barwing_cow_tb;
     finish_test();
   endtask
 
+  // Records of whole-chunk redirects must leave in the order of their pieces on be_, also when the head
+  // flip-flops and the log memory both hold records.
+  task automatic record_order_stalls();
+    int low_runs[9] = '{2, 1, 3, 4, 5, 6, 8, 11, 16};
+    int high_runs[7] = '{1, 2, 3, 5, 9, 4, 1};
+    int unsigned base = records_taken;
+    int stalls = 0;
+
+    phase("record order under log_ready stalls of 1 to 16 cycles");
+    last_bank = -1;
+    for (int i = 0; i < 600; i++)
+      stream_command(model.chance(i < 250 ? 100 : i < 450 ? 60 : 35) ? WHOLE_REDIRECT : READ);
+    while ((command_queue.size() > 0 || cmd_valid || model.outstanding > 0) && stalls < 2000) begin
+      log_hold = 1;
+      wait_cycles(low_runs[stalls % 9]);
+      log_hold = 0;
+      wait_cycles(high_runs[(stalls + stalls / 9) % 7]);
+      stalls++;
+    end
+    if (stalls >= 2000)
+      fail($sformatf("stream still running after %0d log_ready stalls (%0d pieces outstanding)", stalls, model.outstanding));
+    wait_idle();
+    $display("test %s: %0d records behind %0d log_ready stalls", test, records_taken - base, stalls);
+  endtask
+
   // R1, R3 and R6: full-rate streams
   task automatic run_streams();
     longint first;
@@ -1341,6 +1380,8 @@ module barwing_cow_tb;
     void'(close_window("stalled_log_decisions_per_cycle"));
     log_stall_period = 0;
     wait_idle();
+
+    record_order_stalls();
 
     phase("two pieces in a row to one bank");
     for (int i = 0; i < 64; i++)
@@ -1508,6 +1549,7 @@ module barwing_cow_tb;
         foreach (starts[t]) begin
           int start = starts[t];
           longint chunks[$];
+          logic [31:0] words[$];
           int waiting = variant == 1 ? 2 : 4;
           int unsigned refused = commands_refused;
           $display("test %s: no-wait-credit, %s, words from cycle +%0d, %0d cycles apart", test,
@@ -1533,11 +1575,156 @@ module barwing_cow_tb;
           if (start > 40 && commands_refused == refused)
             fail("case not reached: cmd_ready stayed high with the wait queue full");
           foreach (chunks[i]) begin
-            free_queue.push_back(next_free_word());
+            words.push_back(next_free_word());
+            free_queue.push_back(words[$]);
             wait_cycles(spacings[s]);
           end
           wait_idle(2000);
+          expect_words(2, chunks, words);
         end
+  endtask
+
+  // Waiting redirects must take free-list words oldest first, also when younger ones hold lower queue places.
+  // Reads that wait on a held entry take some places first and leave, and new redirects then take those places.
+  task automatic queue_age_order();
+    string patterns[3] = '{"RAAR", "RRAA", "RAAA"};
+    logic [31:0] data;
+
+    phase("wait queue age order");
+    for (int variant = 0; variant < 6; variant++) begin
+      string pattern = patterns[variant % 3];
+      int spacing = variant < 3 ? 0 : 5;
+      longint held = fresh_shared(variant & 7);
+      longint redirects[$];
+      logic [31:0] words[$];
+      int reads = 0;
+
+      $display("test %s: wait queue age order, places %s, words %0d cycles apart", test, pattern, spacing);
+      if (model.free_level() != 0)
+        fail($sformatf("free list holds %0d words at the start of the case", model.free_level()));
+      reg_read(REG_CNT_STALLS, data);
+      stalls_seen = data;
+
+      // fill the wait queue behind a held entry and an empty free list
+      log_hold = 1;
+      free_queue.push_back(next_free_word());
+      for (int i = 0; i < 100 && model.free_level() == 0; i++)
+        @(posedge clk);
+      send_write(2, held, 0, 512);
+      wait_live(2, held);
+      foreach (pattern[i])
+        if (pattern[i] == "R") begin
+          send_read(2, held, 8 * i, 8);
+          reads++;
+        end else begin
+          redirects.push_back(fresh_shared((variant + i) & 7));
+          send_write(2, redirects[$], 0, 512);
+        end
+      wait_accepted(queued_target());
+      wait_cycles(20);
+
+      // retire the held entry, so that the reads leave and free their places
+      log_hold = 0;
+      wait_retired(2, held);
+      for (int i = 0; i < 500 && model.outstanding > redirects.size(); i++)
+        @(posedge clk);
+      if (model.outstanding != redirects.size())
+        fail($sformatf("%0d pieces outstanding after the held entry retired, expected %0d", model.outstanding,
+                       redirects.size()));
+
+      // younger redirects into the freed places, then the words
+      for (int i = 0; i < reads; i++) begin
+        redirects.push_back(fresh_shared((variant + 4 + i) & 7));
+        send_write(2, redirects[$], 0, 512);
+      end
+      wait_accepted(queued_target());
+      wait_cycles(20);
+      if (model.outstanding != 4)
+        fail($sformatf("case not reached: %0d redirects waiting, expected 4", model.outstanding));
+      foreach (redirects[i]) begin
+        words.push_back(next_free_word());
+        free_queue.push_back(words[$]);
+        wait_cycles(spacing);
+      end
+      wait_idle(2000);
+      expect_words(2, redirects, words);
+      expect_stalls(reads + 4);
+    end
+  endtask
+
+  // Whole-chunk redirects retire while copies that cannot read stay live, which leaves the free scoreboard
+  // entries scattered. A burst of redirects must then take exactly the free entries at full rate, and the rest wait.
+  task automatic scoreboard_fragments();
+    string names[3] = '{"every second entry", "the thirteenth entry", "every fourth entry"};
+    logic [31:0] data;
+
+    phase("scoreboard with scattered free entries");
+    for (int variant = 0; variant < 3; variant++) begin
+      int whole = 0;
+      int copies;
+      int span;
+      int unsigned base = pieces_taken;
+      int unsigned records_base = records_taken;
+
+      $display("test %s: scattered free entries, %s retires first", test, names[variant]);
+      reg_read(REG_CNT_STALLS, data);
+      stalls_seen = data;
+
+      // fill the scoreboard with copies that cannot read and whole-chunk redirects whose records wait
+      ar_ready_percent = 0;
+      log_hold = 1;
+      for (int i = 0; i < depth; i++) begin
+        bit retires = variant == 0 ? i % 2 == 1 : variant == 1 ? i == 12 : i % 4 == 0;
+        whole += retires;
+        send_write(2, fresh_shared(i % 8), 0, retires ? 512 : 508);
+      end
+      copies = depth - whole;
+      for (int i = 0; i < 2000 && pieces_taken < base + depth; i++)
+        @(posedge clk);
+      if (pieces_taken != base + depth)
+        fail($sformatf("%0d of %0d redirects left with free entries", pieces_taken - base, depth));
+      reg_expect(REG_SB_LEVEL, depth, 32'h7F);
+      reg_expect(REG_STATUS, 32'h40, 32'h40);
+      reg_expect(REG_COPY_STATE, {16'd0, 8'(copies - 4), 4'd0, 4'd4}, 32'hFF0F);
+
+      // retire the whole-chunk redirects only
+      log_hold = 0;
+      for (int i = 0; i < 2000 && records_taken < records_base + whole; i++)
+        @(posedge clk);
+      log_hold = 1;
+      if (records_taken != records_base + whole)
+        fail($sformatf("%0d of %0d records taken while the copies cannot read", records_taken - records_base, whole));
+      wait_cycles(4);
+      reg_expect(REG_SB_LEVEL, copies, 32'h7F);
+      reg_expect(REG_STATUS, 32'h0, 32'h40);
+
+      // a burst two redirects longer than the free entries, with reads behind
+      base = pieces_taken;
+      window_open = 1;
+      window_pieces = 0;
+      for (int i = 0; i < whole + 2; i++)
+        send_write(2, fresh_shared(i % 8), 0, 512);
+      for (int i = 0; i < 4; i++)
+        send_read(7, 3200 + 10 * variant + i, 0, 8);
+      for (int i = 0; i < 500 && pieces_taken < base + whole + 4; i++)
+        @(posedge clk);
+      wait_cycles(40);
+      window_open = 0;
+      span = window_last - window_first + 1;
+      $display("test %s: %0d pieces in %0d cycles, %0d waiting", test, window_pieces, span, model.outstanding);
+      if (window_pieces != whole + 4 || model.outstanding != 2)
+        fail($sformatf("%0d pieces left and %0d wait with %0d free entries, expected %0d and 2", window_pieces,
+                       model.outstanding, whole, whole + 4));
+      else if (span > whole + 4 + 2 + 1)
+        fail($sformatf("%0d pieces took %0d cycles to leave with free entries scattered", window_pieces, span));
+      reg_expect(REG_SB_LEVEL, depth, 32'h7F);
+      reg_expect(REG_STATUS, 32'h40, 32'h40);
+
+      ar_ready_percent = 100;
+      log_hold = 0;
+      wait_idle();
+      expect_stalls(2);
+    end
   endtask
 
   // order on one chunk, bitmap words, latency and splitting
@@ -1729,6 +1916,8 @@ module barwing_cow_tb;
     wait_idle();
     expect_stalls(3);
 
+    scoreboard_fragments();
+
     phase("free list empty, one word while another redirect is in flight");
     free_auto = 0;
     wait_cycles(4);
@@ -1767,8 +1956,131 @@ module barwing_cow_tb;
 
     queue_out_of_order();
     no_wait_credit();
+    queue_age_order();
     free_auto = 1;
     finish_test();
+  endtask
+
+  // edges of cmd_ready
+  logic cmd_ready_seen = 0;
+  longint cmd_ready_fall = 0;
+  longint cmd_ready_rise = 0;
+
+  always @(posedge clk) begin
+    if (cmd_ready_seen === 1 && cmd_ready === 0)
+      cmd_ready_fall = cycle;
+    if (cmd_ready_seen === 0 && cmd_ready === 1)
+      cmd_ready_rise = cycle;
+    cmd_ready_seen = cmd_ready;
+  end
+
+  // A GO without HOLD must keep cmd_ready low until every piece taken before the hold has left on be_. One piece
+  // is sent at a sweep of delays around the measured time that the FILL_CMD request takes to drop cmd_ready, so
+  // that the hold meets it at each stage of the lookup, and be_ready is then low for 40 cycles, which keeps the
+  // piece in the east output buffer.
+  task automatic fill_against_piece();
+    longint request = 0;
+    int latency;
+    int reached = 0;
+
+    phase("fill hold against one piece in flight");
+    reg_write(REG_FILL_FIRST, 200000);
+    reg_write(REG_FILL_COUNT, 1);
+    fork
+      reg_write(REG_FILL_CMD, 32'h3);
+      begin
+        wait (apb_psel === 1 && apb_paddr == REG_FILL_CMD);
+        request = cycle;
+      end
+    join
+    poll(REG_STATUS, 32'h4, 32'h0);
+    latency = int'(cmd_ready_fall - request);
+    $display("test %s: FILL_CMD drops cmd_ready %0d cycles after its access starts", test, latency);
+
+    for (int step = 0; step < 14; step++) begin
+      int delay = latency > 12 ? latency - 12 + step : step;
+      longint accept = 0;
+      int unsigned accepted_before = accepted;
+      fork
+        reg_write(REG_FILL_CMD, 32'h3);
+        begin
+          wait (apb_psel === 1 && apb_paddr == REG_FILL_CMD);
+          wait_cycles(delay);
+          watched_tag = next_tag;
+          watched_tag_cycle = 0;
+          watch_tag = 1;
+          case (step % 3)
+            0: send_write(2, fresh_shared(step & 7), 0, 512);
+            1: send_read(7, 9500 + step, 0, 8);
+            default: send_write(1, 1500 + step, 0, 8);
+          endcase
+          wait_accepted(accepted_before + 1, 2000);
+          accept = last_accept_cycle;
+          be_hold = 1;
+          wait_cycles(40);
+          be_hold = 0;
+        end
+      join
+      poll(REG_STATUS, 32'h4, 32'h0);
+      model.fill(200000, 1, 1);
+      wait_idle(2000);
+      watch_tag = 0;
+      $display("test %s: fill hold, piece taken %0d cycles before cmd_ready fell, left on be_ %0d cycles before it rose",
+               test, cmd_ready_fall - accept, cmd_ready_rise - watched_tag_cycle);
+      if (accept < cmd_ready_fall) begin
+        if (cmd_ready_fall - accept <= 6)
+          reached++;
+        if (cmd_ready_rise <= watched_tag_cycle)
+          fail($sformatf("cmd_ready rose at cycle %0d after a fill, before the piece taken at cycle %0d left on be_",
+                         cmd_ready_rise, accept));
+      end
+    end
+    if (reached == 0)
+      fail("case not reached: no piece was inside the lookup when the fill hold began");
+  endtask
+
+  function automatic logic [63:0] table_entry(bit valid, bit writable, bit [7:0] generation, int base, int size);
+    logic [63:0] entry = '0;
+    entry[GT_VALID] = valid;
+    entry[GT_WRITABLE] = writable;
+    entry[GT_GENERATION_MSB:GT_GENERATION_LSB] = generation;
+    entry[GT_BASE_MSB:GT_BASE_LSB] = base;
+    entry[GT_SIZE_MSB:GT_SIZE_LSB] = size;
+    return entry;
+  endfunction
+
+  // Volumes 0, 1, 2 and 4 keep their entries from the set-up, and the others get entries of their own, so that
+  // every pair of volumes that differ in one address bit reads back and decides differently. The new volumes use
+  // the unused bitmap indices 2304 to 2306 and 10496 to 10498, and the owned range of volume 1.
+  task automatic table_address_bits();
+    int volumes[10] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+    longint chunk = fresh_shared(model.range(0, 7));
+
+    phase("generation-table entries one address bit apart");
+    write_volume(8, table_entry(1, 0, 8'h88, 2304, 3));
+    write_volume(16, table_entry(1, 1, 8'h16, 2304, 3));
+    write_volume(32, table_entry(1, 1, 8'h20, volume_base[1], volume_size[1]));
+    write_volume(64, table_entry(0, 1, 8'h64, 0, 100));
+    write_volume(128, table_entry(1, 1, 8'h80, 10496, 3));
+    write_volume(255, table_entry(1, 1, 8'hFF, 10498, 1));
+    foreach (volumes[i])
+      check_volume(volumes[i]);
+
+    phase("one command to each of those volumes");
+    send_read(0, 0, 0, 8);
+    send_write(1, 9, 3, 5);
+    send_write(2, chunk, 0, 512);
+    send_read(4, 1, 0, 8);
+    send_write(8, 0, 0, 512);
+    send_write(16, 0, 0, 512);
+    send_write(32, 7, 100, 40);
+    send_read(64, 2, 0, 8);
+    send_write(128, 1, 0, 508);
+    send_write(255, 0, 0, 512);
+    send_write(255, 1, 0, 8);
+    send_read(8, 2, 0, 8);
+    wait_idle();
+    check_counters();
   endtask
 
   // fills, snapshots, indirect access and error causes
@@ -1813,6 +2125,7 @@ module barwing_cow_tb;
     model.gt[10] = 64'h0000_0155_1234_5601;
     check_volume(10);
     check_volume(2);
+    table_address_bits();
 
     phase("indirect bitmap access");
     value = {model.rand32(), model.rand32(), model.rand32(), model.rand32()};
@@ -1877,6 +2190,8 @@ module barwing_cow_tb;
     write_volume(5, volume_entry(5));
     fill(volume_base[5], volume_size[5], 0);
     reg_write(REG_CTRL, 32'h1);
+
+    fill_against_piece();
 
     phase("R17 snapshot during a copy");
     send_write(5, 20, 0, 512 - 4 * 48);
@@ -2163,9 +2478,10 @@ module barwing_cow_tb;
     send_write(2, chunk, 0, 512 - 4 * 8);
     wait_idle();
 
-    phase("pieces and records waiting");
+    phase("pieces and records waiting, with copy data on R");
     command_gap_percent = 0;
     log_hold = 1;
+    send_write(2, fresh_shared(4), 0, 512 - 4 * 64);
     for (int i = 0; i < 4; i++)
       send_write(2, fresh_shared(i), 0, 512);
     wait_stream();
@@ -2176,14 +2492,25 @@ module barwing_cow_tb;
     if (!be_valid || !log_valid || !cmd_valid)
       fail("case not reached: be_, log_ and cmd_ not all waiting");
     free_target = 600;
+
+    // assert the reset just after the edge that takes an R beat
+    for (int i = 0; i < 2000 && !(axi_rvalid && axi_rready); i++)
+      @(negedge clk);
+    if (!(axi_rvalid && axi_rready))
+      fail("case not reached: no R beat taken with the copy running");
     fork
-      main_reset("valid high on be_, log_, cmd_ and fl_");
+      main_reset("valid high on be_, log_, cmd_ and fl_, an R beat just taken");
       begin
         wait (!rst_n);
         be_hold = 0;
         log_hold = 0;
       end
     join
+    wait_idle();
+
+    phase("copy after the reset that cut an R beat");
+    send_write(2, fresh_shared(5), 0, 512 - 4 * 16);
+    send_write(2, fresh_shared(6), 6, 506);
     wait_idle();
     finish_test();
   endtask
