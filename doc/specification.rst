@@ -252,9 +252,11 @@ follows.
   slots or fewer than five free-list words are free beyond those reserved.
   A redirect that finds no slot or word at edge 5 then always has a place,
   and edge 5 never stalls.
-* The oldest waiting redirect gets the next free slot and word. A new
-  redirect goes ahead of it only while at least two slots and two words
-  are free beyond the reservations, so a waiting redirect is never starved.
+* Waiting redirects get free slots and words oldest first. A new redirect
+  does not take one while a redirect waits for them, or while a released
+  redirect with its reservation is one edge behind it: it enters the queue
+  behind them. A new write is admitted as sure to find resources only while
+  no redirect waits, so a waiting redirect is never starved or passed.
 * A redirect that entered the queue at edge 5 for lack of a slot or word is
   released only when a slot and a word are free beyond those already
   reserved, and carries that reservation to its decision, where it always
@@ -1024,10 +1026,12 @@ means that give the same order at the ports.
        is released without one.
    * - 10
      - A new redirect waits while any redirect waits.
-     - Kept in a weaker form, the oldest-first rule of the Wait queue
-       section. A waiting redirect is never starved, but a new redirect to
-       another chunk may still go ahead of it while slots and words are
-       plentiful.
+     - Kept. A new redirect also defers to a released redirect one edge
+       behind it, so words and slots go to redirects in arrival order. The
+       pipeline model keeps the earlier, weaker form, in which a new
+       redirect to another chunk could go ahead while two slots and two
+       words were free; it does not model the deferral of a redirect that
+       would have found resources.
 
 Each of the following counterexamples was found with its fix turned off.
 The review finding of each is given with its name. The first four match

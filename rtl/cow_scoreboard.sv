@@ -148,7 +148,6 @@ module cow_scoreboard
   logic plentiful;
   logic release_allowed;
   logic avail_one;
-  logic avail_two;
 
   // record order and retire
   logic [SLOT_BITS-1:0] order [ORDER_DEPTH];
@@ -179,6 +178,7 @@ module cow_scoreboard
   logic [SLOT_BITS-1:0] job_head;
   logic job_head_valid;
   logic [SLOT_BITS:0] job_read_next;
+  logic [SLOT_BITS:0] job_count;
   logic job_load;
   logic gated_clk_job;
   logic job_gate_enable;
@@ -315,7 +315,8 @@ module cow_scoreboard
   assign holders_count = 2'(s3_holds_place) + 2'(s4_holds_place);
 
   // compare the free entries and words, less the reserved ones, with small
-  // counts from registered flags
+  // counts from registered flags; resources are not plentiful for a new
+  // write while a redirect waits for them
   always_comb begin
     for (int n = 0; n <= PLENTY + 2; n++) begin
       words_at_least[n] = fl_level >= 10'(n);
@@ -324,22 +325,18 @@ module cow_scoreboard
 
   always_comb begin
     avail_one = fl_pop_available & free_slot_valid;
-    avail_two = 1'b1;
-    plentiful = fl_pop_available & free_slot_valid;
+    plentiful = fl_pop_available & free_slot_valid & ~|(queue_valid & queue_redirect);
     case (reserved_count)
       2'd0: begin
         avail_one = avail_one & free_at_least[1] & words_at_least[1];
-        avail_two = free_at_least[2] & words_at_least[2];
         plentiful = plentiful & free_at_least[PLENTY] & words_at_least[PLENTY];
       end
       2'd1: begin
         avail_one = avail_one & free_at_least[2] & words_at_least[2];
-        avail_two = free_at_least[3] & words_at_least[3];
         plentiful = plentiful & free_at_least[PLENTY + 1] & words_at_least[PLENTY + 1];
       end
       default: begin
         avail_one = avail_one & free_at_least[3] & words_at_least[3];
-        avail_two = free_at_least[4] & words_at_least[4];
         plentiful = plentiful & free_at_least[PLENTY + 2] & words_at_least[PLENTY + 2];
       end
     endcase
@@ -373,9 +370,11 @@ module cow_scoreboard
     end
   end
 
-  // Waiting redirects take a freed entry or a new word first. A new
-  // redirect defers to them when only one is left.
-  assign take_allowed = avail_one & (avail_two | ~waiter_any);
+  // Waiting redirects take freed entries and new words oldest first. A new
+  // redirect defers while a redirect waits for them, and while a released
+  // redirect with its reservation is one edge behind it, so that it cannot
+  // take a word ahead of an older redirect.
+  assign take_allowed = avail_one & ~waiter_any & ~s3_reserved;
   assign release_allowed = avail_one;
 
   // release the oldest waiting piece that may read now
@@ -942,7 +941,9 @@ module cow_scoreboard
     end
   end
 
-  assign jobs_waiting = 8'(job_write - job_read) + 8'(job_valid);
+  // count in the width of the job pointers, so that the difference wraps
+  assign job_count = job_write - job_read;
+  assign jobs_waiting = 8'(job_count) + 8'(job_valid);
 
   // check the invariants
   always_ff @(posedge clk) begin
