@@ -9,7 +9,8 @@ specification now carries and the run that covers it. No requirement was
 eased. Rows R20 to R23 come from a second review of the plan, and their
 fixes are stated in the Barwing-COW interface specification. Rows R24 to R27
 are counterexamples that the pipeline model found beyond that review, and
-rows R28 and R29 come from the RTL and its testbench runs. Their fixes are
+rows R28 and R29 come from the RTL and its testbench runs. Row R30 is a
+further case of the second review. Their fixes are
 described in the Barwing-COW specification, sections Pipeline, Wait queue,
 Free list and remap log, and Protocol models.
 
@@ -222,7 +223,8 @@ sign-off.
        redirect at its release, oldest first and ahead of new pieces. The
        queue keeps arrival order.
      - ``+test=wait_queue``, with an empty free list and a younger redirect
-       competing for the refill word. Pipeline model.
+       competing for the refill word, and with redirects that must take
+       the refill words in arrival order. Pipeline model.
    * - R23
      - serious
      - Consecutive pieces to one bitmap bank keep the bank busy, so its
@@ -295,3 +297,14 @@ sign-off.
      - ``+test=streams`` covers one-cycle stalls only, which cost nothing.
        The random runs have longer stalls, but their drain rate is not
        measured.
+   * - R30
+     - serious
+     - An APB write of ``ENABLE`` whose request is already up when a short
+       main reset begins is served by the ``clk`` domain once the reset
+       ends, before the ``pclk`` side has seen the reset. ``cmd_ready``
+       then rises over a bitmap that is no longer trusted.
+     - A request that is up at a main reset is held as stale and answered
+       with ``apb_pslverr`` and no access once it has been seen low. The
+       ``pclk`` side starts no request while the stale flag is set.
+     - ``+test=main_reset``, with ``ENABLE`` writes begun 4 to 60 ns before
+       a reset of 16 ``clk`` cycles.

@@ -2403,12 +2403,57 @@ module barwing_cow_tb;
   endtask
 
   // R7, R8 and R9
-  task automatic main_reset(string why);
+  task automatic main_reset(string why, bit apb_across = 0);
     int unsigned pushed;
     logic [31:0] data;
+    logic [31:0] across_data;
     bit error;
+    bit across_error;
+    bit across_done;
 
     phase($sformatf("rst_n asserted between edges, %s", why));
+    across_done = 0;
+    if (apb_across) begin
+      // ENABLE writes whose request is up as a short main reset begins. Each either took effect before the
+      // reset, which then cleared it, or ends with pslverr; none may take effect after the reset.
+      int refused = 0;
+      for (int offset = 4; offset <= 60; offset += 4) begin
+        bit finished_early;
+        across_done = 0;
+        control_changing = 1;
+        apb_start();
+        fork
+          begin
+            apb_access(1, REG_CTRL, 32'h1, across_data, across_error);
+            across_done = 1;
+          end
+        join_none
+        #(offset * 1.0);
+        finished_early = across_done;
+        rst_n = 0;
+        #0.02;
+        control_changing = 1;
+        wait_cycles(16);
+        #(period_ns * 0.3);
+        rst_n = 1;
+        for (int i = 0; i < 4000 && !(across_done && i >= 40); i++) begin
+          @(posedge clk);
+          if (cmd_ready)
+            fail($sformatf("cmd_ready rose after an ENABLE write begun %0d ns before a short main reset", offset));
+        end
+        if (!across_done)
+          fail("APB write across a short main reset never completed");
+        if (!finished_early && across_error)
+          refused++;
+        control = 0;
+        control_cycle = cycle;
+        control_changing = 0;
+        reg_expect(REG_CTRL, 0);
+      end
+      $display("test %s: %0d of 15 ENABLE writes across a short main reset ended with pslverr", test, refused);
+      if (refused == 0)
+        fail("case not reached: no APB write was cut by the main reset");
+    end
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 0;
@@ -2511,6 +2556,11 @@ module barwing_cow_tb;
     phase("copy after the reset that cut an R beat");
     send_write(2, fresh_shared(5), 0, 512 - 4 * 16);
     send_write(2, fresh_shared(6), 6, 506);
+    wait_idle();
+
+    main_reset("after an ENABLE write that spanned a short main reset", 1);
+    wait_idle();
+    send_write(2, fresh_shared(7), 0, 512 - 4 * 16);
     wait_idle();
     finish_test();
   endtask
