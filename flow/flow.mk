@@ -1,7 +1,9 @@
 # Layout flow
 
 FLOW_DIR := $(BUILD)/flow
-STD_CELL_AREA ?=
+# The outline is frozen at RTL freeze: the standard-cell area of the synthesis of the frozen RTL
+# (um2, macros excluded), from which the floorplan sizes the die at 52% utilization and 3:2.
+STD_CELL_AREA ?= 6909.348
 FLOW_ENV := BUILD_DIR=$(BUILD) FLOW_THREADS=$(THREADS) STD_CELL_AREA=$(STD_CELL_AREA)
 FLOW_COMMON := flow/settings.tcl flow/read_design.tcl flow/read_constraints.tcl flow/checks.tcl
 
