@@ -171,8 +171,8 @@ foreach bterm [$block getBTerms] {
   }
   if {$bare} {
     set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$added]
-    set inner [odb::dbNet_create $block port_net_$added]
     if {[$bterm getIoType] eq "INPUT"} {
+      set inner [odb::dbNet_create $block port_net_$added]
       foreach term [$net getITerms] {
         set pin [$term getMTerm]
         set inst [$term getInst]
@@ -182,8 +182,16 @@ foreach bterm [$block getBTerms] {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
+      # Give the port a net of its own under its name, since a netlist written from the layout
+      # merges a net with the port of the same name.
       $bterm disconnect
-      set outer [odb::dbNet_create $block port_out_$added]
+      if {[$net getName] eq [$bterm getName]} {
+        $net rename port_net_$added
+      }
+      if {[$block findNet [$bterm getName]] ne "NULL"} {
+        error "cts: net [$bterm getName] already exists"
+      }
+      set outer [odb::dbNet_create $block [$bterm getName]]
       $bterm connect $outer
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $outer
