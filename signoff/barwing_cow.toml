@@ -34,6 +34,38 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# outputs fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["axi_arid*", "axi_awid*", "axi_arlen*", "axi_awlen*", "axi_arsize*", "axi_awsize*", "axi_arburst*", "axi_awburst*"]
+reason = "every copy burst uses ID 0, 64 beats of 32 bytes and INCR, as the interface specification gives"
+
+[[allow]]
+what = "constant_output"
+names = ["be_data[99]", "be_data[100]", "be_data[101]", "be_data[102]", "be_data[103]", "be_data[104]", "be_data[105]", "be_data[106]", "be_data[107]", "be_data[108]", "be_data[109]", "be_data[110]", "be_data[111]", "be_data[112]", "be_data[113]", "be_data[114]", "be_data[115]", "be_data[116]", "be_data[117]", "be_data[118]", "be_data[119]", "be_data[120]", "be_data[121]", "be_data[122]", "be_data[123]", "be_data[124]", "be_data[125]", "be_data[126]", "be_data[127]"]
+reason = "piece bits 127:99 are reserved and driven low"
+
+# inputs ignored by the interface
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "command bits 127:92 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid*", "axi_rid*", "axi_rlast"]
+reason = "one ID is used, so responses arrive in order, and the block counts 64 beats a burst"
+
+[[allow]]
+what = "unread_input"
+names = ["fl_data[29]", "fl_data[30]", "fl_data[31]"]
+reason = "a free-list word holds a 29-bit physical chunk number"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, and the bridge takes an access from apb_psel and answers in its access phase"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
