@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration for Barwing-COW
+# Checks run on every change
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,7 +28,7 @@ step() {
 step tools make -s tools-check
 
 # run the sign-off function checks on the sources
-step signoff-function signoff run signoff/barwing_cow.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff-function signoff run signoff/barwing_cow.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # run the flow through placement
 step place make -s place
