@@ -581,9 +581,17 @@ Power grid
 ----------
 
 The grid uses the M1 and M2 rails along the rows, sparse M5 and M6 straps,
-M7 only for the vias from M6 to M8, and M8 and M9 straps, which also form
-the block's ``VDD`` and ``VSS`` pins. Each SRAM gets M5 straps over its M4
-supply pins. Signals route on M2 to M7.
+M7 straps at 10.8 um that carry the vias from M6 to M8, and M8 and M9
+straps at 21.6 um, which also form the block's ``VDD`` and ``VSS`` pins.
+Each SRAM gets M5 straps over its M4 supply pins. Signals route on M2 to
+M7.
+
+The M7 straps were first laid at the 21.6 um of the M9 straps. Three SRAMs
+stand close together on the north edge (the two free-list banks and the
+remap log), and there the drop on ``VDD`` reached 23.2 mV (3.32%) at the
+remap log, over the 21 mV limit. M7 straps at half that pitch double the
+feeds from M6 and brought the drop to 16.2 mV (2.32%). The runs are
+recorded in runs/, under the static IR drop.
 
 The static IR drop must be at most 3% of the supply on each rail, which is
 21 mV at the typical 0.7 V at which the drop is checked. Each active SRAM is
@@ -1146,5 +1154,29 @@ and routing layers.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. When it is, this section will give the
-commit, the synthesized area and the outline computed from it.
+The RTL is frozen at commit ``3d0500f``. Its synthesis gives 50,019 cells,
+10,597 of them registers, with 6,909.3 um2 of standard cells beside
+19,225.9 um2 of macros. At 52% utilization with taps, and a 3:2 die whose
+core height is a whole number of macro-grid steps, the outline is fixed as
+follows.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 281.880
+     - 187.920
+     - 52,970.9
+   * - Core, from (2.16, 2.16)
+     - 277.344
+     - 183.600
+     - 50,920.4
+
+The flow holds the standard-cell area at the frozen value, so a later RTL
+change does not move the outline. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed with it in the project's
+README.

@@ -11,7 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # core grid: rails, sparse M5 and M6, and the M8 and M9 straps that are the block's supply pins
-# M6 and M8 both run east-west, so M7 straps at the pitch of the M9 straps carry the vias between them.
+# M6 and M8 both run east-west, so M7 straps at half the pitch of the M9 straps carry the vias between them.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -139,7 +139,9 @@ set supply_pin_layers {M8 M9}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+# M7 straps at half the M9 pitch double the feeds from M6, which the SRAMs on the north edge
+# need: at 21.6 um the remap log's supply dropped 23.2 mV, over the 21 mV limit.
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
