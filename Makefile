@@ -3,7 +3,7 @@
 TOP := barwing_cow
 BUILD := build
 
-.PHONY: all help ci
+.PHONY: all help ci signoff own-checks
 all: place
 
 help:
@@ -14,11 +14,32 @@ help:
 	@echo "make layout     clock tree, routing, finishing, ECO, GDS and picture"
 	@echo "make handoff    hand-off views of the ECO layout"
 	@echo "make scan-shift scan shift simulation of the ECO netlist"
+	@echo "make idle-power idle against busy standard-cell power of the ECO netlist"
 	@echo "make ci         what CI runs"
+	@echo "make signoff    everything to GDS, the whole sign-off run and the own checks"
 
 # the checks that CI runs
 ci:
 	@scripts/ci.sh
+
+# Sign-off
+# The whole sign-off run, then the project's own checks of what it does not measure. Every
+# check runs even when one before it fails, and the target fails if any of them did.
+OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
+	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad handoff handoff-bad
+
+signoff: layout
+	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -s own-checks CHECK_STAGE=7_eco || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "=== own check: $$check"; \
+	  $(MAKE) -s $$check CHECK_STAGE=7_eco || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 include tools/tools.mk
 include tb/tb.mk
@@ -27,3 +48,4 @@ include flow/flow.mk
 include flow/backend.mk
 include tb/scan.mk
 include flow/handoff.mk
+include power/power.mk

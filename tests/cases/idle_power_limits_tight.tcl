@@ -1,0 +1,3 @@
+# Idle power limit that no layout meets
+
+set idle_limit_pct 0.01
