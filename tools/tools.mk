@@ -50,13 +50,32 @@ tools-check:
 	[ $$missing -eq 0 ]
 
 # A short testbench run in the four-state simulator, in which no control output may be unknown after reset.
+# tb/control_known.sv binds that check into the block for these runs alone.
 FOURSTATE_RUN ?= +test=streams +seed=1
-.PHONY: bench-fourstate
+FOURSTATE_CHECKS := tb/control_known.sv
+
+# Run the bench in folder $(1), with the sources $(2) added.
+define fourstate_run
+	@mkdir -p $(1)
+	@printf '%s\n' --timescale 1ns/1ps -Irtl $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(FOURSTATE_CHECKS) $(2) > $(1)/files.f
+	@echo "bench-fourstate: $(FOURSTATE_RUN) $(2)"
+	@$(SIM) -f $(1)/files.f --top $(BENCH_TOP) --seed 1 --cache $(1)/cache \
+		$(FOURSTATE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(1)/run.log 2>&1; echo $$? > $(1)/status
+	@grep -E "^(FIGURE|BENCH|ERROR)|^control_" $(1)/run.log | tail -20
+endef
+
+.PHONY: bench-fourstate bench-fourstate-bad
 bench-fourstate:
-	@mkdir -p $(BENCH_DIR)/fourstate
-	@printf '%s\n' --timescale 1ns/1ps -Irtl $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/fourstate/files.f
-	@echo "bench-fourstate: $(FOURSTATE_RUN)"
-	@$(SIM) -f $(BENCH_DIR)/fourstate/files.f --top $(BENCH_TOP) --seed 1 --cache $(BENCH_DIR)/fourstate/cache \
-		$(FOURSTATE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/fourstate/run.log 2>&1; status=$$?; \
-		grep -E "^(FIGURE|BENCH|ERROR)" $(BENCH_DIR)/fourstate/run.log | tail -20; \
-		[ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(BENCH_DIR)/fourstate/run.log | tail -1)" = "BENCH PASS" ]
+	$(call fourstate_run,$(BENCH_DIR)/fourstate)
+	@[ "$$(cat $(BENCH_DIR)/fourstate/status)" -eq 0 ] \
+		&& [ "$$(grep -E '^BENCH' $(BENCH_DIR)/fourstate/run.log | tail -1)" = "BENCH PASS" ] \
+		&& grep -q "^control_known: PASS" $(BENCH_DIR)/fourstate/run.log
+
+# The check must fail on a block whose apb_pslverr floats for two cycles after the APB reset.
+bench-fourstate-bad:
+	$(call fourstate_run,$(BENCH_DIR)/fourstate_bad,tests/cases/control_undriven.sv)
+	@if [ "$$(cat $(BENCH_DIR)/fourstate_bad/status)" -eq 0 ]; then \
+		echo "bench-fourstate-bad: the run passed with apb_pslverr undriven"; exit 1; fi
+	@grep -q "control_known: apb_pslverr is z" $(BENCH_DIR)/fourstate_bad/run.log \
+		|| { echo "bench-fourstate-bad: the run failed, but not on apb_pslverr"; exit 1; }
+	@echo "bench-fourstate-bad: the undriven apb_pslverr was caught"
