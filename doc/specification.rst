@@ -432,18 +432,27 @@ Clock gating
 ------------
 
 Clock gates stand in the RTL, through ``cow_clock_gate``, for the pipeline
-stages, each scoreboard entry, each copy context, the staging data paths and
-the register file. Their test enable is ``scan_en``, so all gates pass
-the clock in shift. There is one level of gating. The tree builder places
+stages, each scoreboard entry and wait place, each copy context, the staging
+data paths and the register file. Every other group of registers that holds
+its value while no command is in flight has a gate of its own: the input
+buffer, the scoreboard's entry state, compare results, record queue and job
+offer, the free list, the remap log, the copy engine's burst bookkeeping and
+the main side of the APB bridge. Each enable is built from registers, except
+in the input buffer, where it takes ``cmd_valid`` from the port. Their test
+enable is ``scan_en``, so all gates pass the clock in shift. There is one
+level of gating. The tree builder places
 each gate near the registers it feeds, and the gate drives their leaf
 buffers, so a gated register sees a trunk buffer, the gate and a leaf
 buffer. The SRAM clock pins are not gated, because each macro's chip enable
 already stops its array, and an ungated pin keeps its insertion in line with
 the registers around it.
 
-With the clocks running and no commands, the gated groups stop. The idle
-standard-cell power must then be at most 15% of full load (see
-Verification).
+With the clocks running and no commands, every gate's enable is low. The
+registers that still take the clock are the pipeline valid bits, the
+registers that sample a port in every cycle, the APB side on ``pclk``, and
+the bitmap channels' registers, which stay ungated because they give the
+bitmap banks their leaf buffers. The idle standard-cell power must then be
+at most 15% of full load (see Verification).
 
 Clock tree
 ----------
@@ -1180,3 +1189,9 @@ The flow holds the standard-cell area at the frozen value, so a later RTL
 change does not move the outline. A later RTL change needs a reason from a
 report, a review or a failing test, and is listed with it in the project's
 README.
+
+One RTL change followed the freeze. The idle-power check of layout L3
+measured idle standard-cell power at 32.6% of full load, over the 15%
+limit, because 2,334 flip-flops stayed clocked while idle. Nine clock gates
+were added and three enables narrowed (see Clock gating), which took the
+ratio to 11.8%. Synthesis then gives 49,783 cells.

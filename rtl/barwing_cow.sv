@@ -463,11 +463,13 @@ module barwing_cow
   cow_free_list u_free_list (
     .clk(clk),
     .rst_n(main_rst_n),
+    .test_enable(scan_en),
     .fl_valid(fl_valid),
     .fl_ready(fl_ready_reg),
     .fl_data(fl_data),
     .pop_available(fl_pop_available),
     .pop_data(fl_pop_data),
+    .pop_possible(s4_valid),
     .pop(fl_pop),
     .level(fl_level)
   );
@@ -475,6 +477,7 @@ module barwing_cow
   cow_remap_log u_remap_log (
     .clk(clk),
     .rst_n(main_rst_n),
+    .test_enable(scan_en),
     .push_valid(push_valid),
     .push_data(push_data),
     .log_valid(log_valid_reg),
@@ -550,6 +553,7 @@ module barwing_cow
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .rst_n(main_rst_n),
+    .test_enable(scan_en),
     .reg_req(reg_req),
     .reg_addr(reg_addr),
     .reg_write(reg_write),

@@ -16,6 +16,7 @@ module cow_apb_bridge (
   // main domain
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   output logic reg_req,
   output logic [11:0] reg_addr,
   output logic reg_write,
@@ -61,6 +62,8 @@ module cow_apb_bridge (
   logic [1:0] request_low_count;
   logic [31:0] answer_rdata;
   logic answer_slverr;
+  logic gated_clk_main;
+  logic main_gate_enable;
 
   // Synchronize the handshake and the main reset state
   cow_sync u_acknowledge_sync (
@@ -175,12 +178,23 @@ module cow_apb_bridge (
   assign apb_pready = pready_q & prst_n;
   assign apb_pslverr = pslverr_q & prst_n;
 
+  // Gate the main side while no request is up and the stale count has settled
+  assign main_gate_enable = request_synced | (main_state != MAIN_IDLE) | abandoned | stale
+    | (request_low_count != 2'd3) | ~rst_n;
+
+  cow_clock_gate u_gate_main (
+    .clk(clk),
+    .enable(main_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_main)
+  );
+
   // Hold requests that were already up at a main reset as stale.
   // They are answered with an error and no access until the request has
   // been seen low, so an access cut by a main reset never takes effect.
   // The APB side starts no request while this is set, so a late stale
   // answer cannot complete a new access.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_main) begin
     if (!rst_n) begin
       stale <= 1'b1;
       request_low_count <= 2'd0;
@@ -197,7 +211,7 @@ module cow_apb_bridge (
   // A request that falls before its answer was abandoned by an APB reset,
   // so the access is finished without an acknowledge that a later request
   // could mistake for its own.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_main) begin
     if (!rst_n) begin
       main_state <= MAIN_IDLE;
       acknowledge <= 1'b0;

@@ -61,9 +61,10 @@ module cow_cmd_in (
     end
   end
 
-  // gate the data places on a possible load
-  assign head_gate_enable = cmd_ready | (count == 2'd2) | ~rst_n;
-  assign spare_gate_enable = cmd_ready | ~rst_n;
+  // gate the data places on a load
+  // The enables take cmd_valid from the port, so an open but idle port stops both clocks.
+  assign head_gate_enable = push | (count == 2'd2) | ~rst_n;
+  assign spare_gate_enable = (push & (count == 2'd1)) | ~rst_n;
 
   cow_clock_gate u_gate_head (
     .clk(clk),

@@ -191,6 +191,10 @@ module cow_copy_engine
   logic [CONTEXT_BITS-1:0] held_index;
   logic error_command_valid;
 
+  // clock of the burst bookkeeping
+  logic burst_clk;
+  logic burst_enable;
+
   // Copy contexts
   for (genvar index = 0; index < COPY_CONTEXTS; index++) begin : gen_context
     logic context_clk;
@@ -340,6 +344,21 @@ module cow_copy_engine
   end
 
   assign context_load = job_valid && job_ready_q ? lowest_free : '0;
+
+  // Gate the burst bookkeeping while no copy is in flight.
+  // The registers on this clock change only while a context is busy, a burst
+  // or beat is on its way, or a result is shown for one cycle.
+  assign burst_enable = !rst_n || |context_busy || ar_valid_q || aw_valid_q || rvalid_q || bvalid_q
+    || address_pointer != fill_pointer || drain_pointer != address_pointer || response_count != '0
+    || stage_valid || out_valid || skid_count != 2'd0 || done_valid || copy_err_valid;
+
+  cow_clock_gate u_burst_gate (
+    .clk(clk),
+    .enable(burst_enable),
+    .test_enable(scan_en),
+    .gated_clk(burst_clk)
+  );
+
   assign context_free_next = (~context_busy & ~context_load) | context_finish;
 
   always_ff @(posedge clk) begin
@@ -372,7 +391,7 @@ module cow_copy_engine
   assign context_read = read_issue ? COPY_CONTEXTS'(1) << read_index : '0;
 
   // Issue read bursts and allocate their slots
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       ar_valid_q <= 1'b0;
       ar_addr_q <= '0;
@@ -432,7 +451,7 @@ module cow_copy_engine
   end
 
   // Fill the slot of the oldest read burst
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       fill_beat <= '0;
       fill_pointer <= '0;
@@ -466,7 +485,7 @@ module cow_copy_engine
   assign address_step = address_pointer != fill_pointer && !aw_valid_q && !response_full;
   assign context_drop = address_step && address_drop ? COPY_CONTEXTS'(1) << address_context : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       aw_valid_q <= 1'b0;
       aw_addr_q <= '0;
@@ -501,6 +520,15 @@ module cow_copy_engine
       bready_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= '0;
+    end else begin
+      bready_q <= 1'b1;
+      bvalid_q <= axi_bvalid && bready_q;
+      bresp_q <= axi_bresp;
+    end
+  end
+
+  always_ff @(posedge burst_clk) begin
+    if (!rst_n) begin
       response_head <= '0;
       response_read <= '0;
       response_write <= '0;
@@ -509,9 +537,6 @@ module cow_copy_engine
         response_context[place] <= '0;
       end
     end else begin
-      bready_q <= 1'b1;
-      bvalid_q <= axi_bvalid && bready_q;
-      bresp_q <= axi_bresp;
       response_head <= response_context[response_next];
 
       if (address_step && !address_drop) begin
@@ -539,7 +564,7 @@ module cow_copy_engine
   assign drain_issue = drain_pointer != address_pointer && !drain_dropped && write_credit != 2'(WRITE_CREDITS);
   assign drain_skip = drain_pointer != address_pointer && drain_dropped;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       drain_beat <= '0;
       drain_pointer <= '0;
@@ -569,7 +594,7 @@ module cow_copy_engine
   assign stage_to_out = out_load && skid_count == 2'd0 && stage_valid;
   assign skid_push = stage_valid && !stage_to_out;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       write_credit <= '0;
       out_valid <= 1'b0;
@@ -646,7 +671,7 @@ module cow_copy_engine
 
   assign context_finish = finish_found ? COPY_CONTEXTS'(1) << finish_index : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
       done_entry <= '0;
@@ -672,7 +697,7 @@ module cow_copy_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       copy_err_valid <= 1'b0;
       copy_err_context <= '0;

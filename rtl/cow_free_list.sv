@@ -5,6 +5,7 @@ module cow_free_list
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       fl_valid,
   output logic                       fl_ready,
@@ -14,6 +15,7 @@ module cow_free_list
 
   output logic                       pop_available,
   output logic [PHYS_CHUNK_BITS-1:0] pop_data,
+  input  logic                       pop_possible,
   input  logic                       pop,
   output logic [9:0]                 level
 );
@@ -55,6 +57,10 @@ module cow_free_list
   logic                       incoming_valid;
   logic [PHYS_CHUNK_BITS-1:0] incoming_word;
 
+  logic                       gated_clk_input;
+  logic                       gated_clk_words;
+  logic                       words_gate_enable;
+
   logic                       bank_ce [2];
   logic                       bank_we [2];
   logic [ROW_BITS-1:0]        bank_addr [2];
@@ -94,7 +100,15 @@ module cow_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the input word while the list is full
+  cow_clock_gate u_gate_input (
+    .clk(clk),
+    .enable(fl_ready),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_input)
+  );
+
+  always_ff @(posedge gated_clk_input) begin
     if (fl_ready) begin
       in_word <= fl_data[PHYS_CHUNK_BITS-1:0];
     end
@@ -110,8 +124,20 @@ module cow_free_list
   assign to_hold = to_memory & read_issue & (write_pointer[0] == read_pointer[0]);
   assign direct_write = to_memory & !to_hold;
 
+  // gate the pointers, the hold register and the head words
+  // They change only on a word arriving or read, a hold write or a pop, and a
+  // pop needs a piece at edge 4.
+  assign words_gate_enable = pop_possible | in_valid | hold_valid | read_pending | read_issue | ~rst_n;
+
+  cow_clock_gate u_gate_words (
+    .clk(clk),
+    .enable(words_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_words)
+  );
+
   // memory pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_words) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -129,7 +155,7 @@ module cow_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_words) begin
     if (read_issue) begin
       read_bank <= read_pointer[0];
     end
@@ -214,7 +240,7 @@ module cow_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_words) begin
     if (!rst_n) begin
       for (int i = 0; i < HEAD_WORDS; i++) begin
         head_valid[i] <= 1'b0;
@@ -226,7 +252,7 @@ module cow_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_words) begin
     for (int i = 0; i < HEAD_WORDS; i++) begin
       if (insert_here[i]) begin
         head_word[i] <= incoming_word;

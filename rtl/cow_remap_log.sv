@@ -5,6 +5,7 @@ module cow_remap_log
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        push_valid,
   input  logic [63:0] push_data,
@@ -43,12 +44,25 @@ module cow_remap_log
   logic                    incoming_valid;
   logic [63:0]             incoming_record;
 
+  logic                    gated_clk_log;
+  logic                    log_gate_enable;
+
   logic                    memory_ce;
   logic [ADDRESS_BITS-1:0] memory_addr;
   logic [63:0]             memory_rdata;
 
   // output handshake
   assign pop = head_valid[0] & log_ready;
+
+  // gate every register while the log is empty and nothing arrives
+  assign log_gate_enable = head_valid[0] | read_pending | push_valid | pop_taken | stored | ~rst_n;
+
+  cow_clock_gate u_gate_log (
+    .clk(clk),
+    .enable(log_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_log)
+  );
 
   // Count a taken record one cycle late, from pop_taken, to keep log_ready
   // out of the level adder.
@@ -60,7 +74,7 @@ module cow_remap_log
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_log) begin
     if (!rst_n) begin
       level <= '0;
       pop_taken <= 1'b0;
@@ -79,7 +93,7 @@ module cow_remap_log
   assign read_issue = stored & !push_valid & !head_valid[HEAD_RECORDS - 1 - 32'(read_pending)];
 
   // memory pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_log) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -138,7 +152,7 @@ module cow_remap_log
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_log) begin
     if (!rst_n) begin
       for (int i = 0; i < HEAD_RECORDS; i++) begin
         head_valid[i] <= 1'b0;
@@ -150,7 +164,7 @@ module cow_remap_log
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_log) begin
     for (int i = 0; i < HEAD_RECORDS; i++) begin
       if (insert_here[i]) begin
         head_record[i] <= incoming_record;

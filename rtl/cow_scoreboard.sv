@@ -170,6 +170,8 @@ module cow_scoreboard
   logic [SLOT_BITS:0] order_push_next;
   logic gated_clk_order;
   logic order_gate_enable;
+  logic gated_clk_record;
+  logic record_gate_enable;
 
   // copy jobs
   logic [SLOT_BITS-1:0] job_order [ORDER_DEPTH];
@@ -182,6 +184,8 @@ module cow_scoreboard
   logic job_load;
   logic gated_clk_job;
   logic job_gate_enable;
+  logic gated_clk_offer;
+  logic offer_gate_enable;
 
   // wait queue
   logic [PLACES-1:0] queue_valid;
@@ -196,6 +200,8 @@ module cow_scoreboard
   logic [PLACES-1:0] release_candidate;
   logic [PLACES-1:0] release_candidate_next;
   logic release_pending;
+  logic gated_clk_queue;
+  logic queue_gate_enable;
 
   // piece at edge 2
   logic [DEPTH-1:0] s2_hit;
@@ -265,6 +271,10 @@ module cow_scoreboard
   // stall count
   logic [2:0] stall_pending;
   logic [2:0] stall_events;
+
+  // entry state, insert slot and counts
+  logic gated_clk_state;
+  logic state_gate_enable;
 
   // read the fields of the carried pieces
   assign s2_volume = s2_bundle[CMD_VOLUME_MSB:CMD_VOLUME_LSB];
@@ -523,8 +533,6 @@ module cow_scoreboard
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_hit <= '0;
-      s2_match <= '0;
       s2_pending3 <= 1'b0;
       s2_pending4 <= 1'b0;
       queue_valid <= '0;
@@ -534,14 +542,7 @@ module cow_scoreboard
       queue_pending4 <= '0;
       release_candidate <= '0;
       release_pending <= 1'b0;
-      for (int i = 0; i < PLACES; i++) begin
-        queue_hit[i] <= '0;
-        queue_match[i] <= '0;
-        queue_older[i] <= '0;
-      end
     end else begin
-      s2_hit <= s2_hit_next;
-      s2_match <= s2_match_next;
       s2_pending3 <= s2_pending3_next;
       s2_pending4 <= s2_pending4_next;
       queue_valid <= queue_valid_next;
@@ -551,6 +552,32 @@ module cow_scoreboard
       queue_pending4 <= queue_pending4_next;
       release_candidate <= release_candidate_next;
       release_pending <= |release_candidate_next;
+    end
+  end
+
+  // gate the hit and match vectors and the arrival order
+  // They change only with a piece at edge 1, 2 or 4, a retire or a release.
+  assign queue_gate_enable = s1_valid | s2_valid | s4_valid | pop_taken | release_pending | ~rst_n;
+
+  cow_clock_gate u_gate_queue (
+    .clk(clk),
+    .enable(queue_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_queue)
+  );
+
+  always_ff @(posedge gated_clk_queue) begin
+    if (!rst_n) begin
+      s2_hit <= '0;
+      s2_match <= '0;
+      for (int i = 0; i < PLACES; i++) begin
+        queue_hit[i] <= '0;
+        queue_match[i] <= '0;
+        queue_older[i] <= '0;
+      end
+    end else begin
+      s2_hit <= s2_hit_next;
+      s2_match <= s2_match_next;
       for (int i = 0; i < PLACES; i++) begin
         queue_hit[i] <= queue_hit_next[i];
         queue_match[i] <= queue_match_next[i];
@@ -581,7 +608,7 @@ module cow_scoreboard
     logic gated_clk_place;
     logic place_gate_enable;
 
-    assign place_gate_enable = queue_free[i] | ~rst_n;
+    assign place_gate_enable = (queue_free[i] & (s2_valid | s4_valid)) | ~rst_n;
 
     cow_clock_gate u_gate_place (
       .clk(clk),
@@ -650,7 +677,19 @@ module cow_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the entry state, the insert slot and the counts
+  // They change only on an insert, a redirect taken, a copy done or a retire,
+  // and the insert slot also while it has found no free entry.
+  assign state_gate_enable = s4_valid | taken_valid | done_valid | pop_taken | retire_last | ~free_slot_valid | ~rst_n;
+
+  cow_clock_gate u_gate_state (
+    .clk(clk),
+    .enable(state_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_state)
+  );
+
+  always_ff @(posedge gated_clk_state) begin
     if (!rst_n) begin
       free_slot <= '0;
       free_slot_valid <= 1'b0;
@@ -679,7 +718,7 @@ module cow_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_state) begin
     if (!rst_n) begin
       live_count <= '0;
       retire_last <= 1'b0;
@@ -704,7 +743,7 @@ module cow_scoreboard
 
     cow_clock_gate u_gate_entry (
       .clk(clk),
-      .enable(free_onehot[k] | ~rst_n),
+      .enable((free_onehot[k] & s4_valid) | ~rst_n),
       .test_enable(test_enable),
       .gated_clk(gated_clk_entry)
     );
@@ -754,7 +793,7 @@ module cow_scoreboard
   end
 
   // keep entry state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_state) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_sent <= '0;
@@ -837,7 +876,17 @@ module cow_scoreboard
   assign push_advance = push_head_valid;
   assign order_push_next = order_push + (SLOT_BITS+1)'(push_advance);
 
-  always_ff @(posedge clk) begin
+  // gate the push and retire side while no record is queued
+  assign record_gate_enable = (order_write != order_retire) | push_head_valid | push_valid | ~rst_n;
+
+  cow_clock_gate u_gate_record (
+    .clk(clk),
+    .enable(record_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_record)
+  );
+
+  always_ff @(posedge gated_clk_record) begin
     if (!rst_n) begin
       order_push <= '0;
       push_head <= '0;
@@ -860,7 +909,7 @@ module cow_scoreboard
   end
 
   // retire the entry whose record left the log
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_record) begin
     if (!rst_n) begin
       order_retire <= '0;
       retire_head <= '0;
@@ -907,7 +956,17 @@ module cow_scoreboard
   assign job_load = (~job_valid | job_ready) & job_head_valid;
   assign job_read_next = job_read + (SLOT_BITS+1)'(job_load);
 
-  always_ff @(posedge clk) begin
+  // gate the offer while no job is queued or offered
+  assign offer_gate_enable = (job_write != job_read) | job_head_valid | job_valid | ~rst_n;
+
+  cow_clock_gate u_gate_offer (
+    .clk(clk),
+    .enable(offer_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk_offer)
+  );
+
+  always_ff @(posedge gated_clk_offer) begin
     if (!rst_n) begin
       job_read <= '0;
       job_head <= '0;
@@ -919,7 +978,7 @@ module cow_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk_offer) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
       job_entry <= '0;
