@@ -69,7 +69,12 @@ read_db $results_dir/$stage.odb
 set figures [measure [ord::get_db_block]]
 
 set failures {}
-set report_file $reports_dir/area_$stage.rpt
+# A run on other limits writes a report of its own, so the stage's report is kept
+set report_name area_$stage
+if {[info exists ::env(LIMITS)]} {
+  append report_name _[file rootname [file tail $::env(LIMITS)]]
+}
+set report_file $reports_dir/$report_name.rpt
 set report [open $report_file w]
 puts $report "Area report of $stage\n"
 puts $report [format "%-34s %12.1f um2" "core" [dict get $figures core]]

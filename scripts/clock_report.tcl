@@ -61,7 +61,12 @@ proc arrival {pin} {
   return $value
 }
 
-set report_file $reports_dir/clock_${stage}_$corner.rpt
+# A run on other limits writes a report of its own, so the stage's report is kept
+set report_name clock_${stage}_$corner
+if {[info exists ::env(LIMITS)]} {
+  append report_name _[file rootname [file tail $::env(LIMITS)]]
+}
+set report_file $reports_dir/$report_name.rpt
 set report [open $report_file w]
 puts $report "Clock report of $stage at the $corner corner, parasitics $parasitics"
 puts $report "Arrivals are late, with the SDC's derates, from the clock port's edge.\n"
