@@ -47,14 +47,23 @@ and figures in the file named beside it.
      - ir_drop.rst
    * - L3
      - ``fd9b98c``
-     - Layout with M7 straps at 10.8 um; the signed-off database
-     - this file
+     - Layout with M7 straps at 10.8 um
+     - ir_drop.rst, idle_power.rst
    * - S2
      - ``fd9b98c``
      - Whole sign-off of L3, with ``--record``
      - signoff.rst
+   * - L4
+     - ``ae3f3c2``
+     - Layout of the RTL with the clock gates added after freeze; the
+       signed-off database
+     - idle_power.rst, this file
+   * - S3
+     - ``ae3f3c2``
+     - Whole sign-off of L4, with ``--record``
+     - signoff.rst
 
-Layout L3 by stage
+Layout L4 by stage
 ------------------
 
 Setup is the worst slack at the slow corner in the ``func`` mode and hold the
@@ -74,89 +83,89 @@ detailed router leaves; the kit's deck runs at sign-off.
      - Router DRC markers
      - Area (um2)
    * - Placement
-     - -5.4
-     - -5.4
+     - -1.9
+     - -1.9
      - ideal clocks
      - not routed
      - not routed
-     - 8,340
+     - 8,342
    * - Clock tree, before repair
-     - -46.0
-     - -70.2
-     - -38.5
+     - -34.3
+     - -77.7
+     - -36.4
      - not routed
      - not routed
-     - 8,513
+     - 8,516
    * - Clock tree, repaired
-     - +33.0
+     - +24.0
      - 0
-     - +12.5
+     - +12.9
      - not routed
      - not routed
-     - 9,019
+     - 9,001
    * - Global route
-     - -181.4
-     - -5,214.5
-     - -8.4
+     - -65.2
+     - -233.3
+     - -14.2
      - 0
      - not routed
-     - 9,019
+     - 9,001
    * - Route, repaired and detailed
-     - +64.1
+     - +77.1
      - 0
-     - +10.4
+     - +11.1
      - 0
      - 0
-     - 9,193
+     - 9,167
    * - Finishing
-     - +80.1
+     - +79.3
      - 0
-     - +5.2
+     - +7.7
      - 0
      - 0
-     - 9,193
+     - 9,167
    * - ECO
-     - +79.9
+     - +79.3
      - 0
-     - +7.4
+     - +8.3
      - 0
      - 0
-     - 9,209
+     - 9,188
 
 Sign-off
 --------
 
-Run S2, the whole sign-off of L3, gives SIGNOFF PASS with 28 checks passed
-and 6 not applicable (signoff.rst). Run S1, on L2, failed the static drop
-on ``VDD`` at 3.32% (ir_drop.rst).
+Run S3, the whole sign-off of L4, gives SIGNOFF PASS with 28 checks passed
+and 6 not applicable (signoff.rst). Run S2 on L3 had passed too, before the
+idle-power check failed on L3, and run S1, on L2, failed the static drop on
+``VDD`` at 3.32% (ir_drop.rst).
 
-.. list-table:: Sign-off figures of run S2
+.. list-table:: Sign-off figures of run S3
    :header-rows: 1
 
    * - Figure
      - ``func``
      - ``shift``
    * - Setup WNS and TNS, slow corner
-     - +83.7 ps, 0
-     - +5,589.6 ps, 0
+     - +83.3 ps, 0
+     - +5,586.7 ps, 0
    * - Hold WNS, fast corner
-     - +9.3 ps
-     - +9.3 ps
+     - +8.7 ps
+     - +8.7 ps
    * - Static drop, ``VDD`` and ``VSS``
-     - 2.32%, 1.96%
+     - 2.30%, 1.94%
      -
    * - DRC markers of the kit's deck, LVS shorts and opens
      - 0, 0 and 0
      -
    * - Workload power, typical corner
-     - 91.08 mW
+     - 88.6 mW
      -
 
-The project's own checks on L3 are listed in the README under Own checks.
-The clock report gives a skew of 48.6 ps and an insertion delay of
-297.2 ps at the slow corner (299.5 ps at the slowest SRAM clock pin), and
-the area report 6.87% hold buffers and 0.31% SLVT cells. The idle-power
-check fails at 32.6% (signoff/pending).
+Every own check passes on L4 (``make own-checks``). The clock report gives
+a skew of 51.8 ps and an insertion delay of 304.1 ps at the slow corner
+(309.3 ps at the slowest SRAM clock pin), the area report 6.47% hold
+buffers and 0.13% SLVT cells, and the idle-power check 11.8%.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote in
-run S2; later runs are held within 2% of them.
+run S3; later runs are held within 2% of them.

@@ -14,16 +14,16 @@ barwing_cow,bench_single_copy_beats_per_cycle,1
 barwing_cow,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow,bench_stalled_log_decisions_per_cycle,1
 barwing_cow,bench_waiting_read_decisions_per_cycle,1
-barwing_cow,cell_area_um2,8946.22
+barwing_cow,cell_area_um2,8924.86
 barwing_cow,core_area_um2,50920.4
 barwing_cow,die_area_um2,52970.9
 barwing_cow,excepted_endpoints,336
 barwing_cow,exceptions,14
-barwing_cow,hold_slack_ns,0.009254
+barwing_cow,hold_slack_ns,0.008704
 barwing_cow,max_delays_ns,11.111
 barwing_cow,period_ns,1.111
-barwing_cow,power_mw,91.084
-barwing_cow,setup_slack_ns,0.083736
-barwing_cow,synth_cells,50003
-barwing_cow,timed_endpoints,48498
-barwing_cow,wire_length_um,897824
+barwing_cow,power_mw,88.5997
+barwing_cow,setup_slack_ns,0.083256
+barwing_cow,synth_cells,49767
+barwing_cow,timed_endpoints,48520
+barwing_cow,wire_length_um,896832
