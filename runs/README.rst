@@ -62,6 +62,11 @@ and figures in the file named beside it.
      - ``ae3f3c2``
      - Whole sign-off of L4, with ``--record``
      - signoff.rst
+   * - R1
+     - ``ed6d63f``
+     - ``make signoff`` on a clean checkout: synthesis to GDS, the whole
+       sign-off and every own check
+     - this file
 
 Layout L4 by stage
 ------------------
@@ -169,3 +174,13 @@ buffers and 0.13% SLVT cells, and the idle-power check 11.8%.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote in
 run S3; later runs are held within 2% of them.
+
+Run R1 rebuilt everything with ``make signoff`` from a clean checkout of
+commit ``ed6d63f``, in an empty build folder and with an empty home folder.
+The layout came out as L4 (setup +79.3 ps and hold +8.3 ps after the ECO),
+and the run ended::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    idle_power_check: PASS, idle is 11.84% of busy, at most 15.00% allowed
+    own checks: all passed
