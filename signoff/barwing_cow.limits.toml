@@ -98,3 +98,18 @@ min = 0.98
 [[goal]]
 figure = "bench_copy_beats_per_cycle"
 min = 0.98
+
+# outline fixed at RTL freeze: 281.88 x 187.92 um die, 3:2, from the synthesized area at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 52971
+
+[[goal]]
+figure = "die_width_um"
+min = 281.87
+max = 281.89
+
+[[goal]]
+figure = "die_height_um"
+min = 187.91
+max = 187.93
