@@ -15,6 +15,7 @@ help:
 	@echo "make handoff    hand-off views of the ECO layout"
 	@echo "make scan-shift scan shift simulation of the ECO netlist"
 	@echo "make idle-power idle against busy standard-cell power of the ECO netlist"
+	@echo "make mutant-lockstep  surviving mutants beside the RTL (outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything to GDS, the whole sign-off run and the own checks"
 
@@ -49,3 +50,4 @@ include flow/backend.mk
 include tb/scan.mk
 include flow/handoff.mk
 include power/power.mk
+include tests/mutants/mutants.mk
