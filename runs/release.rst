@@ -9,8 +9,8 @@ first (commit ``01e84ae``), so the ``lock`` check holds it.
 Outline goals on layout L4 (run S4)
 -----------------------------------
 
-Run S4 is the whole ``signoff run signoff/barwing_cow.toml`` on layout L4
-with the new file. It gives SIGNOFF PASS, and ``goals`` passes its five
+Run S4 is the whole ``signoff run signoff/barwing_cow.toml`` on layout L4, at
+commit ``01e84ae`` with the new file. It gives SIGNOFF PASS, and ``goals`` passes its five
 goals, which it reports as seven items because a goal with both bounds is
 judged at each. No figure moved against runs/signoff.csv, so the record was
 not written again.
