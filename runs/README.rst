@@ -5,6 +5,16 @@ Each run below was made on 2026-12-22 from the commit given, with the thread
 counts that the Makefile pins. A run with a short record has its cause, fix
 and figures in the file named beside it.
 
+Figures marked *(estimate)* here and in the records rest on the SRAM views
+of the platform, which are characterized at the typical corner only and
+which the constraints derate by 10% on delays either way and on checks:
+slack on a path that starts or ends at an SRAM, SRAM insertion delays, the
+hold-buffer area, part of which serves the SRAM inputs' hold checks, and
+power and static drop, which count the SRAMs' power. Slack is marked only
+where the reported worst path touches an SRAM. The worst paths of P0, L1 to
+L3, E4 to E6 and S1, and the hold path of E2, were not kept, so those slack
+figures carry no mark either way.
+
 .. list-table:: Runs
    :header-rows: 1
    :widths: 8 12 50 30
@@ -75,7 +85,9 @@ Setup is the worst slack at the slow corner in the ``func`` mode and hold the
 worst at the fast corner, both as the flow measures them after each step
 (placement with ideal clocks). Area is that of the standard cells and taps,
 without the 19,225.9 um2 of macros. DRC is the count of markers that the
-detailed router leaves; the kit's deck runs at sign-off.
+detailed router leaves; the kit's deck runs at sign-off. After the ECO the
+worst setup path runs between two bits of the error counter (+79.3 ps), and
+the worst one into an SRAM, a free-list bank, is 0.5 ps behind it.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +109,12 @@ detailed router leaves; the kit's deck runs at sign-off.
    * - Clock tree, before repair
      - -34.3
      - -77.7
-     - -36.4
+     - -36.4 *(estimate)*
      - not routed
      - not routed
      - 8,516
    * - Clock tree, repaired
-     - +24.0
+     - +24.0 *(estimate)*
      - 0
      - +12.9
      - not routed
@@ -110,8 +122,8 @@ detailed router leaves; the kit's deck runs at sign-off.
      - 9,001
    * - Global route
      - -65.2
-     - -233.3
-     - -14.2
+     - -233.3 *(estimate)*
+     - -14.2 *(estimate)*
      - 0
      - not routed
      - 9,001
@@ -125,7 +137,7 @@ detailed router leaves; the kit's deck runs at sign-off.
    * - Finishing
      - +79.3
      - 0
-     - +7.7
+     - +7.7 *(estimate)*
      - 0
      - 0
      - 9,167
@@ -143,7 +155,9 @@ Sign-off
 Run S3, the whole sign-off of L4, gives SIGNOFF PASS with 28 checks passed
 and 6 not applicable (signoff.rst). Run S2 on L3 had passed too, before the
 idle-power check failed on L3, and run S1, on L2, failed the static drop on
-``VDD`` at 3.32% (ir_drop.rst).
+``VDD`` at 3.32% *(estimate)* (ir_drop.rst). The worst setup and hold paths
+of S3 start and end at flip-flops and ports, not at an SRAM, so its slack
+figures are not estimates.
 
 .. list-table:: Sign-off figures of run S3
    :header-rows: 1
@@ -158,19 +172,20 @@ idle-power check failed on L3, and run S1, on L2, failed the static drop on
      - +8.7 ps
      - +8.7 ps
    * - Static drop, ``VDD`` and ``VSS``
-     - 2.30%, 1.94%
+     - 2.30%, 1.94% *(estimate)*
      -
    * - DRC markers of the kit's deck, LVS shorts and opens
      - 0, 0 and 0
      -
    * - Workload power, typical corner
-     - 88.6 mW
+     - 88.6 mW *(estimate)*
      -
 
 Every own check passes on L4 (``make own-checks``). The clock report gives
 a skew of 51.8 ps and an insertion delay of 304.1 ps at the slow corner
-(309.3 ps at the slowest SRAM clock pin), the area report 6.47% hold
-buffers and 0.13% SLVT cells, and the idle-power check 11.8%.
+(309.3 ps *(estimate)* at the slowest SRAM clock pin), the area report
+6.47% *(estimate)* hold buffers and 0.13% SLVT cells, and the idle-power
+check 11.8%.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote in
 run S3; later runs are held within 2% of them.

@@ -3,8 +3,9 @@ Idle power (layouts L3 and L4)
 
 The idle-power check runs the workload on the ECO netlist, records the
 switching activity over the bench's busy and idle windows, and reports the
-standard-cell power of each at the typical corner with extracted wires. On
-layout L3, which had passed sign-off (run S2), it failed::
+standard-cell power of each at the typical corner with extracted wires,
+with the SRAMs' power from their views beside it for reference (an
+estimate). On layout L3, which had passed sign-off (run S2), it failed::
 
     idle_power_check: window  std cells sequential combination      clock    leakage   (macros)
     idle_power_check: busy       15.989      6.344      5.863      3.783      0.081     40.827 mW
@@ -24,8 +25,8 @@ The RTL change after freeze (commit ``ae3f3c2``) adds nine clock gates and
 narrows three enables, as the specification's section Clock gating gives.
 Each enable covers every load condition of its group, so the bench runs are
 unchanged. A first version also gated the bitmap channel registers, and its
-clock check failed (85.3 ps of skew, 354.7 ps of insertion at the
-generation table): the tree stage hangs each SRAM on the nearest ungated
+clock check failed (85.3 ps of skew, 354.7 ps *(estimate)* of insertion at
+the generation table): the tree stage hangs each SRAM on the nearest ungated
 register leaf, and with those registers gated eleven SRAMs fell on one net.
 Those 75 registers stay ungated.
 
@@ -57,8 +58,8 @@ Layout L4 is the frozen flow on the changed RTL::
      - 48.6 ps, 297.2 ps
      - 51.8 ps, 304.1 ps
    * - Hold buffers
-     - 6.87%
-     - 6.47%
+     - 6.87% *(estimate)*
+     - 6.47% *(estimate)*
 
 Idle power is now mostly the clock tree up to the gates (1.325 mW). The 92
 flip-flops on ``pclk`` are not gated, and the free list's input word stops

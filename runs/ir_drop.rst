@@ -9,13 +9,13 @@ drop on ``VDD``::
 
 A map of the cells' supply voltages from the same run showed the drop
 gathered in one region, the north-middle of the die from about x = 140 to
-190 um and y = 140 um to the edge, at 13 to 23 mV, while the rest of the
-die stayed under 10 mV. Three SRAMs stand there close together, the two
-free-list banks and the remap log, each taken at 2.5 mW, with the free list
-and log logic between them. Each macro is fed from its M5 straps into the
-M6 straps that cross it, and the M6 straps reach M8 only where an M7 strap
-crosses them, every 21.6 um. The highest ``VDD`` M6 strap also lies 9.9 um
-below the north edge, across the upper half of the remap log.
+190 um and y = 140 um to the edge, at 13 to 23 mV *(estimate)*, while the
+rest of the die stayed under 10 mV. Three SRAMs stand there close together,
+the two free-list banks and the remap log, each taken at 2.5 mW, with the
+free list and log logic between them. Each macro is fed from its M5 straps
+into the M6 straps that cross it, and the M6 straps reach M8 only where an
+M7 strap crosses them, every 21.6 um. The highest ``VDD`` M6 strap also lies
+9.9 um below the north edge, across the upper half of the remap log.
 
 Four changes to the grid were tried on layout L2's flow, each a whole
 layout from placement, and judged by sign-off's ``grid`` and ``ir`` checks
@@ -26,8 +26,8 @@ layout from placement, and judged by sign-off's ``grid`` and ``ir`` checks
 
    * - Run
      - Change
-     - Drop VDD
-     - Drop VSS
+     - Drop VDD *(estimate)*
+     - Drop VSS *(estimate)*
      - Setup WNS SS, ECO
      - Hold WNS FF, ECO
      - Clock skew SS
@@ -78,5 +78,6 @@ router. Moving them (E4) helped ``VDD`` but left ``VSS`` at 2.99%. E5 and E6
 both leave a third of the budget. E5 is the smaller change, and its clock
 tree, whose trunk shares M6 and M7 with the straps, kept 31 ps of the 80 ps
 skew limit against 10 ps in E6, so the flow takes E5's grid. In E5 the worst
-point is still the remap log (16.2 mV on ``VDD``, 13.7 mV on ``VSS``), and
-hold buffers grew from 6.18% to 6.87% of the standard-cell area.
+point is still the remap log (16.2 mV on ``VDD`` and 13.7 mV on ``VSS``
+*(estimate)*), and hold buffers grew from 6.18% to 6.87% *(estimate)* of the
+standard-cell area.

@@ -56,7 +56,12 @@ Timing, from the report's items:
     hold/shift/FF   pass 0.008704 ns (at least 0), apb_pwdata[30] to u_apb_bridge.request_wdata[30]$_SDFFE_PP0P_/D
     port_skew/func/SS/clk pass 0.032484 ns (at most 0.05555), u_regs.row_data[173]$_DFF_P_/CLK at 0.2817, mean 0.2492; 0 of 1284 port registers over
 
-Static drop, coverage, mutants, DRC, LVS and power:
+None of these worst paths starts or ends at an SRAM, so the slack figures of
+S3 do not rest on the SRAM views.
+
+Static drop, coverage, mutants, DRC, LVS and power. The drop and the power
+count the SRAMs' power from their views and the 2.5 mW taken for each, so
+both are estimates:
 
 ::
 
@@ -105,8 +110,9 @@ Earlier runs
 ------------
 
 Run S2, on layout L3 (commit ``fd9b98c``), gave SIGNOFF PASS as well, with
-+83.7 ps of setup and +9.3 ps of hold. The idle-power check then failed on
-L3 at 32.6% (idle_power.rst), which led to the clock gates of L4. Run S1,
-on layout L2 (commit ``8d76ab3``), passed 27 checks and failed the static
-drop on ``VDD`` (3.32%) and ``record``, which had no runs/signoff.csv yet
-(ir_drop.rst).
++83.7 ps *(estimate)* of setup, into a bitmap bank's address, and +9.3 ps
+*(estimate)* of hold, into a staging bank's write data. The idle-power check
+then failed on L3 at 32.6% (idle_power.rst), which led to the clock gates of
+L4. Run S1, on layout L2 (commit ``8d76ab3``), passed 27 checks and failed
+the static drop on ``VDD`` (3.32% *(estimate)*) and ``record``, which had no
+runs/signoff.csv yet (ir_drop.rst).
