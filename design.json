@@ -50,7 +50,8 @@
       "+test=apb_reset +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=log_drain +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

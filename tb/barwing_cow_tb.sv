@@ -324,6 +324,7 @@ module barwing_cow_tb;
   int log_ready_percent = 100;
   bit log_hold = 0;
   int log_stall_period = 0;
+  int log_ready_period = 0;
   longint log_pattern_start = -1;
   logic [63:0] log_pattern = '1;
   int unsigned records_taken = 0;
@@ -343,6 +344,8 @@ module barwing_cow_tb;
       log_ready <= 0;
     else if (log_stall_period > 0)
       log_ready <= (cycle % log_stall_period) != 0;
+    else if (log_ready_period > 0)
+      log_ready <= (cycle % log_ready_period) == 0;
     else
       log_ready <= log_ready_percent >= 100 || model.chance(log_ready_percent);
   end
@@ -2814,6 +2817,206 @@ module barwing_cow_tb;
     finish_test();
   endtask
 
+  // log drain and fill
+
+  // edges with a record taken, a piece taken and log_ready low, while a case traces them
+  bit log_trace = 0;
+  longint record_edges[$];
+  longint piece_edges[$];
+  longint log_low_edges[$];
+  int free_low = 0;
+  int live_peak = 0;
+
+  always @(posedge clk)
+    if (log_trace) begin
+      if (log_valid && log_ready)
+        record_edges.push_back(cycle);
+      if (be_valid && be_ready)
+        piece_edges.push_back(cycle);
+      if (!log_ready)
+        log_low_edges.push_back(cycle);
+      if (model.free_level() < free_low)
+        free_low = model.free_level();
+      if (model.live.size() > live_peak)
+        live_peak = model.live.size();
+    end
+
+  function automatic int edges_between(longint edges[$], longint first, longint last);
+    int count = 0;
+    foreach (edges[i])
+      if (edges[i] >= first && edges[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic real per_edge(int count, int edges);
+    return real'(count) / real'(edges);
+  endfunction
+
+  int log_window = 512;
+
+  // Queue whole-chunk redirects to fresh chunks in changing banks, and wait until a record has left at each of
+  // the last 64 edges, which shows a push in every cycle.
+  task automatic start_redirect_stream(int commands);
+    int unsigned base = records_taken;
+    int waited = 0;
+    record_edges.delete();
+    piece_edges.delete();
+    log_low_edges.delete();
+    free_low = model.free_level();
+    live_peak = 0;
+    log_trace = 1;
+    last_bank = -1;
+    for (int i = 0; i < commands; i++)
+      stream_command(WHOLE_REDIRECT);
+    while (records_taken - base < 100 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (edges_between(record_edges, cycle - 64, cycle - 1) != 64)
+      fail($sformatf("case not reached: %0d records in the 64 cycles before the stall, expected 64",
+                     edges_between(record_edges, cycle - 64, cycle - 1)));
+  endtask
+
+  // Let the rest of the stream leave, then check that every redirect of the case gave exactly one record.
+  task automatic end_redirect_stream(int unsigned base_records, int unsigned base_redirects);
+    if (command_queue.size() == 0)
+      fail("redirects ran out before the end of the window");
+    if (free_low == 0)
+      fail("the free list ran empty during the case");
+    wait_idle();
+    log_trace = 0;
+    if (records_taken - base_records != model.redirects - base_redirects)
+      fail($sformatf("%0d records for %0d redirects", records_taken - base_records, model.redirects - base_redirects));
+  endtask
+
+  // The window starts at the first edge after the stall at which log_ready is high and spans log_window edges.
+  task automatic log_drain_case(int stall, output real records_rate, output real decisions_rate);
+    int unsigned base_records = records_taken;
+    int unsigned base_redirects = model.redirects;
+    longint release_edge;
+    int records;
+    int pieces;
+
+    phase($sformatf("log_ready low %0d cycles under a redirect in every cycle", stall));
+    start_redirect_stream(600);
+    arm_log_pattern(1, ~64'd0 << stall);
+    wait_cycles(stall + 2);
+    release_edge = log_low_edges.size() > 0 ? log_low_edges[$] + 1 : cycle;
+    while (cycle < release_edge + log_window)
+      @(posedge clk);
+    if (log_low_edges.size() != stall || log_low_edges[$] - log_low_edges[0] != stall - 1)
+      fail($sformatf("log_ready low at %0d edges, expected %0d in a row", log_low_edges.size(), stall));
+    records = edges_between(record_edges, release_edge, release_edge + log_window - 1);
+    pieces = edges_between(piece_edges, release_edge, release_edge + log_window - 1);
+    records_rate = per_edge(records, log_window);
+    decisions_rate = per_edge(pieces, log_window);
+    $display("test %s: stall %0d cycles: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
+             test, stall, records, pieces, log_window, release_edge, live_peak);
+    end_redirect_stream(base_records, base_redirects);
+  endtask
+
+  // log_ready is held low for 320 edges, long enough for every scoreboard entry to hold a record in the log, and
+  // then released. The held window is the last 256 held edges, and the release window starts at the first edge
+  // after them, at which log_ready is high.
+  task automatic log_fill_case(output real held_decisions, output real release_records, output real release_decisions);
+    int unsigned base_records = records_taken;
+    int unsigned base_redirects = model.redirects;
+    longint first_low;
+    longint release_edge;
+    int held_pieces;
+    int records;
+    int pieces;
+    logic [31:0] data;
+
+    phase("log_ready held low under a redirect in every cycle");
+    start_redirect_stream(600);
+    log_hold = 1;
+    wait (log_low_edges.size() > 0);
+    first_low = log_low_edges[0];
+    wait_cycles(64);
+    reg_read(REG_LOG_LEVEL, data);
+    $display("test %s: LOG_LEVEL reads %0d with log_ready held low, scoreboard depth %0d", test, data[8:0], depth);
+    if (data[8:0] != depth)
+      fail($sformatf("LOG_LEVEL reads %0d with log_ready held low, expected %0d", data[8:0], depth));
+    reg_read(REG_SB_LEVEL, data);
+    if (data[6:0] != depth)
+      fail($sformatf("SB_LEVEL reads %0d with log_ready held low, expected %0d", data[6:0], depth));
+    while (log_low_edges.size() < 320)
+      @(posedge clk);
+    log_hold = 0;
+    wait_cycles(2);
+    release_edge = log_low_edges[$] + 1;
+    while (cycle < release_edge + log_window)
+      @(posedge clk);
+    if (log_low_edges.size() != release_edge - first_low || release_edge - first_low < 320)
+      fail($sformatf("log_ready low at %0d edges from cycle %0d to %0d, expected at least 320 in a row",
+                     log_low_edges.size(), first_low, release_edge - 1));
+    held_pieces = edges_between(piece_edges, release_edge - 256, release_edge - 1);
+    records = edges_between(record_edges, release_edge, release_edge + log_window - 1);
+    pieces = edges_between(piece_edges, release_edge, release_edge + log_window - 1);
+    held_decisions = per_edge(held_pieces, 256);
+    release_records = per_edge(records, log_window);
+    release_decisions = per_edge(pieces, log_window);
+    $display("test %s: log_ready low from cycle %0d to %0d: %0d decisions in the last 256 cycles, up to %0d live entries",
+             test, first_low, release_edge - 1, held_pieces, live_peak);
+    $display("test %s: released at cycle %0d: %0d records and %0d decisions in %0d cycles", test, release_edge, records,
+             pieces, log_window);
+    end_redirect_stream(base_records, base_redirects);
+  endtask
+
+  // log_ready is high at one edge in four from the first edge of the case. The window starts 64 edges later,
+  // when every scoreboard entry holds a record, and spans log_window edges.
+  task automatic slow_log_case(output real records_rate, output real decisions_rate);
+    int unsigned base_records = records_taken;
+    int unsigned base_redirects = model.redirects;
+    longint first_low;
+    int records;
+    int pieces;
+
+    phase("log_ready high one cycle in four under a redirect in every cycle");
+    start_redirect_stream(600);
+    log_ready_period = 4;
+    wait (log_low_edges.size() > 0);
+    first_low = log_low_edges[0];
+    while (cycle < first_low + 64 + log_window)
+      @(posedge clk);
+    records = edges_between(record_edges, first_low + 64, first_low + 63 + log_window);
+    pieces = edges_between(piece_edges, first_low + 64, first_low + 63 + log_window);
+    records_rate = per_edge(records, log_window);
+    decisions_rate = per_edge(pieces, log_window);
+    $display("test %s: log_ready high one cycle in four from cycle %0d: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
+             test, first_low, records, pieces, log_window, first_low + 64, live_peak);
+    log_ready_period = 0;
+    end_redirect_stream(base_records, base_redirects);
+  endtask
+
+  // R29: drain after log_ready stalls, a log that fills and a slow log consumer
+  task automatic run_log_drain();
+    int stalls[4] = '{2, 4, 8, 16};
+    real records_rate;
+    real decisions_rate;
+    real lowest = 1.0;
+    real held_decisions;
+
+    setup();
+    foreach (stalls[s]) begin
+      log_drain_case(stalls[s], records_rate, decisions_rate);
+      if (records_rate < lowest)
+        lowest = records_rate;
+    end
+    $display("FIGURE log_drain_records_per_cycle %0.4f", lowest);
+
+    log_fill_case(held_decisions, records_rate, decisions_rate);
+    $display("FIGURE log_full_decisions_per_cycle %0.4f", held_decisions);
+    $display("FIGURE log_full_release_records_per_cycle %0.4f", records_rate);
+    $display("FIGURE log_full_release_decisions_per_cycle %0.4f", decisions_rate);
+
+    slow_log_case(records_rate, decisions_rate);
+    $display("FIGURE slow_log_decisions_per_cycle %0.4f", decisions_rate);
+    finish_test();
+  endtask
+
   // run selection and watchdog
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -2841,6 +3044,7 @@ module barwing_cow_tb;
       "main_reset": run_main_reset();
       "apb_reset": run_apb_reset();
       "random": run_random();
+      "log_drain": run_log_drain();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
