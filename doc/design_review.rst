@@ -294,9 +294,15 @@ sign-off.
        records leave at about one every two cycles until pushes pause.
      - None. It is a limit of the single-port log memory, stated in the
        Barwing-COW interface specification, section Remap log.
-     - ``+test=streams`` covers one-cycle stalls only, which cost nothing.
-       The random runs have longer stalls, but their drain rate is not
-       measured.
+     - ``+test=log_drain``, run B1 (commit ``02e87ea``). Over the 512
+       cycles after a stall of 2, 4, 8 or 16 cycles, records leave at
+       0.4766 to 0.5039 per cycle (``log_drain_records_per_cycle`` 0.4766)
+       and redirects are decided at 0.50 to 0.52. With ``log_ready`` held
+       low until the log holds 29 records, decisions stop
+       (``log_full_decisions_per_cycle`` 0.0000), and after the release
+       records leave at 0.5020 and decisions at 0.4980 per cycle. No record
+       was lost, duplicated or reordered. ``+test=streams`` covers
+       one-cycle stalls, which cost nothing.
    * - R30
      - serious
      - An APB write of ``ENABLE`` whose request is already up when a short

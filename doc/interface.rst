@@ -568,10 +568,69 @@ been taken on ``be_`` and its copy, if it has one, has completed. Records
 leave on ``log_`` in the order in which they were pushed, one per cycle
 while ``log_ready`` is high and the log memory is empty. Three records
 wait in flip-flops ahead of the memory, so a ``log_ready`` stall of one
-cycle costs nothing. After a longer stall under a push every cycle, the
-single-port memory must take every push, and records leave at about one
-every two cycles until pushes pause. The log cannot overflow, because
-every record belongs to a live scoreboard entry.
+cycle costs nothing.
+
+After a longer stall under a push in every cycle, the head flip-flops fill
+and every later push goes into the memory, which has a single port. The
+memory is read only in a cycle without a push, so the records stored in it
+stay there while pushes continue. Each record keeps its scoreboard entry
+live, so the scoreboard fills and new redirects wait. From then on each
+record that leaves frees one entry for one redirect, whose push takes the
+memory port for a cycle, so pushes and reads alternate. Records leave at
+about one every two cycles, and a stream of redirects is decided at the
+same rate, until the redirects pause and the memory empties. No record is
+lost, duplicated or reordered. The log cannot overflow, because every
+record belongs to a live scoreboard entry, so it holds at most
+``SCOREBOARD_DEPTH`` records (29) of its 128 words.
+
+The testbench run ``+test=log_drain +seed=1`` measures this with a
+whole-chunk redirect offered in every cycle, to chunks in changing banks,
+with the free list refilled as words are taken, so that it never runs
+empty. Before each stall a record must leave in each of 64 cycles, which
+shows a push in every cycle. A figure is the number of clock edges in its
+window at which a transfer is taken, divided by the edges in the window,
+and redirects must still be offered at the end of the window. The run
+checks every record against the reference model and that each redirect
+gave exactly one record. It sets no limit on these figures. Run B1 (commit
+``02e87ea``) gave:
+
+.. list-table:: Remap log under ``log_ready`` stalls, run B1
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Window
+     - Measured
+   * - ``log_drain_records_per_cycle``
+     - Records taken on ``log_`` in the 512 cycles from the first cycle
+       with ``log_ready`` high after a stall of 2, 4, 8 or 16 cycles. The
+       figure is the lowest of the four.
+     - 0.4766 after 2 cycles, 0.4805 after 4, 0.4883 after 8, 0.5039
+       after 16
+   * - Decisions after a stall, printed in the run's log
+     - Pieces taken on ``be_`` in the same windows
+     - 0.5156, 0.5117, 0.5039, 0.5020
+   * - ``log_full_decisions_per_cycle``
+     - Pieces taken on ``be_`` in the last 256 of 320 cycles with
+       ``log_ready`` held low, while ``LOG_LEVEL`` and ``SB_LEVEL`` read 29
+     - 0.0000
+   * - ``log_full_release_records_per_cycle``
+     - Records taken on ``log_`` in the 512 cycles from the first cycle
+       with ``log_ready`` high after the hold
+     - 0.5020
+   * - ``log_full_release_decisions_per_cycle``
+     - Pieces taken on ``be_`` in the same window
+     - 0.4980
+   * - ``slow_log_decisions_per_cycle``
+     - Pieces taken on ``be_`` in 512 cycles, from 64 cycles after
+       ``log_ready`` begins to be high in one cycle of four. Records leave
+       at the same rate.
+     - 0.2500
+
+A consumer slower than one record in two cycles therefore sets the decision
+rate of a redirect stream once the scoreboard is full, and the log memory
+costs nothing more. A stall of two cycles or more halves the rate of a
+stream of redirects until the stream pauses.
 
 A scoreboard entry retires in the cycle after its record is taken on
 ``log_``. Until then, every piece to its volume and chunk waits.

@@ -892,6 +892,14 @@ section Throughput figures.
    * - ``+test=random +seed=3``
      - As seed 1, with the free list kept short.
      - R13
+   * - ``+test=log_drain +seed=1``
+     - Whole-chunk redirects offered in every cycle with ``log_ready`` low
+       for 2, 4, 8 and 16 cycles, then held low until the log holds a
+       record for every scoreboard entry, then high one cycle in four.
+       Prints the record and decision rates defined in the Barwing-COW
+       interface specification, section Remap log, and checks every
+       record and that each redirect gave exactly one.
+     - R29
 
 Protocol models
 ~~~~~~~~~~~~~~~
