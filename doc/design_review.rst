@@ -10,7 +10,8 @@ eased. Rows R20 to R23 come from a second review of the plan, and their
 fixes are stated in the Barwing-COW interface specification. Rows R24 to R27
 are counterexamples that the pipeline model found beyond that review, and
 rows R28 and R29 come from the RTL and its testbench runs. Row R30 is a
-further case of the second review. Their fixes are
+further case of the second review, and row R31 comes from a testbench run
+given inputs outside its normal stream. Their fixes are
 described in the Barwing-COW specification, sections Pipeline, Wait queue,
 Free list and remap log, and Protocol models.
 
@@ -314,3 +315,21 @@ sign-off.
        ``pclk`` side starts no request while the stale flag is set.
      - ``+test=main_reset``, with ``ENABLE`` writes begun 4 to 60 ns before
        a reset of 16 ``clk`` cycles.
+   * - R31
+     - serious
+     - A read placed in the whole-chunk redirect stream of
+       ``+test=log_drain`` once every 50 commands. The scoreboard fills
+       after a ``log_ready`` stall, and released redirects alternate with
+       new ones. In one cycle a write to a fresh chunk at edge 2 is
+       admitted as plentiful, because enough entries and words are free and
+       no redirect is in the wait queue, while the redirect at edge 4 holds
+       a wait place and must defer into the queue, because a released
+       redirect with its reservation is at edge 3. Two cycles later the
+       write, which holds no wait place, redirects at edge 4 and takes an
+       entry and a free-list word ahead of the older waiting redirect, so
+       waiting redirects are passed, against the Barwing-COW interface
+       specification, section Order and contention (R22). The RTL's own
+       assertion "redirect admitted as plentiful found no resources" fires.
+     - Pending RTL change.
+     - ``+test=log_drain``, last phase, which fails on the RTL of commit
+       ``689a02f``: 7 of 84 streams have a write pass a waiting redirect.

@@ -898,8 +898,15 @@ section Throughput figures.
        record for every scoreboard entry, then high one cycle in four.
        Prints the record and decision rates defined in the Barwing-COW
        interface specification, section Remap log, and checks every
-       record and that each redirect gave exactly one.
-     - R29
+       record and that each redirect gave exactly one. A last phase runs
+       84 streams of 160 commands, each with ``log_ready`` low for 6
+       cycles and a read to another volume every 7 to 14 commands at
+       every offset, so that redirects wait for entries behind released
+       ones while younger writes arrive. It checks that every redirect
+       took its free-list word in the order its command arrived, and
+       prints how many streams put redirects into the wait queue and in
+       how many a write passed a waiting redirect.
+     - R29, R31
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -2817,6 +2817,33 @@ module barwing_cow_tb;
     finish_test();
   endtask
 
+  // free-list words and commands in the order the ports took them
+  int unsigned word_serial[bit [28:0]];
+  int unsigned command_serial[bit [15:0]];
+  int unsigned words_seen = 0;
+  int unsigned commands_seen = 0;
+  bit order_trace = 0;
+  int unsigned order_command[$];
+  int unsigned order_word[$];
+  int unsigned order_tag[$];
+  longint order_cycle[$];
+
+  always @(posedge clk) begin
+    if (fl_valid && fl_ready)
+      word_serial[fl_data[28:0]] = words_seen++;
+    if (cmd_valid && cmd_ready)
+      command_serial[cmd_data[CMD_TAG_MSB:CMD_TAG_LSB]] = commands_seen++;
+    if (order_trace && be_valid && be_ready && be_data[PIECE_REDIRECT]) begin
+      if (!word_serial.exists(be_data[37:9]))
+        fail($sformatf("redirect of tag %0d took new chunk %h, which was never pushed", be_data[CMD_TAG_MSB:CMD_TAG_LSB],
+                       be_data[37:9]));
+      order_command.push_back(command_serial[be_data[CMD_TAG_MSB:CMD_TAG_LSB]]);
+      order_word.push_back(word_serial[be_data[37:9]]);
+      order_tag.push_back(be_data[CMD_TAG_MSB:CMD_TAG_LSB]);
+      order_cycle.push_back(cycle);
+    end
+  end
+
   // log drain and fill
 
   // edges with a record taken, a piece taken and log_ready low, while a case traces them
@@ -2991,6 +3018,90 @@ module barwing_cow_tb;
     end_redirect_stream(base_records, base_redirects);
   endtask
 
+  // A log_ready stall under a stream of whole-chunk redirects fills the scoreboard, and redirects then wait for
+  // entries that the log frees about one every two cycles. Released redirects alternate with new ones, so a
+  // redirect that holds a wait place defers at edge 4 while a released one with its reservation is at edge 3, and
+  // the write two pieces behind it can reach edge 2 just as enough entries are free again. Every redirect must
+  // still take its free-list word in the order its command arrived, because none of them waits on its chunk. A read to another volume every period
+  // commands moves the writes against the releases.
+  task automatic passing_case(int stall, int period, int offset, output int inversions, output int unsigned stalls);
+    int unsigned records_base = records_taken;
+    int unsigned redirects_base = model.redirects;
+    logic [31:0] data;
+
+    reg_read(REG_CNT_STALLS, data);
+    stalls_seen = data;
+    order_command.delete();
+    order_word.delete();
+    order_tag.delete();
+    order_cycle.delete();
+    order_trace = 1;
+    last_bank = -1;
+    for (int i = 0; i < 160; i++)
+      stream_command(i % period == offset ? READ : WHOLE_REDIRECT);
+    for (int i = 0; i < 2000 && records_taken - records_base < 40; i++)
+      @(posedge clk);
+    arm_log_pattern(1, ~64'd0 << stall);
+    wait_idle();
+    order_trace = 0;
+    reg_read(REG_CNT_STALLS, data);
+    stalls = data - stalls_seen;
+    stalls_seen = data;
+    if (records_taken - records_base != model.redirects - redirects_base)
+      fail($sformatf("%0d records for %0d redirects", records_taken - records_base, model.redirects - redirects_base));
+
+    // count pairs of redirects whose words went out against the order of their commands
+    inversions = 0;
+    foreach (order_command[i])
+      for (int j = 0; j < order_command.size(); j++)
+        if (order_command[i] < order_command[j] && order_word[i] > order_word[j]) begin
+          if (inversions == 0)
+            fail($sformatf("read every %0d commands from %0d: redirect of tag %0d, left at cycle %0d with free-list word %0d, was passed by the younger redirect of tag %0d, left at cycle %0d with word %0d",
+                           period, offset, order_tag[i], order_cycle[i], order_word[i], order_tag[j], order_cycle[j],
+                           order_word[j]));
+          inversions++;
+        end
+  endtask
+
+  // clear the bits that the redirects of volume 2 set, so that its chunks are shared again
+  task automatic share_volume_again();
+    wait_idle();
+    fill(volume_base[2], shared_limit, 0);
+    shared_used.delete();
+    foreach (shared_cursor[b])
+      shared_cursor[b] = 0;
+  endtask
+
+  task automatic run_passing_cases();
+    int alignments = 0;
+    int passed = 0;
+    int waited = 0;
+    int inversions;
+    int unsigned pieces_waited;
+    bit cursor_high = 0;
+
+    phase("younger writes against redirects that wait behind a released one");
+    share_volume_again();
+    for (int period = 7; period <= 14; period++)
+      for (int offset = 0; offset < period; offset++) begin
+        foreach (shared_cursor[b])
+          if (shared_cursor[b] * 8 > shared_limit - 400)
+            cursor_high = 1;
+        if (cursor_high)
+          share_volume_again();
+        cursor_high = 0;
+        passing_case(6, period, offset, inversions, pieces_waited);
+        alignments++;
+        waited += pieces_waited > 0;
+        passed += inversions > 0;
+      end
+    $display("test %s: case reached: %0d of %0d alignments put redirects into the wait queue with writes behind them",
+             test, waited, alignments);
+    $display("test %s: case reached: %0d alignments where a write passed a waiting redirect", test, passed);
+    if (waited == 0)
+      fail("case not reached: no redirect waited in any alignment");
+  endtask
+
   // R29: drain after log_ready stalls, a log that fills and a slow log consumer
   task automatic run_log_drain();
     int stalls[4] = '{2, 4, 8, 16};
@@ -3014,6 +3125,8 @@ module barwing_cow_tb;
 
     slow_log_case(records_rate, decisions_rate);
     $display("FIGURE slow_log_decisions_per_cycle %0.4f", decisions_rate);
+
+    run_passing_cases();
     finish_test();
   endtask
 
