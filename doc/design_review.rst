@@ -331,5 +331,8 @@ sign-off.
        specification, section Order and contention (R22). The RTL's own
        assertion "redirect admitted as plentiful found no resources" fires.
      - Pending RTL change.
-     - ``+test=log_drain``, last phase, which fails on the RTL of commit
-       ``689a02f``: 7 of 84 streams have a write pass a waiting redirect.
+     - ``+test=log_drain``, last phase. On the RTL of commit ``689a02f``
+       the assertion stops the run at 20,107 ns, in the stream with a read
+       every 9 commands. Run on past the assertion, 7 of 84 streams have a
+       write take an older free-list word than a waiting redirect ahead of
+       it.
