@@ -10,7 +10,8 @@ eased. Rows R20 to R23 come from a second review of the plan, and their
 fixes are stated in the Barwing-COW interface specification. Rows R24 to R27
 are counterexamples that the pipeline model found beyond that review, and
 rows R28 and R29 come from the RTL and its testbench runs. Row R30 is a
-further case of the second review. Their fixes are
+further case of the second review, and row R31 comes from a testbench run
+given inputs outside its normal stream. Their fixes are
 described in the Barwing-COW specification, sections Pipeline, Wait queue,
 Free list and remap log, and Protocol models.
 
@@ -294,9 +295,15 @@ sign-off.
        records leave at about one every two cycles until pushes pause.
      - None. It is a limit of the single-port log memory, stated in the
        Barwing-COW interface specification, section Remap log.
-     - ``+test=streams`` covers one-cycle stalls only, which cost nothing.
-       The random runs have longer stalls, but their drain rate is not
-       measured.
+     - ``+test=log_drain``, run B1 (commit ``02e87ea``). Over the 512
+       cycles after a stall of 2, 4, 8 or 16 cycles, records leave at
+       0.4766 to 0.5039 per cycle (``log_drain_records_per_cycle`` 0.4766)
+       and redirects are decided at 0.50 to 0.52. With ``log_ready`` held
+       low until the log holds 29 records, decisions stop
+       (``log_full_decisions_per_cycle`` 0.0000), and after the release
+       records leave at 0.5020 and decisions at 0.4980 per cycle. No record
+       was lost, duplicated or reordered. ``+test=streams`` covers
+       one-cycle stalls, which cost nothing.
    * - R30
      - serious
      - An APB write of ``ENABLE`` whose request is already up when a short
@@ -308,3 +315,24 @@ sign-off.
        ``pclk`` side starts no request while the stale flag is set.
      - ``+test=main_reset``, with ``ENABLE`` writes begun 4 to 60 ns before
        a reset of 16 ``clk`` cycles.
+   * - R31
+     - serious
+     - A read placed in the whole-chunk redirect stream of
+       ``+test=log_drain`` once every 50 commands. The scoreboard fills
+       after a ``log_ready`` stall, and released redirects alternate with
+       new ones. In one cycle a write to a fresh chunk at edge 2 is
+       admitted as plentiful, because enough entries and words are free and
+       no redirect is in the wait queue, while the redirect at edge 4 holds
+       a wait place and must defer into the queue, because a released
+       redirect with its reservation is at edge 3. Two cycles later the
+       write, which holds no wait place, redirects at edge 4 and takes an
+       entry and a free-list word ahead of the older waiting redirect, so
+       waiting redirects are passed, against the Barwing-COW interface
+       specification, section Order and contention (R22). The RTL's own
+       assertion "redirect admitted as plentiful found no resources" fires.
+     - Pending RTL change.
+     - ``+test=log_drain``, last phase. On the RTL of commit ``689a02f``
+       the assertion stops the run at 20,107 ns, in the stream with a read
+       every 9 commands. Run on past the assertion, 7 of 84 streams have a
+       write take an older free-list word than a waiting redirect ahead of
+       it.
