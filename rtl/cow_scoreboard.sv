@@ -327,6 +327,9 @@ module cow_scoreboard
   // compare the free entries and words, less the reserved ones, with small
   // counts from registered flags; resources are not plentiful for a new
   // write while a redirect waits for them
+  // A write is not admitted as plentiful while a released redirect with its
+  // reservation is in edge 3, because the redirect ahead of it then defers
+  // into the wait queue and the write would take a word ahead of it.
   always_comb begin
     for (int n = 0; n <= PLENTY + 2; n++) begin
       words_at_least[n] = fl_level >= 10'(n);
@@ -335,7 +338,7 @@ module cow_scoreboard
 
   always_comb begin
     avail_one = fl_pop_available & free_slot_valid;
-    plentiful = fl_pop_available & free_slot_valid & ~|(queue_valid & queue_redirect);
+    plentiful = fl_pop_available & free_slot_valid & ~|(queue_valid & queue_redirect) & ~s3_reserved;
     case (reserved_count)
       2'd0: begin
         avail_one = avail_one & free_at_least[1] & words_at_least[1];
