@@ -330,9 +330,13 @@ sign-off.
        waiting redirects are passed, against the Barwing-COW interface
        specification, section Order and contention (R22). The RTL's own
        assertion "redirect admitted as plentiful found no resources" fires.
-     - Pending RTL change.
+     - A write is not admitted as plentiful while a released redirect
+       with its reservation is at edge 3, so it holds a wait place and
+       defers behind the waiting redirect (commit ``70a55a8``, after RTL
+       freeze, with this row as its reason).
      - ``+test=log_drain``, last phase. On the RTL of commit ``689a02f``
        the assertion stops the run at 20,107 ns, in the stream with a read
        every 9 commands. Run on past the assertion, 7 of 84 streams have a
        write take an older free-list word than a waiting redirect ahead of
-       it.
+       it. With the fix the run passes, and no write passes a waiting
+       redirect in any of the 84 streams.

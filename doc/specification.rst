@@ -256,7 +256,9 @@ follows.
   does not take one while a redirect waits for them, or while a released
   redirect with its reservation is one edge behind it: it enters the queue
   behind them. A new write is admitted as sure to find resources only while
-  no redirect waits, so a waiting redirect is never starved or passed.
+  no redirect waits and no released redirect with its reservation is at
+  edge 3, because the redirect ahead of such a released one enters the
+  queue. A waiting redirect is then never starved or passed.
 * A redirect that entered the queue at edge 5 for lack of a slot or word is
   released only when a slot and a word are free beyond those already
   reserved, and carries that reservation to its decision, where it always
@@ -1210,3 +1212,11 @@ measured idle standard-cell power at 32.6% of full load, over the 15%
 limit, because 2,334 flip-flops stayed clocked while idle. Nine clock gates
 were added and three enables narrowed (see Clock gating), which took the
 ratio to 11.8%. Synthesis then gives 49,783 cells.
+
+A second change followed a failing testbench run. The last phase of
+``+test=log_drain`` showed a write admitted as sure to find resources
+passing a redirect that deferred into the wait queue behind a released one
+(review row R31). A write is no longer admitted so while a released
+redirect with its reservation is at edge 3. Synthesis then gives 50,195
+cells, 10,597 of them registers, with 6,935.6 um2 of standard cells, and
+the outline stays as frozen.
