@@ -2,7 +2,8 @@
 
 MODEL_DIR := $(BUILD)/model
 MODEL_SECONDS := 300
-RUMUR_FLAGS := --threads 4 --deadlock-detection stuck --colour off
+RUMUR_FLAGS := --threads 4 --deadlock-detection stuck --colour off \
+  --pack-state off --set-capacity 268435456
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # name:model:settings:message that the check must report (spaces as _)
@@ -15,7 +16,10 @@ MODEL_FAULTS := \
   fill-before-output:messages:DRAIN_OUTPUT=false:read_returns_data_other_than_the_latest_write \
   no-bank-hold:pipeline:SAME_BANK_HOLD=false,WRITE_BACK_FIRST=false:ownership_bit_lost \
   stall-before-write-back:pipeline:WRITE_BACK_FIRST=false:ownership_bit_lost \
-  no-reservation:pipeline:RESERVE_BEFORE_RELEASE=false:pieces_of_one_chunk_leave_out_of_order \
+  no-reservation:pipeline:RESERVE_BEFORE_RELEASE=false:redirect_passes_an_older_waiting_redirect \
+  no-reservation-order:pipeline:RESERVE_BEFORE_RELEASE=false,CHECK_REDIRECT_ORDER=false:pieces_of_one_chunk_leave_out_of_order \
+  no-arrival-order:pipeline:ARRIVAL_ORDER=false:redirect_passes_an_older_waiting_redirect \
+  no-arrival-order-words:pipeline:ARRIVAL_ORDER=false,CHECK_REDIRECT_ORDER=false:redirect_without_a_free_slot_or_word \
   reads-not-matched:pipeline:MATCH_READS=false:pieces_of_one_chunk_leave_out_of_order \
   queue-out-of-order:pipeline:QUEUE_IN_ORDER=false:pieces_of_one_chunk_leave_out_of_order \
   no-wait-credit:pipeline:WAIT_CREDIT=false,WAIT_PLACES=2:pieces_never_leave_the_lookup

@@ -3,7 +3,12 @@
 const
   -- ordering fixes, each turned off in turn by model-faults
   SAME_BANK_HOLD: true;
+
+  -- a released waiting redirect carries a slot and a word to its decision
   RESERVE_BEFORE_RELEASE: true;
+
+  -- a new redirect defers to waiting redirects and to a released one at edge 3
+  ARRIVAL_ORDER: true;
 
   -- a full write-back buffer writes its bank before any read of the bank
   WRITE_BACK_FIRST: true;
@@ -19,6 +24,9 @@ const
 
   -- a registered hit clears when its slot retires
   CLEAR_HIT_ON_RETIRE: true;
+
+  -- off only to see what follows a redirect that passes a waiting one
+  CHECK_REDIRECT_ORDER: true;
 
   PIECES: 4;
   CHUNKS: 4;
@@ -65,6 +73,12 @@ type
     p: piece_t;
   end;
 
+  place_state_t: record
+    valid: boolean;
+    candidate: boolean;
+    p: piece_t;
+  end;
+
   entry_t: record
     valid: boolean;
     chunk: chunk_t;
@@ -89,13 +103,13 @@ type
 var
   stage: array [stage_t] of holder_t;
   edge5_full: boolean;
-  wait: array [place_t] of holder_t;
+  wait: array [place_t] of place_state_t;
   entry: array [slot_t] of entry_t;
   sram: array [bank_t] of array [row_t] of word_t;
   buffer: array [bank_t] of buffer_t;
   last_read: read_t;
   free_words: word_count;
-  reserved: word_count;
+  slot_retired: boolean;
   next_id: piece_count;
   owned: array [chunk_t] of boolean;
   last_left: array [chunk_t] of left_t;
@@ -151,6 +165,37 @@ begin
   return exists s: slot_t do entry[s].valid & entry[s].chunk = c end;
 end;
 
+-- a slot retired in the last cycle is not yet counted free
+function slots_taken(): 0..SLOTS+1;
+begin
+  return live_entries() + (slot_retired ? 1 : 0);
+end;
+
+-- released redirects in edges 3 and 4 hold a slot and a word each
+function reservations(): slot_count;
+var n: slot_count;
+begin
+  n := 0;
+  for k: stage_t do
+    if k >= 3 & stage[k].valid & stage[k].p.reserved then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+-- slot and word free beyond the reservations
+function spare_resources(): boolean;
+begin
+  return free_words > reservations()
+         & SLOTS > slots_taken() + reservations();
+end;
+
+function redirect_waiting(): boolean;
+begin
+  return exists w: place_t do wait[w].valid & wait[w].p.redirect_wait end;
+end;
+
 function waiting(): place_count;
 var n: place_count;
 begin
@@ -169,6 +214,19 @@ begin
   return exists k: stage_t do
     k >= 2 & stage[k].valid & stage[k].p.chunk = c & stage[k].p.released
   end;
+end;
+
+-- a waiting piece with nothing ahead of it on its chunk
+function place_clear(w: place_t; retiring: boolean; rs: slot_t): boolean;
+begin
+  return !exists s: slot_t do
+           entry[s].valid & entry[s].chunk = wait[w].p.chunk
+           & !(retiring & s = rs)
+         end
+         & !exists k: place_t do
+           k < w & wait[k].valid & wait[k].p.chunk = wait[w].p.chunk
+         end
+         & !released_in_lookup(wait[w].p.chunk);
 end;
 
 function bank_held(b: bank_t): boolean;
@@ -217,6 +275,7 @@ begin
   w := waiting();
   assert w < WAIT_PLACES "wait queue overrun";
   wait[w].valid := true;
+  wait[w].candidate := false;
   wait[w].p := p;
   park(wait[w].p);
 end;
@@ -229,6 +288,7 @@ begin
     endif;
   end;
   wait[WAIT_PLACES - 1].valid := false;
+  wait[WAIT_PLACES - 1].candidate := false;
   undefine wait[WAIT_PLACES - 1].p;
 end;
 
@@ -241,8 +301,9 @@ var
   p: piece_t;
   clean: boolean;
   release: place_count;
-  reserve_at: place_count;
-  live: slot_count;
+  spare: boolean;
+  waiter: boolean;
+  release_pending: boolean;
   queued: place_count;
   outcome: 0..2;
   slot: slot_t;
@@ -262,8 +323,12 @@ var
   word: word_t;
   found: boolean;
 begin
-  live := live_entries();
   queued := waiting();
+  spare := spare_resources();
+  waiter := redirect_waiting();
+  release_pending := exists w: place_t do
+                       wait[w].valid & wait[w].candidate
+                     end;
   credit := !WAIT_CREDIT
             | queued + (stage[3].valid ? 1 : 0) + (stage[4].valid ? 1 : 0)
               < WAIT_PLACES;
@@ -290,40 +355,18 @@ begin
     end;
   endif;
 
-  -- reserve for the oldest waiting redirect
-  if RESERVE_BEFORE_RELEASE then
-    reserve_at := WAIT_PLACES;
-    for w: place_t do
-      if reserve_at = WAIT_PLACES & wait[w].valid & wait[w].p.redirect_wait
-         & !wait[w].p.reserved then
-        reserve_at := w;
-      endif;
-    end;
-    if reserve_at < WAIT_PLACES & free_words - reserved > 0
-       & SLOTS - live - reserved > 0 then
-      wait[reserve_at].p.reserved := true;
-      reserved := reserved + 1;
-    endif;
-  endif;
-
-  -- pick the oldest waiting piece that may leave
+  -- pick the oldest candidate that may read now
+  -- A waiting redirect goes only as the oldest one, and only while a slot
+  -- and a word are free beyond those that released redirects hold.
   release := WAIT_PLACES;
   for w: place_t do
-    if release = WAIT_PLACES & wait[w].valid then
-      clean := !exists s: slot_t do
-                 entry[s].valid & entry[s].chunk = wait[w].p.chunk
-                 & !(retiring & s = rs)
-               end
-               & !exists k: place_t do
-                 k < w & wait[k].valid & wait[k].p.chunk = wait[w].p.chunk
-               end
-               & !released_in_lookup(wait[w].p.chunk);
-      if clean & wait[w].p.redirect_wait then
-        if RESERVE_BEFORE_RELEASE then
-          clean := wait[w].p.reserved;
-        else
-          clean := free_words > 0 & live < SLOTS;
-        endif;
+    if release = WAIT_PLACES & wait[w].valid & wait[w].candidate then
+      clean := true;
+      if wait[w].p.redirect_wait then
+        clean := spare
+                 & !exists k: place_t do
+                   k < w & wait[k].valid & wait[k].p.redirect_wait
+                 end;
       endif;
       if clean & bank_held(bank_of(wait[w].p.chunk)) then
         clean := false;
@@ -332,6 +375,12 @@ begin
         release := w;
       endif;
     endif;
+  end;
+
+  -- find the candidates of the next cycle
+  for w: place_t do
+    wait[w].candidate := wait[w].valid & place_clear(w, retiring, rs)
+                         & (!wait[w].p.redirect_wait | spare);
   end;
 
   -- edge 6: the piece decided last cycle leaves
@@ -357,13 +406,14 @@ begin
     elsif p.op = READ | p.word[bit_of(p.chunk)] then
       decided := true;
     else
-      found := false;
       if p.reserved then
         found := true;
-      elsif RESERVE_BEFORE_RELEASE then
-        found := free_words - reserved > 0 & SLOTS - live - reserved > 0;
+      elsif p.redirect_wait then
+        found := spare;
       else
-        found := free_words > 0 & live < SLOTS;
+        found := spare
+                 & (!ARRIVAL_ORDER
+                    | (!waiter & !(stage[3].valid & stage[3].p.reserved)));
       endif;
       if found then
         decided := true;
@@ -383,12 +433,13 @@ begin
       if p.op = WRITE & outcome = 0 then
         assert owned[p.chunk] "in-place write to a chunk that is not owned";
       endif;
-      if p.reserved then
-        p.reserved := false;
-        reserved := reserved - 1;
-      endif;
       if outcome = 1 then
         assert !owned[p.chunk] "redirect of an owned chunk";
+        assert free_words > 0 & slots_taken() < SLOTS
+          "redirect without a free slot or word";
+        assert !CHECK_REDIRECT_ORDER | p.redirect_wait
+               | (!waiter & !(stage[3].valid & stage[3].p.redirect_wait))
+          "redirect passes an older waiting redirect";
         owned[p.chunk] := true;
         free_words := free_words - 1;
         found := false;
@@ -475,11 +526,12 @@ begin
     remove_wait(release);
     clear_match(p);
     p.released := true;
+    p.reserved := RESERVE_BEFORE_RELEASE & p.redirect_wait;
     read_valid := true;
     read_bank := bank_of(p.chunk);
     stage[3].valid := true;
     stage[3].p := p;
-  elsif r3_free & stage[2].valid & !r2_must_wait & credit then
+  elsif r3_free & stage[2].valid & !r2_must_wait & credit & !release_pending then
     if !bank_held(bank_of(stage[2].p.chunk)) then
       read_valid := true;
       read_bank := bank_of(stage[2].p.chunk);
@@ -560,6 +612,7 @@ begin
   endif;
 
   -- retire and refill
+  slot_retired := retiring;
   if retiring then
     entry[rs].valid := false;
     undefine entry[rs].chunk;
@@ -579,6 +632,7 @@ ruleset owned_at_start: boolean do
     edge5_full := false;
     for w: place_t do
       wait[w].valid := false;
+      wait[w].candidate := false;
       undefine wait[w].p;
     end;
     for s: slot_t do
@@ -606,7 +660,7 @@ ruleset owned_at_start: boolean do
     last_read.valid := false;
     undefine last_read.bank;
     free_words := 0;
-    reserved := 0;
+    slot_retired := false;
     next_id := 0;
   end;
 end;
@@ -625,6 +679,22 @@ ruleset arrive: boolean; c: chunk_t; o: op_t; refill: boolean;
   end;
 end;
 
+function bits_kept(): boolean;
+begin
+  return forall k: chunk_t do owned[k] -> effective_bit(k) end;
+end;
+
+function bits_justified(): boolean;
+begin
+  return forall k: chunk_t do effective_bit(k) -> owned[k] end;
+end;
+
+function reservations_covered(): boolean;
+begin
+  return reservations() <= free_words
+         & slots_taken() + reservations() <= SLOTS;
+end;
+
 function drained(): boolean;
 begin
   return !stage[1].valid & !stage[2].valid & !stage[3].valid
@@ -638,13 +708,13 @@ rule "drain check"
 var
   saved_stage: array [stage_t] of holder_t;
   saved_edge5_full: boolean;
-  saved_wait: array [place_t] of holder_t;
+  saved_wait: array [place_t] of place_state_t;
   saved_entry: array [slot_t] of entry_t;
   saved_sram: array [bank_t] of array [row_t] of word_t;
   saved_buffer: array [bank_t] of buffer_t;
   saved_last_read: read_t;
   saved_free_words: word_count;
-  saved_reserved: word_count;
+  saved_slot_retired: boolean;
   saved_next_id: piece_count;
   saved_owned: array [chunk_t] of boolean;
   saved_last_left: array [chunk_t] of left_t;
@@ -659,7 +729,7 @@ begin
   saved_buffer := buffer;
   saved_last_read := last_read;
   saved_free_words := free_words;
-  saved_reserved := reserved;
+  saved_slot_retired := slot_retired;
   saved_next_id := next_id;
   saved_owned := owned;
   saved_last_left := last_left;
@@ -673,6 +743,11 @@ begin
     endif;
     edge(false, 0, READ, free_words < FREE_WORDS, entry[oldest].valid, oldest, true);
     cycles := cycles + 1;
+
+    -- hold the invariants on every drained cycle too
+    assert bits_kept() "ownership bit lost";
+    assert bits_justified() "ownership bit set without a redirect";
+    assert reservations_covered() "redirect without a free slot or word";
   end;
   assert drained() "pieces never leave the lookup";
 
@@ -684,18 +759,18 @@ begin
   buffer := saved_buffer;
   last_read := saved_last_read;
   free_words := saved_free_words;
-  reserved := saved_reserved;
+  slot_retired := saved_slot_retired;
   next_id := saved_next_id;
   owned := saved_owned;
   last_left := saved_last_left;
 end;
 
 invariant "ownership bit lost"
-  forall k: chunk_t do owned[k] -> effective_bit(k) end;
+  bits_kept();
 
 invariant "ownership bit set without a redirect"
-  forall k: chunk_t do effective_bit(k) -> owned[k] end;
+  bits_justified();
 
-invariant "reservations exceed free words or slots"
-  reserved <= free_words & reserved + live_entries() <= SLOTS;
+invariant "redirect without a free slot or word"
+  reservations_covered();
 
