@@ -224,7 +224,8 @@ sign-off.
        queue keeps arrival order.
      - ``+test=wait_queue``, with an empty free list and a younger redirect
        competing for the refill word, and with redirects that must take
-       the refill words in arrival order. Pipeline model.
+       the refill words in arrival order. Pipeline model (``no-reservation``
+       and ``no-arrival-order``).
    * - R23
      - serious
      - Consecutive pieces to one bitmap bank keep the bank busy, so its

@@ -903,10 +903,13 @@ chunk map, with firmware refilling the free list and taking a snapshot. A
 message that its receiver does not expect in its state is an error. The
 pipeline model follows edges 1 to 5 cycle by cycle, with the scoreboard,
 the pending matches, the wait queue, the bitmap banks with their write-back
-buffers and bypass, the same-bank hold and the reservations. Both check
-ownership, data, order per chunk and deadlock. ``make model`` runs them
-outside CI, each under a limit of five minutes, and ``make model-faults``
-turns each fix off in turn and passes only when its counterexample appears.
+buffers and bypass, the same-bank hold, and the order in which redirects get
+scoreboard slots and free-list words. Both check ownership, data, order per
+chunk and deadlock, and the pipeline model also checks that no redirect
+takes a slot or word while an older redirect waits for one. ``make model``
+runs them outside CI, each under a limit of five minutes, and
+``make model-faults`` turns each fix off in turn and passes only when its
+counterexample appears.
 
 .. list-table:: Sizes and run times
    :header-rows: 1
@@ -946,10 +949,12 @@ turns each fix off in turn and passes only when its counterexample appears.
      - None
    * - States
      - 1,677,158
-     - 3,314,002
+     - 4,046,104
    * - Run time with four threads
-     - 35 s, and about 20 s to generate and compile
-     - 183 s, and about 20 s to generate and compile
+     - 23 s, and about 5 s to generate and compile
+     - 154 s, and about 5 s to generate and compile
+
+The states and run times are those of run M1, at commit ``ea3f636``.
 
 The models leave out the splitter, commands of more than one chunk, error
 pieces, the generation table and the generation in the record. A copy is
@@ -964,7 +969,19 @@ the pipeline model deadlock is checked as a bound instead of a liveness
 property, which cannot be proved at this size within the time limit. From
 every state, an environment that keeps ``be_`` ready, pushes a word and
 retires the oldest entry in every cycle must let every piece leave within
-24 cycles.
+24 cycles, and the other checks must hold in each of those cycles.
+
+The pipeline model counts a retired slot as free in the second cycle after
+the retire, as the scoreboard does. It leaves out two parts of how the RTL
+counts resources. A write is admitted at edge 2 as sure to find a slot and a
+word while at least five of each are free beyond the reservations (see Wait
+queue), and the model, with two slots and two words, never has that many.
+The model therefore does not check that such a write cannot pass a waiting
+redirect. The RTL also counts a pushed free-list word in the next cycle but
+can pop it only one cycle later, after the input register of the free list.
+The model lets the next cycle pop it. This matters only when the list is
+empty, and there it is the same as a word pushed one cycle later, which the
+model also covers.
 
 The plan left some choices open, and the pipeline model needs each of them.
 The rules below are the answers under which the fixed model passes. The
@@ -1023,8 +1040,9 @@ means that give the same order at the ports.
      - Kept by the dependency vectors of the Wait queue section instead of a
        compare in every cycle. Younger pieces do not hold it.
    * - 7
-     - A released piece does its bank read at edge 3 in place of the piece
-       at edge 2, which is held for that cycle.
+     - A waiting piece leaves only if it was free to leave in the cycle
+       before as well. While one is, the piece at edge 2 is held, and a
+       released piece does its bank read at edge 3 in its place.
      - Kept.
    * - 8
      - A piece leaves edge 2, for its bank read or for the wait queue, only
@@ -1034,24 +1052,21 @@ means that give the same order at the ports.
        place from edge 3, and a redirect released with its reservation
        always redirects (Wait queue).
    * - 9
-     - In each cycle the oldest waiting redirect without a reservation
-       reserves a slot and a word if both are free beyond the reservations
-       held. This happens before the decision at edge 5, which uses only
-       what is not reserved. A waiting redirect is released only with its
-       reservation.
+     - The oldest waiting redirect is released only while a slot and a word
+       are free beyond those held by the released redirects at edges 3 and
+       4. It holds them until its decision, where it always redirects.
      - Kept. A write that waited on its own chunk needs no reservation and
        is released without one.
    * - 10
-     - A new redirect waits while any redirect waits.
-     - Kept. A new redirect also defers to a released redirect one edge
-       behind it, so words and slots go to redirects in arrival order. The
-       pipeline model keeps the earlier, weaker form, in which a new
-       redirect to another chunk could go ahead while two slots and two
-       words were free; it does not model the deferral of a redirect that
-       would have found resources.
+     - A new redirect takes a slot and a word only while no redirect waits
+       in the queue and no released redirect is at edge 3. Otherwise it
+       enters the queue behind them, so slots and words go to redirects in
+       the order in which they reach their decision.
+     - Kept, except for a write admitted as sure to find resources, which
+       the model leaves out.
 
 Each of the following counterexamples was found with its fix turned off.
-The review finding of each is given with its name. The first four match
+The review finding of each is given with its name. The first five match
 rows R20 to R23 of the Barwing-COW design review. The last four were found
 by the pipeline model alone and are rows R24 to R27.
 
@@ -1080,11 +1095,20 @@ by the pipeline model alone and are rows R24 to R27.
      - ``ordering``, five writes to rows of one bank, and ``streams``, runs
        to one bank
    * - ``no-reservation`` (R22)
-     - A released redirect loses the refill word to a younger redirect,
+     - A redirect released without a reservation loses the refill word to
+       a younger redirect at edge 4. With the order check off, it then
        waits again behind a younger read of its chunk, and the read leaves
        first.
      - Rule 9
      - ``wait_queue``, empty free list with a competing redirect
+   * - ``no-arrival-order`` (R22)
+     - A younger redirect takes the refill word while an older one waits
+       for it. With the order check off, the younger redirect takes the
+       word in the cycle in which the older one is released for it, and the
+       older one is left holding a word that is gone.
+     - Rule 10
+     - ``wait_queue``, redirects that must take the refill words in
+       arrival order
    * - ``stall-before-write-back`` (R24)
      - A ``be_`` stall at edge 5 pulls two decisions on one bank together,
        a read blocks the write-back, and a bit is lost despite the
