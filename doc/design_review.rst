@@ -340,4 +340,8 @@ sign-off.
        every 9 commands. Run on past the assertion, 7 of 84 streams have a
        write take an older free-list word than a waiting redirect ahead of
        it. With the fix the run passes, and no write passes a waiting
-       redirect in any of the 84 streams.
+       redirect in any of the 84 streams. A second stimulus, with the free
+       list empty and refilled at one word per cycle under whole-chunk
+       writes every 0 to 4 cycles, fired the same assertion on the old RTL
+       in each of six seeds and none on the fixed RTL. It is not a bench
+       run, because the bench has its twelve runs.

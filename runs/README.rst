@@ -77,6 +77,45 @@ figures carry no mark either way.
      - ``make signoff`` on a clean checkout: synthesis to GDS, the whole
        sign-off and every own check
      - this file
+   * - S4
+     - ``01e84ae``
+     - Whole sign-off of L4 with the outline goals of the locked limits
+     - release.rst
+   * - S5
+     - ``01e84ae``
+     - ``signoff run --release`` on L4
+     - release.rst
+   * - V1
+     - ``01e84ae``
+     - ``make mutant-lockstep``: the two surviving mutants beside the RTL
+     - README.rst, section Open items
+   * - M1
+     - ``ea3f636``
+     - ``make model`` and ``make model-faults`` with the arrival-order rule
+     - model/README.rst
+   * - B1
+     - ``02e87ea``
+     - The ``log_drain`` bench run: remap-log drain after ``log_ready``
+       stalls, a full log and a slow consumer
+     - interface specification, section Remap log
+   * - L5
+     - ``70a55a8``
+     - Layout of the RTL with the admission fix of review row R31
+     - this file
+   * - S6
+     - ``0938bc0``
+     - ``signoff run --release`` on L5. Every check passed but ``record``,
+       which found five new bench figures and the wire length 2.35% over
+       the record of S3
+     - this file
+   * - S7
+     - ``0938bc0``
+     - Whole sign-off of L5, with ``--record``
+     - this file
+   * - V2
+     - ``0938bc0``
+     - ``make mutant-lockstep`` on the RTL of L5
+     - README.rst, section Open items
 
 Layout L4 by stage
 ------------------
