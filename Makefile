@@ -29,8 +29,9 @@ ci:
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
 	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad handoff handoff-bad
 
+# The whole run holds the release bars, so nothing may stand open.
 signoff: layout
-	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	@status=0; signoff run signoff/$(TOP).toml --release || status=1; \
 	$(MAKE) -s own-checks CHECK_STAGE=7_eco || status=1; \
 	exit $$status
 
