@@ -8,22 +8,27 @@ barwing_cow,bench_command_latency_cycles,7
 barwing_cow,bench_copy_beats_per_cycle,1
 barwing_cow,bench_idle_end_ns,13969.5
 barwing_cow,bench_idle_start_ns,11745.5
+barwing_cow,bench_log_drain_records_per_cycle,0.4766
+barwing_cow,bench_log_full_decisions_per_cycle,0
+barwing_cow,bench_log_full_release_decisions_per_cycle,0.498
+barwing_cow,bench_log_full_release_records_per_cycle,0.502
 barwing_cow,bench_owned_write_read_decisions_per_cycle,1
 barwing_cow,bench_redirect_latency_cycles,7
 barwing_cow,bench_single_copy_beats_per_cycle,1
+barwing_cow,bench_slow_log_decisions_per_cycle,0.25
 barwing_cow,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow,bench_stalled_log_decisions_per_cycle,1
 barwing_cow,bench_waiting_read_decisions_per_cycle,1
-barwing_cow,cell_area_um2,8924.86
+barwing_cow,cell_area_um2,8991.14
 barwing_cow,core_area_um2,50920.4
 barwing_cow,die_area_um2,52970.9
 barwing_cow,excepted_endpoints,336
 barwing_cow,exceptions,14
-barwing_cow,hold_slack_ns,0.008704
+barwing_cow,hold_slack_ns,0.008805
 barwing_cow,max_delays_ns,11.111
 barwing_cow,period_ns,1.111
-barwing_cow,power_mw,88.5997
-barwing_cow,setup_slack_ns,0.083256
-barwing_cow,synth_cells,49767
-barwing_cow,timed_endpoints,48520
-barwing_cow,wire_length_um,896832
+barwing_cow,power_mw,88.626
+barwing_cow,setup_slack_ns,0.07346
+barwing_cow,synth_cells,50179
+barwing_cow,timed_endpoints,48516
+barwing_cow,wire_length_um,917912
