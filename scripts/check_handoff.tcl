@@ -4,7 +4,7 @@ source flow/settings.tcl
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 set lef_file [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$handoff_dir/$top.lef"}]
 set netlist_file $handoff_dir/$top.v
-set corners {slow typical fast}
+set views {func {slow typical fast} shift {slow fast}}
 puts "check: views in $handoff_dir, abstract $lef_file"
 
 # Print each item as PASS or FAIL; a failed item or one that cannot run ends the check with exit status 1.
@@ -195,9 +195,16 @@ set arc_sets {}
 set early_out {}
 set late_out {}
 set min_period {}
-foreach corner $corners {
-    run_item "liberty $corner" {
-        set file $handoff_dir/${top}_$corner.lib
+set mode_corners {}
+dict for {mode corners} $views {
+    foreach corner $corners {
+        lappend mode_corners $mode $corner
+    }
+}
+foreach {mode corner} $mode_corners {
+    set view ${mode}_$corner
+    run_item "liberty $view" {
+        set file $handoff_dir/${top}_$view.lib
         set before [lmap library [get_libs -quiet *] { get_name $library }]
         read_liberty $file
         set library_name ""
@@ -205,6 +212,9 @@ foreach corner $corners {
             if {[lsearch -exact $before [get_name $library]] < 0} {
                 set library_name [get_name $library]
             }
+        }
+        if {$library_name ne "${top}_$view"} {
+            error "$file holds the library '$library_name', not ${top}_$view"
         }
         set cell [get_lib_cells -quiet $library_name/$top]
         if {$cell eq ""} {
@@ -221,7 +231,7 @@ foreach corner $corners {
                 lappend wrong "$name [get_property $pin direction]"
             }
         }
-        result "liberty $corner ports" [expr {![llength $missing] && ![llength $wrong]}] \
+        result "liberty $view ports" [expr {![llength $missing] && ![llength $wrong]}] \
             "cell $library_name/$top, [expr {[dict size $ports] - [llength $missing]}] of [dict size $ports] netlist ports, [faults [list missing $missing {wrong direction} $wrong]]"
 
         # Count the arcs by clock and role
@@ -237,11 +247,11 @@ foreach corner $corners {
             lappend arcs "[$from name] [$to name] $role"
             dict incr counts "[$from name] $role"
         }
-        dict set arc_sets $corner [lsort -unique $arcs]
+        dict set arc_sets $mode $corner [lsort -unique $arcs]
         set setup [expr {[dict exists $counts "clk setup"] ? [dict get $counts "clk setup"] : 0}]
         set hold [expr {[dict exists $counts "clk hold"] ? [dict get $counts "clk hold"] : 0}]
         set outputs [expr {[dict exists $counts "clk Reg Clk to Q"] ? [dict get $counts "clk Reg Clk to Q"] : 0}]
-        result "liberty $corner clk arcs" [expr {$setup > 0 && $hold > 0 && $outputs > 0}] \
+        result "liberty $view clk arcs" [expr {$setup > 0 && $hold > 0 && $outputs > 0}] \
             "$setup setup, $hold hold and $outputs clock-to-output arcs on clk"
 
         # Compare the nominal conditions with the kit's cells
@@ -253,7 +263,7 @@ foreach corner $corners {
                 set same 0
             }
         }
-        result "liberty $corner conditions" $same "view $conditions, kit $expected"
+        result "liberty $view conditions" $same "view $conditions, kit $expected"
 
         # Take the clock-to-output and the minimum period on clk
         set early {}
@@ -284,31 +294,49 @@ foreach corner $corners {
         if {![llength $early] || ![llength $late] || ![llength $period]} {
             error "no clock-to-output or minimum period on clk in $file"
         }
-        dict set early_out $corner [tcl::mathfunc::min {*}$early]
-        dict set late_out $corner [tcl::mathfunc::max {*}$late]
-        dict set min_period $corner [tcl::mathfunc::max {*}$period]
+        dict set early_out $mode $corner [tcl::mathfunc::min {*}$early]
+        dict set late_out $mode $corner [tcl::mathfunc::max {*}$late]
+        dict set min_period $mode $corner [tcl::mathfunc::max {*}$period]
         puts [format "check: %s clk clock-to-output earliest %.1f ps, latest %.1f ps, minimum period %.1f ps" \
-            $corner [dict get $early_out $corner] [dict get $late_out $corner] [dict get $min_period $corner]]
+            $view [dict get $early_out $mode $corner] [dict get $late_out $mode $corner] [dict get $min_period $mode $corner]]
     }
 }
 
-# Compare the corners
+# Compare the corners of each mode
 # A view written with several corners loaded can take another corner's delays or period.
 proc in_order {values} {
-    expr {[dict get $values fast] < [dict get $values typical] && [dict get $values typical] < [dict get $values slow]}
-}
-run_item "corners" {
-    foreach corner {typical fast} {
-        set same [expr {[dict get $arc_sets $corner] eq [dict get $arc_sets slow]}]
-        result "liberty $corner arcs as slow" $same "[llength [dict get $arc_sets $corner]] arcs, slow has [llength [dict get $arc_sets slow]]"
+    set ordered [lmap corner {fast typical slow} {
+        expr {[dict exists $values $corner] ? [dict get $values $corner] : [continue]}
+    }]
+    foreach lower [lrange $ordered 0 end-1] higher [lrange $ordered 1 end] {
+        if {$lower >= $higher} {
+            return 0
+        }
     }
-    result "clock-to-output by corner" [expr {[in_order $late_out] && [in_order $early_out]}] \
-        [format "latest %.1f / %.1f / %.1f ps, earliest %.1f / %.1f / %.1f ps (fast / typical / slow)" \
-            [dict get $late_out fast] [dict get $late_out typical] [dict get $late_out slow] \
-            [dict get $early_out fast] [dict get $early_out typical] [dict get $early_out slow]]
-    result "minimum period by corner" [in_order $min_period] \
-        [format "%.1f / %.1f / %.1f ps (fast / typical / slow)" \
-            [dict get $min_period fast] [dict get $min_period typical] [dict get $min_period slow]]
+    return 1
+}
+proc by_corner {values} {
+    set ordered [lmap corner {fast typical slow} {
+        expr {[dict exists $values $corner] ? [format %.1f [dict get $values $corner]] : [continue]}
+    }]
+    set names [lmap corner {fast typical slow} {
+        expr {[dict exists $values $corner] ? $corner : [continue]}
+    }]
+    return "[join $ordered { / }] ps ([join $names { / }])"
+}
+dict for {mode corners} $views {
+    run_item "corners $mode" {
+        foreach corner [lrange $corners 1 end] {
+            set same [expr {[dict get $arc_sets $mode $corner] eq [dict get $arc_sets $mode slow]}]
+            result "liberty ${mode}_$corner arcs as slow" $same \
+                "[llength [dict get $arc_sets $mode $corner]] arcs, slow has [llength [dict get $arc_sets $mode slow]]"
+        }
+        set late [dict get $late_out $mode]
+        set early [dict get $early_out $mode]
+        result "$mode clock-to-output by corner" [expr {[in_order $late] && [in_order $early]}] \
+            "latest [by_corner $late], earliest [by_corner $early]"
+        result "$mode minimum period by corner" [in_order [dict get $min_period $mode]] [by_corner [dict get $min_period $mode]]
+    }
 }
 
 if {$failures} {
