@@ -169,9 +169,12 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_SDC_PROOFS) $(HANDOFF_TIMING)
 	} > $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: views and manifest.txt in $(HANDOFF_DIR)"
 
-# The view check must fail on an abstract that has lost one pin of the netlist.
+# Cases that must fail
+# The view check must fail on an abstract that has lost one pin of the netlist, the plain
+# timing on constraints that still source the helper, and the equivalence on an arrival moved
+# by 0.2 ps.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
-handoff-bad: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIB)
+handoff-bad: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF_BAD)
 	@awk '/^ *PIN scan_out\[15\]/ { skip = 1 } skip && /^ *END scan_out\[15\]/ { skip = 0; next } !skip' \
 	  $(HANDOFF_LEF) > $(HANDOFF_BAD)/$(TOP).lef
@@ -183,3 +186,25 @@ handoff-bad: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIB)
 	@test $$(grep -c '^FAIL' $(HANDOFF_DIR)/logs/check_bad.log) -eq 1
 	@grep -q '^FAIL abstract pins: .*missing: scan_out\[15\]$$' $(HANDOFF_DIR)/logs/check_bad.log
 	@echo "handoff-bad: the missing pin was caught"
+
+	@awk '/^if \{!\[info exists ::barwing_cow_corner\]\}/ { print "source $(HANDOFF_HELPER)" } { print }' \
+	  $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_BAD)/$(TOP)_func.sdc
+	@echo "handoff-bad: $(HANDOFF_BAD)/$(TOP)_func.sdc sources $(HANDOFF_HELPER), so the plain timing must fail"
+	@if HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_BAD)/$(TOP)_func.sdc HANDOFF_RESULT=$(HANDOFF_BAD)/timing_func_slow.tcl \
+	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/logs/plain_bad.log 2>&1; then \
+	  echo "handoff-bad: the plain timing read constraints that source the helper"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_DIR)/logs/plain_bad.log
+	@grep -q '^FAIL sdc: $(TOP)_func.sdc line [0-9]* sources $(HANDOFF_HELPER),' $(HANDOFF_DIR)/logs/plain_bad.log
+	@echo "handoff-bad: the sourced helper was caught"
+
+	@awk '/^    slow \{/ { slow = 1 } slow && /set clk_late_arrival/ { $$3 = sprintf("%.6f", $$3 + 0.2); slow = 0; print "        " $$0; next } { print }' \
+	  $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_BAD)/$(TOP)_func_moved.sdc
+	@echo "handoff-bad: $(HANDOFF_BAD)/$(TOP)_func_moved.sdc has the slow clk late arrival 0.2 ps late, so the equivalence must fail"
+	@if $(FLOW_ENV) HANDOFF_STEP=compare HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SDC=$(HANDOFF_BAD)/$(TOP)_func_moved.sdc $(HANDOFF_OPENROAD) scripts/handoff_arrivals.tcl \
+	  > $(HANDOFF_DIR)/logs/sdc_bad.log 2>&1; then \
+	  echo "handoff-bad: the equivalence passed a moved arrival"; exit 1; fi
+	@grep -E '^FAIL sdc' $(HANDOFF_DIR)/logs/sdc_bad.log
+	@grep -q '^FAIL sdc func slow: .* [1-9][0-9]* over 0.1 ps' $(HANDOFF_DIR)/logs/sdc_bad.log
+	@echo "handoff-bad: the moved arrival was caught"
