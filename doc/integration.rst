@@ -52,10 +52,11 @@ hold agree with the sign-off run within 2% of the period
        extraction rules, so this one SPEF serves every corner.
    * - ``barwing_cow_func.sdc``, ``barwing_cow_shift.sdc``
      - Standalone constraints of the two modes, generated from the
-       signed-off database. The mean clock arrival at the registers, from
-       which the port budgets count, is written as a number for each
-       corner, and a corner variable that you set before reading the file
-       selects it.
+       signed-off database by scripts/handoff_sdc.tcl. The early and late
+       clock arrival at the register of mean arrival, from which the port
+       budgets count, is written as a number for each corner. Set
+       ``barwing_cow_corner`` to ``slow``, ``typical`` or ``fast`` before
+       reading the file, which stops with an error otherwise.
      - The chip. Port budgets stand in for the paths outside, and each
        input is driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded
        with 10 fF.
@@ -646,8 +647,10 @@ APB crossing
    direction is bounded by ``set_max_delay -ignore_clock_latency`` of one
    ``clk`` period, 1,111 ps, with ``set_false_path -hold``
    (constraints/barwing_cow_func.sdc). The timing views hold no path
-   between ``clk`` and ``pclk``, so with them the chip needs nothing for
-   the crossing. If you time the block flat, keep these exceptions but
+   between ``clk`` and ``pclk``: no pin has arcs to both clocks, and the
+   exceptions are left out of the views, as the writer warns for each. With
+   the views the chip needs nothing for the crossing, but must keep the
+   clocks that drive ``clk`` and ``pclk`` asynchronous. If you time the block flat, keep these exceptions but
    narrow them to each instance, because the generated constraints write
    them from clock to clock, and at the chip that would also catch paths
    of your own between the clocks that drive ``clk`` and ``pclk``. Never
@@ -661,7 +664,10 @@ Asynchronous resets
    check, and the path inside met it with 1,058 ps to spare at the slow
    corner (``rst_n``, run S7). Give the path from each reset's source in
    the chip to the pin the same kind of bound, less what the block uses,
-   and no hold check. At assertion, every ready and valid output of the
+   and no hold check. The views hold one setup arc from each reset pin to
+   its clock, which is the synchronizer's recovery check with the clock
+   latency counted, and neither the 1,111 ps bound nor a hold or removal
+   arc. At assertion, every ready and valid output of the
    ``clk`` domain falls at once, without a clock edge. The timing views
    hold no arc from ``rst_n`` to these outputs, so that fall is not timed
    at the chip, and a partner that is not reset with ``rst_n`` sees it as
@@ -672,7 +678,13 @@ Scan shift
    inputs and outputs of chains 0 to 14 are on ``clk`` and those of chain
    15 on ``pclk``, each with 2 ns in and out in ``shift`` and 400 ps on
    ``clk`` and 4 ns on ``pclk`` in ``func``. Use the ``shift`` views or
-   constraints for the chip's scan paths.
+   constraints for the chip's scan paths. Note that OpenSTA passes no
+   rising edge through the kit's clock gate (``ICGx1_ASAP7_75t_L``) while
+   its test enable is held at 1, so with ``scan_en`` at 1 and the kit's
+   Liberty it leaves most registers behind the 74 gates untimed. Sign-off
+   times them. The hand-off check therefore fails on an untimed register
+   only in ``func``, and prints a note for ``shift``. A timer that does not
+   treat the gate so must time every register in ``shift``.
 
 Parasitics
    The kit has one set of extraction rules, so the one SPEF is used at
