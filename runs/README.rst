@@ -116,6 +116,16 @@ figures carry no mark either way.
      - ``0938bc0``
      - ``make mutant-lockstep`` on the RTL of L5
      - README.rst, section Open items
+   * - H1
+     - ``8fd3ee6``
+     - ``make handoff`` and ``make handoff-bad`` on L5
+     - this file
+   * - R2
+     - ``8fd3ee6``
+     - Release 1.0: ``make signoff`` (with ``--release``) and then ``make
+       handoff`` on a clean checkout, with an empty build folder and an
+       empty home folder
+     - this file
 
 Layout L4 by stage
 ------------------
@@ -361,3 +371,81 @@ Every own check passes on L5. The clock report gives a skew of 60.7 ps and
 an insertion delay of 312.2 ps at the slow corner (306.0 ps *(estimate)* at
 the slowest SRAM clock pin), the area report 6.89% *(estimate)* hold
 buffers and 0.11% SLVT cells, and the idle-power check 11.0%.
+
+Release 1.0 (runs H1 and R2)
+----------------------------
+
+Run H1 is ``make handoff`` and ``make handoff-bad`` on L5 in the working
+build, at commit ``8fd3ee6``. Run R2 is release 1.0: a clean checkout of
+commit ``8fd3ee6`` (tagged ``v1.0``), an empty build folder and an empty
+home folder, ``make signoff`` and then ``make handoff``. ``make signoff``
+built synthesis to GDS, ran the whole sign-off with ``--release`` and
+every own check. The database, the DEF and the netlist came out byte for
+byte as those of L5, and the GDS equal in every shape (only the stream's
+dates differ). Both commands ended with exit status 0. The verdict lines::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    idle_power_check: PASS, idle is 11.00% of busy, at most 15.00% allowed
+    own checks: all passed
+    check: views PASS
+    check: plain timing PASS
+
+The plain timing session of the hand-off reads only the kit's Liberty, the
+handed netlist, SPEF and generated constraints, one corner at a time, and
+is held to the sign-off run of the same build within 2% of the period:
+
+.. list-table:: Plain timing of the hand-off against sign-off (R2)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup, plain and sign-off (ps)
+     - Worst hold, plain and sign-off (ps)
+     - Tolerance (ps)
+   * - ``func`` slow
+     - 69.4 and 73.5
+     - 33.2 and 32.2
+     - 22.2
+   * - ``func`` fast
+     - 315.2 and 316.0
+     - 9.3 and 8.8
+     - 22.2
+   * - ``shift`` slow
+     - 5,608.9 and 5,612.6
+     - 33.2 and 32.2
+     - 200
+   * - ``shift`` fast
+     - 5,770.9 and 5,772.7
+     - 9.3 and 8.8
+     - 200
+
+In ``shift`` the plain session clocks only 344 of the 10,613 rising-edge
+registers, because OpenSTA passes no rising edge through the kit's clock
+gate while its test enable is 1, so that comparison covers few paths. The
+generated constraints equal the flow's to within 0.001 ps at every port
+that is timed, in each mode at each corner. Run H1 on the same layout gave
+the same figures, and ``handoff-bad`` caught its three bad inputs.
+
+The hand-off manifest of R2::
+
+    Barwing-COW hand-off views
+    commit 8fd3ee64f5352cf6d251aebd36886d56b633b234
+    layout 3b597783f2b15ca2328ae0152880387711756610dbb9656994bef879f5a20ff3  build/flow/7_eco.odb
+    layout 7e5e388397f6f5b174dfb36ee965446dbc03b3cd56ff7e2ee0ac1025c07abbaf  build/flow/7_eco.def
+    layout 222d6943898f4c22145cdbdf254d739605c798c06baaa611fa1b06bc68c467ee  build/flow/7_eco.v
+    layout 22033ce2cc8b7b370fbed2c41540ba9d5a81ef0dcab00bd392793b5ca7897af1  build/flow/7_eco.gds
+    
+    22033ce2cc8b7b370fbed2c41540ba9d5a81ef0dcab00bd392793b5ca7897af1  barwing_cow.gds
+    7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09  barwing_cow.lef
+    222d6943898f4c22145cdbdf254d739605c798c06baaa611fa1b06bc68c467ee  barwing_cow.v
+    96e8d66b424df7b410b8dc7c684e2aa58ff1b403d4c446edc7b3b7f53ad36fba  barwing_cow.spef
+    7e4fe7b10a9b63d2b06c7cc021a5baf0922e9f4a43ac94b0a1aba3b92994c476  barwing_cow_func.sdc
+    302db36c95ea350666f51d28ebfa1b99b269886f72351cb802fcda775d3ebc8b  barwing_cow_shift.sdc
+    75153b6fb124cef69c2d8995ba95d5cca268939114e1ccb33d3666150a29ad4c  barwing_cow_clock.rpt
+    6e26a4c99e77b1ab3902e684045fdea200650b1fed2d0f06ebdfb8c75fd01a0f  barwing_cow_func_slow.lib
+    166ac23291564fb413aeb85bd81babc0009658d10cce20128bd88d75a79be3b3  barwing_cow_func_typical.lib
+    2b6581768007d8938ca2d618807161c2e3e1056eb8c730f55414407733fe02ce  barwing_cow_func_fast.lib
+    49b345a08c538502f3c4f716fb3dd5bb0fe919e885c6e88528cb4fd371d0369d  barwing_cow_shift_slow.lib
+    7daadbfb4ac6f9efc2521bef13f53a55d5350c75376ba1e86549dc9a13267e29  barwing_cow_shift_fast.lib
