@@ -8,6 +8,7 @@ all: place
 
 help:
 	@echo "make bench      testbench runs in the simulator"
+	@echo "make sram-gate-bad  the SRAM gate assertion on a late clock enable, which must fire"
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      synthesis, floorplan, power grid, placement"
@@ -27,7 +28,7 @@ ci:
 # The whole sign-off run, then the project's own checks of what it does not measure. Every
 # check runs even when one before it fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
-	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad handoff handoff-bad
+	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad handoff handoff-bad
 
 # The whole run holds the release bars, so nothing may stand open.
 signoff: layout

@@ -104,6 +104,8 @@ module cow_bitmap
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     cow_sram_256x128 u_bank (
       .clk(clk),
+      .test_enable(test_enable),
+      .clock_enable(bank_ce[b]),
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_addr[b]),

@@ -469,6 +469,7 @@ module cow_copy_engine
   cow_staging u_staging (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .fill_enable(rvalid_q),
     .fill_buffer(fill_pointer[1:0]),
     .fill_beat(fill_beat),

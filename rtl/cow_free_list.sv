@@ -196,6 +196,8 @@ module cow_free_list
 
     cow_sram_256x32 u_bank (
       .clk   (clk),
+      .test_enable (test_enable),
+      .clock_enable (bank_ce[b]),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -86,6 +86,8 @@ module cow_lookup
 
   cow_sram_256x64 u_table (
     .clk(clk),
+    .test_enable(test_enable),
+    .clock_enable(table_ce),
     .ce(table_ce),
     .we(table_we),
     .addr(table_addr),

@@ -115,6 +115,8 @@ module cow_remap_log
 
   cow_sram_128x64 u_memory (
     .clk   (clk),
+    .test_enable (test_enable),
+    .clock_enable (memory_ce),
     .ce    (memory_ce),
     .we    (to_memory),
     .addr  (memory_addr),

@@ -5,6 +5,7 @@ module cow_staging
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // fill from the read channel
   input  logic fill_enable,
@@ -21,16 +22,20 @@ module cow_staging
 
   logic [STAGING_BUFFERS-1:0] bank_fill;
   logic [STAGING_BUFFERS-1:0] bank_drain;
+  logic [STAGING_BUFFERS-1:0] bank_ce;
   logic [STAGING_BUFFERS-1:0] drain_select;
   logic [AXI_DATA_BITS-1:0] bank_rdata [STAGING_BUFFERS];
 
   for (genvar bank = 0; bank < STAGING_BUFFERS; bank++) begin : gen_bank
     assign bank_fill[bank] = fill_enable && fill_buffer == 2'(bank);
     assign bank_drain[bank] = drain_enable && drain_buffer == 2'(bank);
+    assign bank_ce[bank] = bank_fill[bank] | bank_drain[bank];
 
     cow_sram_64x256 u_sram (
       .clk(clk),
-      .ce(bank_fill[bank] | bank_drain[bank]),
+      .test_enable(test_enable),
+      .clock_enable(bank_ce[bank]),
+      .ce(bank_ce[bank]),
       .we(bank_fill[bank]),
       .addr(bank_fill[bank] ? fill_beat : drain_beat),
       .wdata(fill_data),
