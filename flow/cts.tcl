@@ -7,19 +7,40 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
-# Detach the SRAM clock pins
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# registers, so their pins stay off the tree until the register tree is built.
+# Detach the SRAM clock gates
+# Each SRAM has a clock gate of its own in its wrapper, which drives the SRAM's clock pin alone.
+# The tree builder would give those gates a macro tree of their own, clocked well before the
+# registers, so the gates' clock pins stay off the tree until the register tree is built, and
+# each SRAM stays on its gate. An SRAM without a gate of its own is detached itself.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 set sram_clock_nets {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  dict set sram_clock_nets [$inst getName] [[$pin getNet] getName]
-  $pin disconnect
+  set net [$pin getNet]
+  set gate [driver_of $net]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_clock_nets [$inst getName] [[$gate_clock getNet] getName]
+    dict set sram_gates [$inst getName] [$gate getName]
+    $gate_clock disconnect
+  } else {
+    dict set sram_clock_nets [$inst getName] [$net getName]
+    $pin disconnect
+  }
 }
-puts "cts: [dict size $sram_clock_nets] SRAM clock pins detached"
+puts "cts: [dict size $sram_clock_nets] SRAMs detached, [dict size $sram_gates] of them behind a clock gate of their own"
 
 # Route the trunk on M6 and M7
 # Only nets that reach no register or macro clock pin take this range, so leaf nets stay low.
@@ -35,6 +56,7 @@ clock_tree_synthesis \
   -no_inverters
 lappend tree_cells $root_cell
 set sram_leaf_cell BUFx12_ASAP7_75t_L
+set sram_gate_cell ICGx5_ASAP7_75t_SL
 report_cts -out_file $reports_dir/5_cts_cells.rpt
 
 # Hang each SRAM on the nearest leaf of its own clock
@@ -84,10 +106,14 @@ proc driver_location {net} {
   return {}
 }
 
-# Give each SRAM a leaf buffer of its own beside its pin, driven from the same net as the
-# nearest register leaf, so the SRAM sits at leaf depth without loading that leaf.
+# Hang each SRAM at leaf depth, driven from the same net as the nearest register leaf, so that
+# the SRAM sits at leaf depth without loading that leaf. An SRAM behind its own clock gate takes
+# that gate as its leaf, placed beside the SRAM's clock pin; any other SRAM gets a leaf buffer of
+# its own there.
 set sram_report [open $reports_dir/5_cts_sram_leaves.rpt w]
+puts $sram_report [format "%-48s %-24s %-32s %s" SRAM "clock before the tree" "hung on" leaf]
 set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(2.0 * $dbu)}]
 set index 0
 dict for {name net_name} $sram_clock_nets {
   set inst [$block findInst $name]
@@ -95,6 +121,7 @@ dict for {name net_name} $sram_clock_nets {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west [expr {$pin_x < ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
 
   # Find the nearest register leaf
   set root [$block findNet $net_name]
@@ -109,7 +136,7 @@ dict for {name net_name} $sram_clock_nets {
     }
   }
 
-  # Connect to the leaf buffer's input net
+  # Take the leaf buffer's input net
   set parent $best
   set behind_tree 0
   foreach term [$best getITerms] {
@@ -121,20 +148,33 @@ dict for {name net_name} $sram_clock_nets {
       }
     }
   }
-  $pin connect $parent
 
-  # Add the SRAM's leaf buffer outside the macro's pin edge
-  set buffer_name {}
-  if {$behind_tree} {
-    set outside [expr {$pin_x < ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 ? -2.0 : 2.0}]
-    set location [list [expr {$pin_x / double($dbu) + $outside}] [expr {$pin_y / double($dbu)}]]
-    set buffer [insert_buffer -buffer_cell $sram_leaf_cell -load_pins [get_pins $name/clk] \
-      -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
-    set_dont_touch $buffer
-    set buffer_name [get_full_name $buffer]
-    incr index
+  if {[dict exists $sram_gates $name]} {
+    # Size the SRAM's gate for its one pin and put it outside the macro's pin edge
+    set gate [$block findInst [dict get $sram_gates $name]]
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    [$gate findITerm CLK] connect $parent
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set gate_x [expr {$west ? $pin_x - $gap - $width : $pin_x + $gap}]
+    $gate setLocation $gate_x [expr {$pin_y - $height / 2}]
+    $gate setPlacementStatus PLACED
+    set leaf_name [$gate getName]
+  } else {
+    $pin connect $parent
+    set leaf_name {}
+    if {$behind_tree} {
+      # Add the SRAM's leaf buffer outside the macro's pin edge
+      set outside [expr {$west ? -2.0 : 2.0}]
+      set location [list [expr {$pin_x / double($dbu) + $outside}] [expr {$pin_y / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $sram_leaf_cell -load_pins [get_pins $name/clk] \
+        -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
+      set_dont_touch $buffer
+      set leaf_name [get_full_name $buffer]
+      incr index
+    }
   }
-  puts $sram_report [format "%-40s %-24s %-32s %-24s" $name $net_name [$parent getName] $buffer_name]
+  puts $sram_report [format "%-48s %-24s %-32s %s" $name $net_name [$parent getName] $leaf_name]
 }
 close $sram_report
 puts "cts: SRAM clock pins hung on the register tree"
