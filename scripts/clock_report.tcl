@@ -135,6 +135,92 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
   puts $report [format "%-44s %-20s %-28s %10s" [get_full_name $pin] [[$inst getMaster] getName] [$net getName] $shown]
 }
 
+# List each SRAM's own clock gate
+# Every SRAM clock pin must be driven by a clock gate that drives nothing else. The gate's
+# enable is timed against the gate's own clock arrival: its setup and hold slack at this corner
+# are listed, and a negative one fails.
+proc sram_gate_of {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver NULL
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]] || $loads != 1} {
+    return NULL
+  }
+  return $driver
+}
+
+proc slack_text {value} {
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e20} {
+    return "none"
+  }
+  return [format "%.1f" $value]
+}
+
+puts $report "\nSRAM clock gates"
+puts $report "Each SRAM's gate, the gate's clock arrival, the SRAM's insertion, the gate's enable net and the"
+puts $report "slack of that enable against the gate's clock (setup and hold, ps).\n"
+puts $report [format "%-44s %-20s %9s %9s %8s %8s  %s" "SRAM" "gate master" "gate in" "SRAM in" "setup" "hold" "enable net"]
+set gate_enable_pins {}
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set gate [sram_gate_of $inst]
+  if {$gate eq "NULL"} {
+    lappend failures "[$inst getName] is not behind a clock gate of its own"
+    puts $report [format "%-44s %s" [$inst getName] "no gate of its own"]
+    continue
+  }
+  set enable_pin [get_pins [$gate getName]/ENA]
+  lappend gate_enable_pins $enable_pin
+  set gate_in [arrival [get_pins [$gate getName]/CLK]]
+  set sram_in [arrival $pin]
+  set setup [get_property $enable_pin slack_max]
+  set hold [get_property $enable_pin slack_min]
+  foreach {kind value} [list setup $setup hold $hold] {
+    if {[slack_text $value] eq "none"} {
+      lappend failures "no $kind check on [$gate getName]/ENA"
+    } elseif {$value < 0.0} {
+      lappend failures "[$gate getName]/ENA misses $kind by [format %.1f [expr {-$value}]] ps"
+    }
+  }
+  set enable_net [[$gate findITerm ENA] getNet]
+  puts $report [format "%-44s %-20s %9s %9s %8s %8s  %s" [$inst getName] [[$gate getMaster] getName] \
+    [expr {$gate_in eq {} ? "none" : [format %.1f $gate_in]}] [expr {$sram_in eq {} ? "none" : [format %.1f $sram_in]}] \
+    [slack_text $setup] [slack_text $hold] [expr {$enable_net eq "NULL" ? "none" : [$enable_net getName]}]]
+}
+
+# The worst paths of the gating checks and of the SRAMs' outputs, in a file of their own
+set paths_file $reports_dir/${report_name}_sram_paths.rpt
+set handle [open $paths_file w]
+puts $handle "Worst paths of the SRAM gates' enables and of the SRAMs' outputs, $stage at the $corner corner"
+close $handle
+set path_reports [list \
+  "Worst setup path into an SRAM gate's enable" -to $gate_enable_pins max \
+  "Worst hold path into an SRAM gate's enable" -to $gate_enable_pins min \
+  "Worst hold path from an SRAM's output" -from $sram_pins min \
+  "Worst setup path from an SRAM's output" -from $sram_pins max]
+foreach {title direction pins delay} $path_reports {
+  if {![llength $pins]} {
+    continue
+  }
+  set handle [open $paths_file a]
+  puts $handle "\n$title"
+  close $handle
+  sta::redirect_file_append_begin $paths_file
+  report_checks $direction $pins -path_delay $delay -format full_clock_expanded -digits 1
+  sta::redirect_file_end
+}
+puts $report "\nThe worst paths of the gates' enables and of the SRAMs' outputs are in [file tail $paths_file]."
+
 # Trace the gating structure
 # A gate's fan-out is counted through the tree's buffers down to flip-flops and SRAMs. Its
 # enable's source is the first logic cell or register behind the buffers, followed by the
