@@ -121,7 +121,7 @@ backend-checks: clock-report area-report
 # Each check must fail on limits that the layout cannot meet
 BAD_EXPECT_clock = FAIL clk skew
 BAD_EXPECT_area = FAIL hold buffers take
-backend-checks-bad: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+backend-checks-bad: $(FLOW_RESULTS)/$(CHECK_STAGE).odb tests/cases/sram_gate_bypassed.tcl
 	@for check in clock area; do \
 	  echo "backend: $$check check with tests/cases/$${check}_limits_tight.tcl, which must fail"; \
 	  if $(BACKEND_ENV) CORNER=fast STAGE=$(CHECK_STAGE) LIMITS=tests/cases/$${check}_limits_tight.tcl \
@@ -131,4 +131,11 @@ backend-checks-bad: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	done
 	@grep -F "clock_report: $(BAD_EXPECT_clock)" $(FLOW_LOGS)/clock_bad.log
 	@grep -F "area_report: $(BAD_EXPECT_area)" $(FLOW_LOGS)/area_bad.log
-	@echo "backend: both checks failed as they must"
+	@echo "backend: clock check with tests/cases/sram_gate_bypassed.tcl, which must fail"
+	@if $(BACKEND_ENV) CORNER=slow STAGE=$(CHECK_STAGE) EDIT=tests/cases/sram_gate_bypassed.tcl \
+	  $(BACKEND_PNR) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_gate_bad.log 2>&1; then \
+	  echo "backend: the clock check passed with an SRAM off its gate"; exit 1; \
+	fi
+	@grep -F "clock_report: FAIL u_lookup.u_table.u_macro is not behind a clock gate of its own" $(FLOW_LOGS)/clock_gate_bad.log
+	@grep -m 1 -E "clock_report: FAIL .*u_gate.u_icg/ENA misses setup" $(FLOW_LOGS)/clock_gate_bad.log
+	@echo "backend: the checks failed as they must"

@@ -7,6 +7,8 @@ set corner $::env(CORNER)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set skew_limit 80.0
 set insertion_limit 350.0
+# least slack of an SRAM gate's enable against the gate's clock, setup and hold
+set gating_margin 0.0
 if {[info exists ::env(LIMITS)]} {
   puts "clock_report: limits from $::env(LIMITS)"
   source $::env(LIMITS)
@@ -24,6 +26,12 @@ if {[file exists $spef]} {
   set parasitics "estimated from the placement"
 }
 set block [ord::get_db_block]
+
+# A bad input for this check may edit the layout in memory here
+if {[info exists ::env(EDIT)]} {
+  puts "clock_report: layout edited by $::env(EDIT)"
+  source $::env(EDIT)
+}
 
 # Sort the clock pins into flip-flops and SRAMs
 set sram_pins {}
@@ -61,10 +69,12 @@ proc arrival {pin} {
   return $value
 }
 
-# A run on other limits writes a report of its own, so the stage's report is kept
+# A run on other limits or an edited layout writes a report of its own, so the stage's report is kept
 set report_name clock_${stage}_$corner
-if {[info exists ::env(LIMITS)]} {
-  append report_name _[file rootname [file tail $::env(LIMITS)]]
+foreach name {LIMITS EDIT} {
+  if {[info exists ::env($name)]} {
+    append report_name _[file rootname [file tail $::env($name)]]
+  }
 }
 set report_file $reports_dir/$report_name.rpt
 set report [open $report_file w]
@@ -188,8 +198,8 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
   foreach {kind value} [list setup $setup hold $hold] {
     if {[slack_text $value] eq "none"} {
       lappend failures "no $kind check on [$gate getName]/ENA"
-    } elseif {$value < 0.0} {
-      lappend failures "[$gate getName]/ENA misses $kind by [format %.1f [expr {-$value}]] ps"
+    } elseif {$value < $gating_margin} {
+      lappend failures "[$gate getName]/ENA misses $kind by [format %.1f [expr {$gating_margin - $value}]] ps"
     }
   }
   set enable_net [[$gate findITerm ENA] getNet]
