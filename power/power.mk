@@ -73,9 +73,15 @@ $(POWER_DIR)/figures.tcl: $(POWER_DIR)/busy.activity $(POWER_DIR)/idle.activity 
 idle-power: $(POWER_DIR)/figures.tcl
 	@tclsh scripts/idle_power_check.tcl $<
 
-# The check must fail against a limit that no layout meets.
+# The check must fail against limits that no layout meets, and on a pending row whose target is met.
 idle-power-bad: $(POWER_DIR)/figures.tcl
 	@if LIMITS=tests/cases/idle_power_limits_tight.tcl tclsh scripts/idle_power_check.tcl $< > $(POWER_DIR)/check_bad.log 2>&1; then \
 		cat $(POWER_DIR)/check_bad.log; echo "idle-power-bad: the check passed on the tight limit"; exit 1; fi
 	@grep "FAIL, idle is" $(POWER_DIR)/check_bad.log
-	@echo "idle-power-bad: the tight limit was caught"
+	@grep "FAIL, SRAM idle power" $(POWER_DIR)/check_bad.log
+	@grep "FAIL, block idle power" $(POWER_DIR)/check_bad.log
+	@echo "idle-power-bad: the tight limits were caught"
+	@if LIMITS=tests/cases/idle_power_stale_row.tcl tclsh scripts/idle_power_check.tcl $< > $(POWER_DIR)/check_stale.log 2>&1; then \
+		cat $(POWER_DIR)/check_stale.log; echo "idle-power-bad: the check passed with a stale pending row"; exit 1; fi
+	@grep "but idle_power_block_mw is still listed" $(POWER_DIR)/check_stale.log
+	@echo "idle-power-bad: the stale pending row was caught"
