@@ -6,6 +6,12 @@ synth = "build/synth/barwing_cow.v"
 def = "build/flow/7_eco.def"
 gds = "build/flow/7_eco.gds"
 
+# SRAM power on the workload with every SRAM clock gated by its access: the macros' share of
+# sign-off's power, 2.5 mW an SRAM added by the limits included
+[[goal]]
+figure = "macro_power_mw"
+max = 60
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barwing_cow_func.sdc"]
