@@ -19,16 +19,16 @@ barwing_cow,bench_slow_log_decisions_per_cycle,0.25
 barwing_cow,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow,bench_stalled_log_decisions_per_cycle,1
 barwing_cow,bench_waiting_read_decisions_per_cycle,1
-barwing_cow,cell_area_um2,8991.14
+barwing_cow,cell_area_um2,9069.36
 barwing_cow,core_area_um2,50920.4
 barwing_cow,die_area_um2,52970.9
 barwing_cow,excepted_endpoints,336
 barwing_cow,exceptions,14
-barwing_cow,hold_slack_ns,0.008805
+barwing_cow,hold_slack_ns,0.008849
 barwing_cow,max_delays_ns,11.111
 barwing_cow,period_ns,1.111
-barwing_cow,power_mw,88.626
-barwing_cow,setup_slack_ns,0.07346
-barwing_cow,synth_cells,50179
-barwing_cow,timed_endpoints,48516
-barwing_cow,wire_length_um,917912
+barwing_cow,power_mw,53.422
+barwing_cow,setup_slack_ns,0.060804
+barwing_cow,synth_cells,50185
+barwing_cow,timed_endpoints,48548
+barwing_cow,wire_length_um,910168
