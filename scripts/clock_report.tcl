@@ -169,6 +169,11 @@ proc sram_gate_of {inst} {
   return $driver
 }
 
+# Names as the netlist writes them, without the database's escapes
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
 proc slack_text {value} {
   if {$value eq "" || ![string is double $value] || abs($value) > 1e20} {
     return "none"
@@ -179,14 +184,14 @@ proc slack_text {value} {
 puts $report "\nSRAM clock gates"
 puts $report "Each SRAM's gate, the gate's clock arrival, the SRAM's insertion, the gate's enable net and the"
 puts $report "slack of that enable against the gate's clock (setup and hold, ps).\n"
-puts $report [format "%-44s %-20s %9s %9s %8s %8s  %s" "SRAM" "gate master" "gate in" "SRAM in" "setup" "hold" "enable net"]
+puts $report [format "%-52s %-20s %9s %9s %8s %8s  %s" "SRAM" "gate master" "gate in" "SRAM in" "setup" "hold" "enable net"]
 set gate_enable_pins {}
 foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   set gate [sram_gate_of $inst]
   if {$gate eq "NULL"} {
-    lappend failures "[$inst getName] is not behind a clock gate of its own"
-    puts $report [format "%-44s %s" [$inst getName] "no gate of its own"]
+    lappend failures "[plain_name [$inst getName]] is not behind a clock gate of its own"
+    puts $report [format "%-52s %s" [plain_name [$inst getName]] "no gate of its own"]
     continue
   }
   set enable_pin [get_pins [$gate getName]/ENA]
@@ -197,13 +202,13 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
   set hold [get_property $enable_pin slack_min]
   foreach {kind value} [list setup $setup hold $hold] {
     if {[slack_text $value] eq "none"} {
-      lappend failures "no $kind check on [$gate getName]/ENA"
+      lappend failures "no $kind check on [plain_name [$gate getName]]/ENA"
     } elseif {$value < $gating_margin} {
-      lappend failures "[$gate getName]/ENA misses $kind by [format %.1f [expr {$gating_margin - $value}]] ps"
+      lappend failures "[plain_name [$gate getName]]/ENA misses $kind by [format %.1f [expr {$gating_margin - $value}]] ps"
     }
   }
   set enable_net [[$gate findITerm ENA] getNet]
-  puts $report [format "%-44s %-20s %9s %9s %8s %8s  %s" [$inst getName] [[$gate getMaster] getName] \
+  puts $report [format "%-52s %-20s %9s %9s %8s %8s  %s" [plain_name [$inst getName]] [[$gate getMaster] getName] \
     [expr {$gate_in eq {} ? "none" : [format %.1f $gate_in]}] [expr {$sram_in eq {} ? "none" : [format %.1f $sram_in]}] \
     [slack_text $setup] [slack_text $hold] [expr {$enable_net eq "NULL" ? "none" : [$enable_net getName]}]]
 }
@@ -308,9 +313,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {[llength $sources] > 3} {
     append enable ", ..."
   }
-  puts $report [format "%-56s %-20s %8d %10s  %s" [$inst getName] $master $fanout $clock_in $enable]
+  puts $report [format "%-56s %-20s %8d %10s  %s" [plain_name [$inst getName]] $master $fanout $clock_in $enable]
   if {!$fanout} {
-    lappend failures "clock gate [$inst getName] drives nothing"
+    lappend failures "clock gate [plain_name [$inst getName]] drives nothing"
   }
 }
 puts $report "\n$gates clock gates"
