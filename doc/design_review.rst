@@ -10,10 +10,11 @@ eased. Rows R20 to R23 come from a second review of the plan, and their
 fixes are stated in the Barwing-COW interface specification. Rows R24 to R27
 are counterexamples that the pipeline model found beyond that review, and
 rows R28 and R29 come from the RTL and its testbench runs. Row R30 is a
-further case of the second review, and row R31 comes from a testbench run
-given inputs outside its normal stream. Their fixes are
+further case of the second review, row R31 comes from a testbench run
+given inputs outside its normal stream, and row R32 from the power reports
+of the signed-off layout. Their fixes are
 described in the Barwing-COW specification, sections Pipeline, Wait queue,
-Free list and remap log, and Protocol models.
+Free list and remap log, Protocol models, and Clock gating.
 
 Runs named ``+test=NAME`` are runs of the testbench, each with
 ``+seed=1`` unless seeds are given. The others are steps of the flow or of
@@ -345,3 +346,22 @@ sign-off.
        writes every 0 to 4 cycles, fired the same assertion on the old RTL
        in each of six seeds and none on the fixed RTL. It is not a bench
        run, because the bench has its twelve runs.
+   * - R32
+     - moderate
+     - The power reports of layout L5. The plan left the 16 SRAM clock pins
+       ungated, trusting each chip enable to stop its array, but the SRAM
+       views charge 1.345 pJ at each clock edge whatever the chip enable.
+       The idle-power check gave the SRAMs 40.8 mW in the idle window, as
+       much as busy, against 1.59 mW for all standard cells, and sign-off
+       S7 gave the macros 80.96 mW of 88.6 mW on the workload
+       *(estimate)*.
+     - Each SRAM wrapper holds a clock gate of its own, enabled by the
+       chip enable, with ``scan_en`` as test enable and an assertion that
+       it is open at every access. The tree stage hangs each gate at leaf
+       depth beside its SRAM's clock pin (commit ``cada931``, after RTL
+       freeze, with this row as its reason).
+     - Every bench run checks the wrappers' assertion, and ``make
+       sram-gate-bad`` shows it firing on a late enable. The clock report
+       lists each gate with its enable's setup and hold slack, and the
+       idle-power check and sign-off's ``macro_power_mw`` goal give the
+       power (runs L7 and S8).

@@ -445,16 +445,64 @@ enable is ``scan_en``, so all gates pass the clock in shift. There is one
 level of gating. The tree builder places
 each gate near the registers it feeds, and the gate drives their leaf
 buffers, so a gated register sees a trunk buffer, the gate and a leaf
-buffer. The SRAM clock pins are not gated, because each macro's chip enable
-already stops its array, and an ungated pin keeps its insertion in line with
-the registers around it.
+buffer.
 
-With the clocks running and no commands, every gate's enable is low. The
-registers that still take the clock are the pipeline valid bits, the
-registers that sample a port in every cycle, the APB side on ``pclk``, and
-the bitmap channels' registers, which stay ungated because they give the
-bitmap banks their leaf buffers. The idle standard-cell power must then be
-at most 15% of full load (see Verification).
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM has a clock gate of its own, instantiated in its wrapper
+(``cow_sram_*``, instance ``u_gate``), so library cells still appear only in
+wrappers. Its enable is the SRAM's chip enable, which the unit passes to the
+wrapper as ``clock_enable`` beside ``ce``, and its test enable is
+``scan_en``, so ``shift`` is unchanged. The gate is open in exactly the
+cycles in which its SRAM is read or written. The SRAM models hold their read
+data while the chip enable is low, and a closed gate gives them no edge at
+all, so the function is unchanged.
+
+The platform's SRAM views charge 1.345 pJ at each rising and at each falling
+clock edge whatever the chip enable, 2.42 mW for each SRAM at 900 MHz. With
+the pins ungated, the 16 SRAMs drew 40.8 mW in the idle window of layout L5,
+against 1.59 mW for all standard cells, and 80.96 mW of sign-off's
+88.6 mW on the workload (run S7, 40 mW of it the 2.5 mW for each SRAM that
+the limits add) *(estimate)*. With the gates, layout L7 gives the macros
+46.0 mW on the workload in sign-off S8, 6.0 mW from their views and 40 mW
+the limits' adder, with each SRAM clocked in 0 to 26.1% of the cycles, and
+2.06 mW in the idle window, all of it the views' leakage *(estimate)*.
+
+Every chip enable arrives in time for its gate, so none is computed a cycle
+earlier or widened. Each is built in the cycle of the access from
+registers, none from a port: the bitmap's read slot and write-back buffers,
+the free list's pointers and held words, the remap log's pointers, the
+generation table's steal request and next piece, and the copy engine's
+registered read beat and drain pointer. In layout L5 the tightest chip
+enable, a bitmap bank's, had 98 ps of setup slack at the SRAM pin at the
+slow corner, and its logic ended 123 ps before that pin, ahead of the hold
+buffers that the SRAM input needs. The gate takes its clock about 50 ps
+before the SRAM pin, so its enable, which needs no such hold buffers, keeps
+room. In layout L7 the worst enable has +181.7 ps of setup slack at the
+slow corner and +65.2 ps of hold slack at the fast corner, each against the
+gate's own clock (clock report of run L7) *(estimate)*.
+
+Each wrapper asserts, at every rising edge of the ungated clock, that
+``clock_enable`` is high whenever ``ce`` is (``gate_open_on_access``), so
+the gate is never closed in a cycle in which the SRAM is accessed. Every
+bench run checks it, and ``make sram-gate-bad`` shows it failing when the
+generation table's gate takes its chip enable a cycle late.
+
+Idle state
+~~~~~~~~~~
+
+With the clocks running and no commands, every gate's enable is low and
+every SRAM gate is closed. The registers that still take the clock are the
+pipeline valid bits, the registers that sample a port in every cycle, the
+APB side on ``pclk``, and the bitmap channels' registers, which stay
+ungated because the tree stage hangs the bitmap banks' gates beside their
+leaf buffers. The idle standard-cell power must then be at most 15% of full
+load, the SRAMs' idle power at most 2 mW and the block's at most 4 mW (see
+Verification). The SRAM views give each instance a constant leakage of
+128.9 uW, 2.06 mW for the 16, with no state that lowers it and no power
+switch in the kit, so the 2 mW for the SRAMs is below what any gating
+reaches. It stands as a listed miss.
 
 Clock tree
 ----------
@@ -462,15 +510,28 @@ Clock tree
 The clock enters at the middle of the south edge (x = 136 um in a 272 um
 core), from the chip's clock spine. The trunk runs north up the centre
 column on M7, with branches on M6 to the west and east. Flip-flops and the
-16 SRAM clock pins hang on one tree. The SRAM pins are leaves of the
-register tree, not of a separate macro tree, so that macro and register
-insertion match and the macro hold paths stay short. Each bitmap channel has
-leaf buffers that serve both banks' clock pins and the channel's registers,
-and each staging channel likewise. The ``pclk`` tree is small and serves the
+16 SRAM gates hang on one tree, not on a separate macro tree, so that macro
+and register insertion stay close and the macro hold paths stay short. The
+tree stage keeps the SRAM gates off the tree while it is built, then hangs
+each gate on the net that drives the nearest register leaf buffer, and
+places it beside its SRAM's clock pin, 2 um outside the pin edge. An SRAM
+therefore sees the trunk buffers and its gate, where a register sees the
+trunk buffers and a leaf buffer. The ``pclk`` tree is small and serves the
 APB bridge at the south of the centre column.
 
+A gate is slower than a leaf buffer into an SRAM pin. With each gate sized
+to ``ICGx4_ASAP7_75t_L``, the latest SRAM pin came to 343.2 ps at the slow
+corner in layout L6, 7 ps inside the limit. ``ICGx5_ASAP7_75t_SL`` took it
+to 332.3 ps (layout L7) for 16 SLVT cells. Hanging the gates one level
+higher (tree trial T1), on the net above their leaf buffer's driver, took
+the latest SRAM pin 10.6 ps earlier at the tree stage (336.2 against
+346.8 ps) but the latest flip-flop 24.2 ps later (326.2 against 302.0 ps),
+so the gates stay at leaf depth. Every SRAM insertion is an
+*(estimate)*, since the pin's load comes from the SRAM views.
+
 Insertion delay must be at most 350 ps from the port to each flip-flop and
-SRAM clock pin, and skew at most 80 ps across all of them, at each corner.
+SRAM clock pin, and skew at most 80 ps across the flip-flops, at each
+corner, as the requirements set them.
 The farthest registers stand near the north-west and north-east corners.
 The corner is 136 + 182 = 318 um from the port along the routing, and the
 last registers stand a few micrometres inside it, at about 314 um. That wire
@@ -812,8 +873,8 @@ Reference model and testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reference model of the interface specification comes before the RTL. The
-self-checking testbench is written from the interface specification by an
-engineer other than the RTL's author. It drives the ports, models the
+self-checking testbench is written from the interface specification, apart
+from the RTL. It drives the ports, models the
 back-end, the AXI slave, the log consumer and firmware, and checks each
 piece, record and AXI transfer against the model. It checks order only per
 volume and chunk, and takes the pieces of one command in any order across
@@ -1185,7 +1246,12 @@ figure, and a miss stands in the pending list of sign-off until it is met.
        after reset
    * - clock report
      - Skew and insertion delay at each corner, the insertion delay of each
-       SRAM clock pin and the gating structure, from the routed database
+       SRAM clock pin and the gating structure, each SRAM's own gate with
+       its enable and the enable's setup and hold slack against the gate's
+       clock, from the routed database
+   * - SRAM gate assertion
+     - ``make sram-gate-bad``: the wrappers' assertion fails when a gate
+       takes its chip enable a cycle late
    * - hold buffers
      - Area of the hold buffers as a share of standard-cell area, at most
        10%
@@ -1195,7 +1261,13 @@ figure, and a miss stands in the pending list of sign-off until it is met.
      - Utilization of the placed core against the 52% start
    * - idle power
      - Standard-cell power in the idle window of the workload against the
-       busy window, at most 15%
+       busy window, at most 15%; the SRAMs' power in the idle window, at
+       most 2 mW; the block's, standard cells and SRAMs together, at most
+       4 mW
+   * - SRAM clock share
+     - ``scripts/sram_clock_share.py``: each SRAM's share of clocked cycles
+       in sign-off's workload, from the activity that its power check
+       annotated
 
 A further script in CI holds the placed design and the flow's settings to
 this plan: utilization, keep-outs, pin sides, macro orientation, scan chains
@@ -1244,3 +1316,16 @@ passing a redirect that deferred into the wait queue behind a released one
 redirect with its reservation is at edge 3. Synthesis then gives 50,195
 cells, 10,597 of them registers, with 6,935.6 um2 of standard cells, and
 the outline stays as frozen.
+
+A third change followed the power reports of layout L5. Its idle-power
+check gave the 16 SRAMs 40.8 mW in the idle window, as much as in the busy
+window, against 1.59 mW for all standard cells, and sign-off S7 gave the
+macros 80.96 mW of the 88.6 mW on the workload *(estimate)*, because every
+SRAM clock pin took every edge and the SRAM views charge each edge whatever
+the chip enable. Each SRAM wrapper now holds a clock gate of its own,
+enabled by the SRAM's chip enable, with ``scan_en`` as its test enable and
+an assertion that it is open at every access (see SRAM clock gates). The
+copy engine passes ``scan_en`` to the staging unit for its four gates; no
+port or register changes. Synthesis then gives 50,201 cells, 10,597 of
+them registers, with 6,935.4 um2 of standard cells, and the outline stays
+as frozen.
