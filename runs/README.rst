@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run below was made on 2026-12-22 from the commit given, with the thread
-counts that the Makefile pins. A run with a short record has its cause, fix
+Each run up to R2 was made on 2026-12-22, and each run from F1 on
+2026-12-23, from the commit given, with the thread counts that the Makefile
+pins. A run with a short record has its cause, fix
 and figures in the file named beside it.
 
 Figures marked *(estimate)* here and in the records rest on the SRAM views
@@ -125,6 +126,37 @@ figures carry no mark either way.
      - Release 1.0: ``make signoff`` (with ``--release``) and then ``make
        handoff`` on a clean checkout, with an empty build folder and an
        empty home folder
+     - this file
+   * - F1
+     - ``cada931``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL
+       with a clock gate in every SRAM wrapper
+     - this file
+   * - L6
+     - ``8827e75``, with ``ICGx4_ASAP7_75t_L`` as the SRAM gate cell
+     - Layout of the gated-SRAM RTL, each SRAM's gate at leaf depth
+     - this file
+   * - T1
+     - ``8827e75``, with ``ICGx4_ASAP7_75t_L``
+     - Tree stage of L6 with each SRAM's gate one level higher
+     - this file
+   * - L7
+     - ``8827e75``
+     - Layout of the gated-SRAM RTL with ``ICGx5_ASAP7_75t_SL`` gates; the
+       signed-off database of release 1.1
+     - this file, idle_power.rst
+   * - I1
+     - ``47d7677``
+     - ``make idle-power`` and ``make idle-power-bad`` on L7, with the SRAM
+       and block targets
+     - idle_power.rst
+   * - S8
+     - ``1ca9d51``
+     - Whole sign-off of L7, with ``--record``
+     - this file
+   * - O1
+     - ``dbf5076``
+     - ``make own-checks`` on L7, the hand-off (run H2) among them
      - this file
 
 Layout L4 by stage
@@ -449,3 +481,257 @@ The hand-off manifest of R2::
     2b6581768007d8938ca2d618807161c2e3e1056eb8c730f55414407733fe02ce  barwing_cow_func_fast.lib
     49b345a08c538502f3c4f716fb3dd5bb0fe919e885c6e88528cb4fd371d0369d  barwing_cow_shift_slow.lib
     7daadbfb4ac6f9efc2521bef13f53a55d5350c75376ba1e86549dc9a13267e29  barwing_cow_shift_fast.lib
+
+Layout L7 by stage
+------------------
+
+Layouts L6 and L7 carry the third RTL change after freeze (commit
+``cada931``, review row R32): every SRAM behind a clock gate of its own in
+its wrapper, enabled by its chip enable. Synthesis gives 50,201 cells, six
+more than for L5, and the flow holds the frozen outline. Run F1 passed the
+function checks on that RTL first: lock, design, the twelve bench runs with
+the wrappers' new assertion, coverage 99.7% of lines and 98.8% of branches,
+and mutants 29 of 30 and 19 of 20, with the same two survivors as S7.
+
+The tree stage detaches each SRAM's gate from the clock before the tree is
+built, then hangs it on the net that drives the nearest register leaf
+buffer and places it 2 um outside its SRAM's pin edge. Layout L6 sized the
+gates to ``ICGx4_ASAP7_75t_L``. It routed clean with +60.6 ps of setup at
+SS and +9.0 ps of hold at FF after the ECO, but the latest SRAM clock pin
+came to 343.2 ps *(estimate)* at the slow corner (free-list bank 1), 6.8 ps
+inside the 350 ps limit, against 306.0 ps for the leaf buffers of L5. The
+gates' inputs arrive at 239 to 277 ps, where L5's leaf buffers took their
+input, and the gate needs 62 to 66 ps to the pin, where a ``BUFx12`` leaf
+buffer needed about 40. Later SRAM clocks also raised the hold-buffer share
+from 6.89% to 8.08% *(estimate)*, since the SRAM inputs' hold checks grew.
+
+Two remedies were judged at the tree stage, from L6's placement. Tree trial
+T1 hung each gate one level higher, on the net above its leaf buffer's
+driver: the latest SRAM pin came to 336.2 ps, 10.6 ps earlier than L6's
+346.8 ps at the same stage, but the long branches to the gates slowed the
+trunk, and the latest flip-flop went from 302.0 to 326.2 ps. Sizing the
+gate to ``ICGx5_ASAP7_75t_SL`` at leaf depth gave 332.3 ps for the SRAMs
+and left the flip-flops at 302.3 ps, for 16 SLVT cells, so layout L7 takes
+that. A swap of the routed L6 to other gate cells in one timing session
+gave the same order: ``ICGx4`` LVT 343.2 ps, SLVT 331.9 ps, ``ICGx5`` SLVT
+329.1 ps, ``ICGx8DC`` SLVT 327.4 ps with a later gate input, and ``ICGx2``
+SLVT 355.0 ps.
+
+.. list-table:: Layout L7 by stage (flow figures, slow and fast corners)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Global-route overflow (gcell edges)
+     - Router DRC markers
+     - Area (um2)
+   * - Placement
+     - -7.9
+     - -7.9
+     - ideal clocks
+     - not routed
+     - not routed
+     - 8,358
+   * - Clock tree, before repair
+     - -37.8
+     - -75.6
+     - -55.0
+     - not routed
+     - not routed
+     - 8,532
+   * - Clock tree, repaired
+     - +28.7
+     - 0
+     - +11.9
+     - not routed
+     - not routed
+     - 9,068
+   * - Global route
+     - -252.1
+     - -2,166.9
+     - -9.2
+     - 0
+     - not routed
+     - 9,068
+   * - Route, repaired and detailed
+     - +50.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,318
+   * - Finishing
+     - +50.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,318
+   * - ECO
+     - +51.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,333
+
+At placement the worst path is again ``fl_valid`` into the free-list level
+counter. At global route it runs from the register file's state to the
+write data of bitmap bank 2 (the indirect access), through 588 ps of hold
+buffers and a wire 6.3 times the distance; repair before detailed routing
+closes it. After the ECO the worst setup path at SS runs from the free-list
+level to a bitmap bank's address, through three hold buffers of the
+bank's input *(estimate)*.
+
+The clock report of L7 (``make clock-report``, files
+build/flow/reports/clock_7_eco_CORNER.rpt and their ``_sram_paths`` beside
+them) lists each SRAM with its gate. Excerpt at the slow corner, late
+arrivals with the derates of the constraints and extracted wires
+*(estimate)*::
+
+    clk    10505 flip-flops  earliest  258.1 ps  u_scoreboard.job_head[0]$_SDFF_PP0_/CLK
+    clk                      latest    307.0 ps  u_bitmap.g_buffer[3].row_q[2]$_SDFFE_PP0P_/CLK
+    clk   skew   49.0 ps (limit 80)  insertion  307.0 ps (limit 350)
+
+    SRAM                                                 gate                  gate in  SRAM in   setup    hold
+    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      265.3    312.9   183.4   195.0
+    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      265.7    313.1   205.8   195.5
+    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      239.2    287.2   233.5   167.4
+    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      239.0    287.5   188.5   154.7
+    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      270.8    319.0   181.7   151.9
+    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      280.3    330.8   209.5   147.7
+    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      278.4    328.3   205.7   216.1
+    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL      278.3    328.2   200.5   173.1
+    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL      240.3    288.6   541.6   198.2
+    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL      240.3    287.4   547.0   188.9
+    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL      264.5    316.3   515.6   176.7
+    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL      264.5    314.8   523.9   198.9
+    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL      280.7    330.6   380.7   148.4
+    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL      280.7    332.3   395.1   172.0
+    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL      267.3    317.2   512.9   365.8
+    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL      243.2    294.2   628.0   167.6
+
+The gates' enables have at least +181.7 ps of setup slack at the slow
+corner and +65.2 ps of hold slack at the fast corner, each against the
+gate's own clock arrival. The latest SRAM clock pin is 332.3 ps at the slow
+corner, 249.4 ps at the typical and 202.9 ps at the fast corner; the
+earliest 287.2, 214.7 and 174.2 ps *(estimate)*. The worst paths, from the
+same report:
+
+* Setup into a gate's enable, slow corner: +181.7 ps, from the free-list
+  level (``u_free_list.level[6]``) through the admission and bank-read
+  logic to the enable of bitmap bank 4's gate, which arrives at 1,094.5 ps
+  against the gate's clock at 270.8 ps in the next cycle. It is the same
+  logic as the worst setup path of the block, which goes on through hold
+  buffers to a bank's address.
+* Hold into a gate's enable, fast corner: +65.2 ps, from the free list's
+  write pointer to the enable of free-list bank 0's gate.
+* Hold from an SRAM's output, fast corner: +169.5 ps, from bitmap bank 3
+  to the register file's row buffer *(estimate)*. SRAMs are clocked later
+  than the registers near them, so their outputs' hold is easy, and the
+  hold work sits on their inputs instead.
+
+Sign-off of L7
+--------------
+
+Run S8 is the whole sign-off of L7 with ``--record``, at commit
+``1ca9d51``, which adds the goal ``macro_power_mw`` at most 60 mW to the
+configuration. It gives SIGNOFF PASS and rewrote runs/signoff.csv::
+
+    PASS  slack        42 of 42 items passed, 528 s
+    PASS  power        4 of 4 items passed, 930 s
+    PASS  ir           2 of 2 items passed, 1086 s
+    PASS  clocks       16 of 16 items passed, 1453 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       33 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS barwing_cow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals item reads ``macro_power_mw: 46.005 (at most 60)``; the outline
+goals and the two throughput goals pass as in S7. Its worst setup path in
+``func`` at the slow corner runs from ``u_free_list.level[6]`` to the
+address of bitmap bank 6 (+60.8 ps *(estimate)*, since it ends at an SRAM),
+and its worst hold path at the fast corner from ``apb_pwdata[2]`` to the
+APB bridge (+8.8 ps). Sign-off's workload gives each SRAM's share of
+clocked cycles (``scripts/sram_clock_share.py`` on the activity that its
+power check annotated; the script fails on a file without the clock, as
+``/dev/null`` shows)::
+
+    u_bitmap.g_bank[0:7].u_bank.u_macro                 2.4% to 2.9% each
+    u_copy_engine.u_staging.gen_bank[0:3].u_sram.u_macro  23.0% each
+    u_free_list.g_bank[0].u_bank.u_macro                  8.6%
+    u_free_list.g_bank[1].u_bank.u_macro                  8.5%
+    u_lookup.u_table.u_macro                             26.1%
+    u_remap_log.u_memory.u_macro                          0.0%
+    mean 9.8% of cycles, 1.57 SRAMs clocked in an average cycle
+
+The remap log's SRAM takes no clock in the workload, because its consumer
+is always ready there and every record passes the memory by its bypass. The
+staging buffers are clocked while copies run (6,144 beats in the workload,
+each written once and read once, 3,072 accesses a bank), and the
+generation table about once for each piece.
+
+.. list-table:: Release 1.0 (L5, S7) against release 1.1 (L7, S8)
+   :header-rows: 1
+
+   * - Figure
+     - L5 and S7
+     - L7 and S8
+   * - Setup WNS at SS, ``func`` and ``shift``
+     - +73.5 ps, +5,612.6 ps
+     - +60.8 ps *(estimate)*, +5,631.4 ps
+   * - Hold WNS at FF and at SS (both modes)
+     - +8.8 ps, +32.2 ps
+     - +8.8 ps, +27.3 ps
+   * - Flip-flop insertion, latest at SS (clock report)
+     - 312.2 ps
+     - 307.0 ps
+   * - Flip-flop skew at SS, TT, FF (clock report)
+     - 60.7, 49.5, 43.9 ps
+     - 49.0, 45.2, 42.3 ps
+   * - SRAM insertion at SS, TT, FF, earliest to latest (clock report)
+     - 275.8 to 306.0, 205.9 to 234.6, 166.6 to 194.6 ps *(estimate)*
+     - 287.2 to 332.3, 214.7 to 249.4, 174.2 to 202.9 ps *(estimate)*
+   * - Mean ``clk`` arrival at the registers, SS (``clocks``)
+     - 255.3 ps
+     - 253.8 ps
+   * - Workload power, all (``power_mw``)
+     - 88.6 mW *(estimate)*
+     - 53.4 mW *(estimate)*
+   * - Macros (``macro_power_mw``, 40 mW of limits' adder included)
+     - 80.96 mW *(estimate)*
+     - 46.01 mW *(estimate)*
+   * - Clock tree (``clock_power_mw``)
+     - 2.17 mW
+     - 1.99 mW
+   * - Idle window: standard cells, SRAMs, block (idle-power check)
+     - 1.59, 40.80, 42.39 mW *(estimate for the SRAMs)*
+     - 1.36, 2.06, 3.42 mW *(estimate for the SRAMs)*
+   * - Idle against busy standard-cell power
+     - 11.0% (1.59 of 14.43 mW)
+     - 9.63% (1.36 of 14.15 mW)
+   * - Static drop, ``VDD`` and ``VSS``
+     - 2.30%, 1.94% *(estimate)*
+     - 1.21%, 1.02% *(estimate)*
+   * - Hold buffers, share of standard-cell area (area report)
+     - 6.89% *(estimate)*
+     - 7.77% *(estimate)*
+   * - SLVT cells (area report)
+     - 0.11%
+     - 0.41%
+   * - Cells after synthesis; sign-off's count
+     - 50,195; 50,179
+     - 50,201; 50,185
+   * - Wire length
+     - 917.9 mm
+     - 910.2 mm
+
+The SRAMs' idle power is all leakage of their views (16 times 128.9 uW),
+so it misses its 2 mW target by 0.062 mW and stands in tb/pending
+(runs/idle_power.rst). The static drop fell by half with the macros'
+clock power, and both rails are still worst at the remap log on the north
+edge. The hold-buffer share rose because the SRAMs are now clocked up to
+25 ps after the registers around them, which lengthens the hold checks on
+their inputs; the SLVT share is the 16 gates and more setup repair.

@@ -64,3 +64,37 @@ Layout L4 is the frozen flow on the changed RTL::
 Idle power is now mostly the clock tree up to the gates (1.325 mW). The 92
 flip-flops on ``pclk`` are not gated, and the free list's input word stops
 only while the list is full, which it is in the bench's idle window.
+
+SRAM power (layouts L5 and L7)
+------------------------------
+
+The check also reports the SRAMs' power in both windows from their views
+*(estimate)*. On layout L5 they drew 40.80 mW idle and 40.83 mW busy, since
+every SRAM clock pin took every edge and the views charge 1.345 pJ at each
+edge whatever the chip enable. That is why the third RTL change after
+freeze (commit ``cada931``, review row R32) puts a clock gate in each SRAM
+wrapper, enabled by the chip enable. The check now also holds the SRAMs'
+idle power to 2 mW and the block's, standard cells and SRAMs together, to
+4 mW. A missed target passes only while tb/pending lists it, and a listed
+target that is met fails the check.
+
+Run I1 on layout L7 (commit ``47d7677``)::
+
+    idle_power_check: window  std cells sequential combination      clock    leakage      SRAMs
+    idle_power_check: busy       14.149      5.329      5.747      3.073      0.083      9.885 mW
+    idle_power_check: idle        1.362      0.311      0.055      0.996      0.094      2.062 mW
+    idle_power_check: PASS, idle is 9.63% of busy, at most 15.00% allowed
+    idle_power_check: OPEN, SRAM idle power is 2.062 mW, at most 2.000 mW allowed; listed as idle_power_sram_mw: ...
+    idle_power_check: PASS, block idle power is 3.424 mW, at most 4.000 mW allowed
+
+In the idle window the SRAMs' internal power is 0.000 mW, with every gate
+closed, and their 2.062 mW is the views' leakage, 128.9 uW for each of the
+16 instances, with no condition on any pin. No gating, sizing or placement
+changes it, and the kit has no power switch, so the 2 mW target is below
+what the design can reach; it stands in tb/pending with that figure. The
+standard cells' idle power fell from 1.59 to 1.36 mW, because the 16 leaf
+buffers that drove the SRAM pins in every cycle are gone, and busy power of
+the SRAMs fell from 40.83 to 9.89 mW.
+
+``make idle-power-bad`` caught three tight limits with no pending rows, and
+a pending file that lists the block target, which L7 meets.
