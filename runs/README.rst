@@ -155,8 +155,16 @@ figures carry no mark either way.
      - Whole sign-off of L7, with ``--record``
      - this file
    * - O1
-     - ``dbf5076``
-     - ``make own-checks`` on L7, the hand-off (run H2) among them
+     - ``dbf5076`` to ``a4cc746``
+     - ``make own-checks`` on L7, the hand-off (run H2) among them; the
+       commits between change documents and the clock report's name
+       display only
+     - this file
+   * - R3
+     - ``a4cc746``
+     - Release 1.1: ``make signoff`` (with ``--release``) and then ``make
+       handoff`` on a clean checkout, with an empty build folder and an
+       empty home folder
      - this file
 
 Layout L4 by stage
@@ -735,3 +743,101 @@ clock power, and both rails are still worst at the remap log on the north
 edge. The hold-buffer share rose because the SRAMs are now clocked up to
 25 ps after the registers around them, which lengthens the hold checks on
 their inputs; the SLVT share is the 16 gates and more setup repair.
+
+Own checks and hand-off of L7 (runs O1 and H2)
+----------------------------------------------
+
+Run O1 ran ``make own-checks`` on L7 in the working build, and every check
+passed: the floorplan check and its turned macro, the clock report at three
+corners, the area report, ``backend-checks-bad`` (tight limits, and the
+SRAM moved off its gate: ``clock_report: FAIL
+u_lookup.u_table.u_macro is not behind a clock gate of its own`` and
+``u_bitmap.g_bank[0].u_bank.u_gate.u_icg/ENA misses setup by 4816.6 ps``),
+the scan shift through all 16 chains and its two bad inputs, the idle-power
+check with the SRAM target OPEN as listed and its bad inputs, the
+four-state run and its bad input, ``sram-gate-bad`` (the assertion fired at
+730 ns in the generation table's wrapper), and run H2, the hand-off and its
+bad inputs. The scan chains keep the lengths and polarities of L5.
+
+The plain timing session of H2 against sign-off S8, tolerance 2% of the
+period:
+
+.. list-table:: Plain timing of the hand-off against sign-off (H2)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup, plain and sign-off (ps)
+     - Worst hold, plain and sign-off (ps)
+     - Tolerance (ps)
+   * - ``func`` slow
+     - 51.7 and 60.8
+     - 28.8 and 27.3
+     - 22.2
+   * - ``func`` fast
+     - 308.6 and 309.8
+     - 9.5 and 8.8
+     - 22.2
+   * - ``shift`` slow
+     - 5,627.8 and 5,631.4
+     - 29.8 and 27.3
+     - 200
+   * - ``shift`` fast
+     - 5,778.0 and 5,779.7
+     - 9.5 and 8.8
+     - 200
+
+In ``func`` the plain session clocks all 10,613 rising-edge registers; in
+``shift`` only 328, because OpenSTA passes no rising edge through the
+kit's clock gate while its test enable is 1, which now holds for the SRAM
+gates too. The generated constraints equal the flow's within 0.001 ps at
+every timed port, in each mode at each corner. The views of each corner
+were written in a session of their own, from constraints without driving
+cells.
+
+Release 1.1 (run R3)
+--------------------
+
+Run R3 is release 1.1: a clean checkout of commit ``a4cc746`` (tagged
+``v1.1``), an empty build folder and an empty home folder, ``make signoff``
+and then ``make handoff``, in 4,404 s in all. ``make signoff`` built
+synthesis to GDS, ran the whole sign-off with ``--release`` and every own
+check. The database, the DEF and the netlist came out byte for byte as
+those of L7, and the GDS equal in every shape (a layout comparison in
+KLayout; only the stream's dates differ). Both commands ended with exit
+status 0. The verdict lines::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    idle_power_check: PASS, idle is 9.63% of busy, at most 15.00% allowed
+    idle_power_check: OPEN, SRAM idle power is 2.062 mW, at most 2.000 mW allowed; listed as idle_power_sram_mw: ...
+    idle_power_check: PASS, block idle power is 3.424 mW, at most 4.000 mW allowed
+    own checks: all passed
+    check: views PASS
+    check: plain timing PASS
+
+Its sign-off figures equal S8's (setup +60.8 ps, hold +8.8 ps, power
+53.4 mW, ``macro_power_mw`` 46.0 mW), and its plain timing session gave the
+figures of H2. The hand-off manifest of R3, whose clock report differs
+from H2's only in the folder names that it prints::
+
+    Barwing-COW hand-off views
+    commit a4cc74615d0eb2d206fc1d462e4f1dee826548b5
+    layout 0dafe26f367c82280fb210c8921c52ae34a7354e250a3312e123d314d2f87f6e  build/flow/7_eco.odb
+    layout 8e843d88537daf8a6f920a5e3548fea7855eee80548fac7eee1b093a8b9ada67  build/flow/7_eco.def
+    layout df3a21bcfcc42b06e1923231ac462155b5d0e1c5d411f2c932bd0689c49a2045  build/flow/7_eco.v
+    layout 443f33e7360b3fe8f67533eeef33512d44079c7f0abcd9de662cfff181981198  build/flow/7_eco.gds
+    
+    443f33e7360b3fe8f67533eeef33512d44079c7f0abcd9de662cfff181981198  barwing_cow.gds
+    7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09  barwing_cow.lef
+    df3a21bcfcc42b06e1923231ac462155b5d0e1c5d411f2c932bd0689c49a2045  barwing_cow.v
+    4b05b6e9bc906088d0816da841d19d68b2ff3007955380f08d58241e304cd48c  barwing_cow.spef
+    311b3abdf09b85e7389f32a76bbb339e49600f783fde1c48787c8d48e392e35a  barwing_cow_func.sdc
+    648e98d9eab416e197be34395d77eb33c2f946f42acff24f405dc197713479d0  barwing_cow_shift.sdc
+    15c9fe7ff0f679914d11fb8c6b39c287bee10de4aa2b2128b79682baa991af7f  barwing_cow_clock.rpt
+    f3241585cf1a8733ff7c2d09300d5b77ecbff49ca1fbb437ac0731e1cf2a9ee5  barwing_cow_func_slow.lib
+    e41426acb3dfdaa635664231f99f5383b2dbf177f4bea90f1dd267e8f49f3694  barwing_cow_func_typical.lib
+    7d4319d30fc3f4ad7b1d8b54baaf4aed165236c201e76985eedab0fd1f7c04b0  barwing_cow_func_fast.lib
+    06416453d099e1a75d0b945b8949fac2151426638bbf3d190a7064ef78b5d61b  barwing_cow_shift_slow.lib
+    4d8ff7161ae7e69387d7199e7b62a298fee28bb8016e17b258e0b5bd5902b9ff  barwing_cow_shift_fast.lib
