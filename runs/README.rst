@@ -641,6 +641,28 @@ same report:
   than the registers near them, so their outputs' hold is easy, and the
   hold work sits on their inputs instead.
 
+Excerpts of those paths, from build/flow/reports/clock_7_eco_slow_sram_paths.rpt
+and clock_7_eco_fast_sram_paths.rpt (late and early arrivals, ps)::
+
+    Endpoint: u_bitmap.g_bank[4].u_bank.u_gate.u_icg
+              (rising clock gating-check end-point clocked by clk)
+       1.2  274.9 ^ u_free_list.level[6]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+      52.5 1091.8 ^ _088743_/Y (OR2x2_ASAP7_75t_L)
+       2.7 1094.5 ^ u_bitmap.g_bank[4].u_bank.u_gate.u_icg/ENA (ICGx5_ASAP7_75t_SL)
+       5.1 1342.3 ^ u_bitmap.g_bank[4].u_bank.u_gate.u_icg/CLK (ICGx5_ASAP7_75t_SL)
+     -35.0 1307.3   clock uncertainty
+      10.9 1318.2   clock reconvergence pessimism
+     -41.9 1276.2   library setup time
+            181.7   slack (MET)
+
+    Startpoint: u_bitmap.g_bank[3].u_bank.u_macro
+    Endpoint: u_regs.row_data[417]$_DFF_P_
+       3.8  149.5 ^ u_bitmap.g_bank[3].u_bank.u_macro/clk (fakeram_256x128)
+     196.2  345.7 v u_bitmap.g_bank[3].u_bank.u_macro/rd_out[33] (fakeram_256x128)
+       0.0  360.7 v u_regs.row_data[417]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+       6.8  191.3   library hold time
+            169.5   slack (MET)
+
 Sign-off of L7
 --------------
 
