@@ -502,7 +502,9 @@ load, the SRAMs' idle power at most 2 mW and the block's at most 4 mW (see
 Verification). The SRAM views give each instance a constant leakage of
 128.9 uW, 2.06 mW for the 16, with no state that lowers it and no power
 switch in the kit, so the 2 mW for the SRAMs is below what any gating
-reaches. It stands as a listed miss.
+reaches. Every SRAM view of the kit states the same 128.9 uW whatever its
+size, so no other macro choice lowers it while the outline keeps 16 macros.
+It stands as a listed miss.
 
 Clock tree
 ----------
