@@ -12,10 +12,13 @@ help:
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      synthesis, floorplan, power grid, placement"
-	@echo "make layout     clock tree, routing, finishing, ECO, GDS and picture"
-	@echo "make handoff    hand-off views of the ECO layout"
-	@echo "make scan-shift scan shift simulation of the ECO netlist"
-	@echo "make idle-power idle against busy standard-cell power of the ECO netlist"
+	@echo "make layout     clock tree, routing, finishing, timing ECO, GDS and picture of layout L7"
+	@echo "make eco-source the project copied with the RTL and bench patches of release 1.2"
+	@echo "make eco-synth  synthesis of the release 1.2 RTL"
+	@echo "make eco-layout the functional ECO on layout L7 and its GDS"
+	@echo "make handoff    hand-off views of the released layout"
+	@echo "make scan-shift scan shift simulation of the released netlist"
+	@echo "make idle-power idle against busy standard-cell power of the released netlist"
 	@echo "make mutant-lockstep  surviving mutants beside the RTL (outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything to GDS, the whole sign-off run and the own checks"
@@ -31,18 +34,25 @@ OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backe
 	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad handoff handoff-bad
 
 # The whole run holds the release bars, so nothing may stand open.
-signoff: layout
+signoff: layout eco-synth eco-layout
 	@status=0; signoff run signoff/$(TOP).toml --release || status=1; \
-	$(MAKE) -s own-checks CHECK_STAGE=7_eco || status=1; \
+	$(MAKE) -s own-checks CHECK_STAGE=$(LAYOUT_STAGE) || status=1; \
 	exit $$status
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "=== own check: $$check"; \
-	  $(MAKE) -s $$check CHECK_STAGE=7_eco || failed="$$failed $$check"; \
+	  $(MAKE) -s $$check CHECK_STAGE=$(LAYOUT_STAGE) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# The released layout is the functional ECO of release 1.2 on layout L7, and the hand-off, power
+# and scan checks read it.
+LAYOUT_STAGE := 8_function
+override HANDOFF_STAGE := $(LAYOUT_STAGE)
+override POWER_STAGE := $(LAYOUT_STAGE)
+override SCAN_NETLIST := $(BUILD)/flow/$(LAYOUT_STAGE).v
 
 include tools/tools.mk
 include tb/tb.mk
@@ -53,3 +63,4 @@ include tb/scan.mk
 include flow/handoff.mk
 include power/power.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk

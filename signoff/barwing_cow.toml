@@ -1,16 +1,36 @@
 include = "signoff/barwing_cow.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
+# Release 1.2: the functional ECO on layout L7, with the RTL and bench of eco/ applied to a copy
 [files]
-synth = "build/synth/barwing_cow.v"
-def = "build/flow/7_eco.def"
-gds = "build/flow/7_eco.gds"
+synth = "build/eco/src/build/synth/barwing_cow.v"
+def = "build/flow/8_function.def"
+gds = "build/flow/8_function.gds"
+
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_remap_log.draining$_SDFF_PP0_"]
+reason = "the drain request is a new register on the free-running clock, hung on a leaf of the clock tree and put on a scan chain, because its compare and its wire from the log take most of a cycle"
 
 # SRAM power on the workload with every SRAM clock gated by its access: the macros' share of
 # sign-off's power, 2.5 mW an SRAM added by the limits included
 [[goal]]
 figure = "macro_power_mw"
 max = 60
+
+# The remap log drains at one record per cycle after a log_ready stall, and after a full log
+[[goal]]
+figure = "bench_log_drain_records_per_cycle"
+min = 0.90
+
+[[goal]]
+figure = "bench_log_full_release_records_per_cycle"
+min = 0.90
+
+[[goal]]
+figure = "bench_log_full_release_decisions_per_cycle"
+min = 0.90
 
 [[mode]]
 name = "func"
