@@ -22,7 +22,8 @@ MODEL_FAULTS := \
   no-arrival-order-words:pipeline:ARRIVAL_ORDER=false,CHECK_REDIRECT_ORDER=false:redirect_without_a_free_slot_or_word \
   reads-not-matched:pipeline:MATCH_READS=false:pieces_of_one_chunk_leave_out_of_order \
   queue-out-of-order:pipeline:QUEUE_IN_ORDER=false:pieces_of_one_chunk_leave_out_of_order \
-  no-wait-credit:pipeline:WAIT_CREDIT=false,WAIT_PLACES=2:pieces_never_leave_the_lookup
+  no-wait-credit:pipeline:WAIT_CREDIT=false,WAIT_PLACES=2:pieces_never_leave_the_lookup \
+  no-log-drain-hold:pipeline:LOG_DRAIN_HOLD=false:redirect_takes_a_slot_and_a_word_while_the_log_drains
 
 # Each check runs as: generate, compile, run under the time limit, match
 # the verdict. A time-out or a missing verdict counts as a failure.

@@ -25,6 +25,10 @@ const
   -- a registered hit clears when its slot retires
   CLEAR_HIT_ON_RETIRE: true;
 
+  -- no redirect takes or is released with a slot and a word while the log
+  -- memory drains
+  LOG_DRAIN_HOLD: true;
+
   -- off only to see what follows a redirect that passes a waiting one
   CHECK_REDIRECT_ORDER: true;
 
@@ -196,6 +200,16 @@ begin
   return exists w: place_t do wait[w].valid & wait[w].p.redirect_wait end;
 end;
 
+-- a redirect at edge 5 or in the wait queue could take a slot and a word
+-- The log drain changes nothing in any other cycle, so the model offers it
+-- only in these.
+function could_take(): boolean;
+begin
+  return spare_resources()
+         & (redirect_waiting()
+            | (stage[4].valid & stage[4].p.op = WRITE & !stage[4].p.reserved));
+end;
+
 function waiting(): place_count;
 var n: place_count;
 begin
@@ -294,7 +308,8 @@ end;
 
 -- one rising edge of clk
 procedure edge(arrive: boolean; c: chunk_t; o: op_t; refill: boolean;
-               retiring: boolean; rs: slot_t; out_ready: boolean);
+               retiring: boolean; rs: slot_t; out_ready: boolean;
+               log_draining: boolean);
 var
   incoming: piece_t;
   have_incoming: boolean;
@@ -302,6 +317,7 @@ var
   clean: boolean;
   release: place_count;
   spare: boolean;
+  take: boolean;
   waiter: boolean;
   release_pending: boolean;
   queued: place_count;
@@ -325,6 +341,7 @@ var
 begin
   queued := waiting();
   spare := spare_resources();
+  take := spare & !(LOG_DRAIN_HOLD & log_draining);
   waiter := redirect_waiting();
   release_pending := exists w: place_t do
                        wait[w].valid & wait[w].candidate
@@ -363,7 +380,7 @@ begin
     if release = WAIT_PLACES & wait[w].valid & wait[w].candidate then
       clean := true;
       if wait[w].p.redirect_wait then
-        clean := spare
+        clean := take
                  & !exists k: place_t do
                    k < w & wait[k].valid & wait[k].p.redirect_wait
                  end;
@@ -380,7 +397,7 @@ begin
   -- find the candidates of the next cycle
   for w: place_t do
     wait[w].candidate := wait[w].valid & place_clear(w, retiring, rs)
-                         & (!wait[w].p.redirect_wait | spare);
+                         & (!wait[w].p.redirect_wait | take);
   end;
 
   -- edge 6: the piece decided last cycle leaves
@@ -409,9 +426,9 @@ begin
       if p.reserved then
         found := true;
       elsif p.redirect_wait then
-        found := spare;
+        found := take;
       else
-        found := spare
+        found := take
                  & (!ARRIVAL_ORDER
                     | (!waiter & !(stage[3].valid & stage[3].p.reserved)));
       endif;
@@ -440,6 +457,8 @@ begin
         assert !CHECK_REDIRECT_ORDER | p.redirect_wait
                | (!waiter & !(stage[3].valid & stage[3].p.redirect_wait))
           "redirect passes an older waiting redirect";
+        assert p.reserved | !log_draining
+          "redirect takes a slot and a word while the log drains";
         owned[p.chunk] := true;
         free_words := free_words - 1;
         found := false;
@@ -527,6 +546,8 @@ begin
     clear_match(p);
     p.released := true;
     p.reserved := RESERVE_BEFORE_RELEASE & p.redirect_wait;
+    assert !p.redirect_wait | !log_draining
+      "redirect takes a slot and a word while the log drains";
     read_valid := true;
     read_bank := bank_of(p.chunk);
     stage[3].valid := true;
@@ -666,16 +687,18 @@ ruleset owned_at_start: boolean do
 end;
 
 ruleset arrive: boolean; c: chunk_t; o: op_t; refill: boolean;
-        retiring: boolean; rs: slot_t; out_ready: boolean do
+        retiring: boolean; rs: slot_t; out_ready: boolean;
+        log_draining: boolean do
   rule "clock"
     (arrive | (c = 0 & o = READ))
     & (!arrive | next_id < PIECES)
     & (!refill | free_words < FREE_WORDS)
     & (retiring -> entry[rs].valid) & (!retiring -> rs = 0)
     & (out_ready | edge5_full)
+    & (!log_draining | could_take())
   ==>
   begin
-    edge(arrive, c, o, refill, retiring, rs, out_ready);
+    edge(arrive, c, o, refill, retiring, rs, out_ready, log_draining);
   end;
 end;
 
@@ -734,14 +757,16 @@ begin
   saved_owned := owned;
   saved_last_left := last_left;
 
-  -- run with no new pieces, be_ ready, a refill and a retire every cycle
+  -- run with no new pieces, be_ ready, a refill and a retire every cycle,
+  -- and the log memory not draining
   cycles := 0;
   while !drained() & cycles < DRAIN_CYCLES do
     oldest := 0;
     if !entry[0].valid then
       oldest := SLOTS - 1;
     endif;
-    edge(false, 0, READ, free_words < FREE_WORDS, entry[oldest].valid, oldest, true);
+    edge(false, 0, READ, free_words < FREE_WORDS, entry[oldest].valid, oldest,
+         true, false);
     cycles := cycles + 1;
 
     -- hold the invariants on every drained cycle too
