@@ -29,9 +29,13 @@ ci:
 
 # Sign-off
 # The whole sign-off run, then the project's own checks of what it does not measure. Every
-# check runs even when one before it fails, and the target fails if any of them did.
+# check runs even when one before it fails, and the target fails if any of them did. The layout
+# checks read the released layout, with the release 1.2 bench for its power, and the RTL checks
+# run in the copy of the project that carries the release 1.2 RTL and bench.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
-	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad handoff handoff-bad
+	scan-shift scan-shift-bad idle-power idle-power-bad handoff handoff-bad
+RTL_CHECKS := bench-fourstate bench-fourstate-bad sram-gate-bad
+ECO_BENCH_FILES = $(addprefix $(ECO_SOURCE)/,model/cow_reference.sv tb/barwing_cow_tb.sv)
 
 # The whole run holds the release bars, so nothing may stand open.
 signoff: layout eco-synth eco-layout
@@ -39,10 +43,14 @@ signoff: layout eco-synth eco-layout
 	$(MAKE) -s own-checks CHECK_STAGE=$(LAYOUT_STAGE) || status=1; \
 	exit $$status
 
-own-checks:
+own-checks: eco-source
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "=== own check: $$check"; \
-	  $(MAKE) -s $$check CHECK_STAGE=$(LAYOUT_STAGE) || failed="$$failed $$check"; \
+	  $(MAKE) -s $$check CHECK_STAGE=$(LAYOUT_STAGE) BENCH_FILES="$(ECO_BENCH_FILES)" || failed="$$failed $$check"; \
+	done; \
+	for check in $(RTL_CHECKS); do \
+	  echo "=== own check: $$check, on the release 1.2 RTL"; \
+	  $(MAKE) -s -C $(ECO_SOURCE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
