@@ -52,7 +52,7 @@ proc output_net {name} {
 # Each gate takes LVT, as synthesis does, and starts at the mean of the pins that it connects,
 # high-fanout nets such as the reset aside.
 set added {}
-proc add_gate {name master connections} {
+proc add_gate {name master connections {location {}}} {
   global block added
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
@@ -84,7 +84,10 @@ proc add_gate {name master connections} {
       }
     }
   }
-  if {$count > 0} {
+  if {$location ne {}} {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  } elseif {$count > 0} {
     $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     $inst setPlacementStatus PLACED
   }
@@ -135,9 +138,21 @@ proc scan_only {term} {
   return 1
 }
 
+# The request register stands beside the free-entry flags that it gates, with the gates that
+# read its output, so that its output net stays short.
+set x 0
+set y 0
+foreach bit {1 2 3} {
+  set box [[[register_output u_scoreboard.free_at_least\[$bit\]] getInst] getBBox]
+  incr x [$box xMin]
+  incr y [$box yMin]
+}
+set request_location [list [expr {$x / 3}] [expr {$y / 3}]]
+
 # Build the drain request
-# The request register samples: memory holds records (the pointers differ) and the head has room
-# for a read. The registers give inverted outputs, which leave the pointer compare unchanged.
+# draining' = stored & (draining & !(head full & !pop) | room & pop & pop_taken), where stored is
+# a difference of the pointers, room a free head place for a read and pop a record taken. The
+# registers give inverted outputs, which leave the pointer compare unchanged.
 remove_fillers
 set kept [llength [$block getInsts]]
 global_route -start_incremental
@@ -162,9 +177,28 @@ add_gate drain_room AO22x1_ASAP7_75t_L [list \
   B1 $pending_inverted B2 [output_net u_remap_log.head_valid\[2\]] \
   Y eco_net_drain_room]
 
+# A record is taken when the head holds one and log_ready is high, read behind the port's buffer
+set ready_net [[$block findBTerm log_ready] getNet]
+set ready_loads [$ready_net getITerms]
+if {[llength $ready_loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $ready_loads 0] getInst] getMaster] getName]]} {
+  set ready_net [[[[lindex $ready_loads 0] getInst] findITerm Y] getNet]
+}
+set head_first_inverted [output_net u_remap_log.head_valid\[0\]]
+set head_last_inverted [output_net u_remap_log.head_valid\[2\]]
+add_gate drain_not_ready INVx1_ASAP7_75t_L [list A $ready_net Y eco_net_drain_not_ready]
+add_gate drain_pop NOR2x1_ASAP7_75t_L [list A $head_first_inverted B eco_net_drain_not_ready Y eco_net_drain_pop]
+add_gate drain_fast NOR3x1_ASAP7_75t_L [list \
+  A $head_first_inverted B eco_net_drain_not_ready C [output_net u_remap_log.pop_taken] Y eco_net_drain_fast]
+
+# Start on room with two records taken in a row, keep unless the head is full with none taken
+add_gate drain_start AND2x2_ASAP7_75t_L {A eco_net_drain_room B eco_net_drain_fast Y eco_net_drain_start}
+add_gate drain_stalled NOR2x1_ASAP7_75t_L [list A $head_last_inverted B eco_net_drain_pop Y eco_net_drain_stalled]
+add_gate drain_keep NOR2x1_ASAP7_75t_L {A eco_net_draining_inverted B eco_net_drain_stalled Y eco_net_drain_keep} $request_location
+add_gate drain_either OR2x2_ASAP7_75t_L {A eco_net_drain_start B eco_net_drain_keep Y eco_net_drain_either} $request_location
+
 # The main reset clears the request: the synchronizer's inverted output is high in reset.
-add_gate drain_next_inverted NAND2x1_ASAP7_75t_L {A eco_net_drain_stored B eco_net_drain_room Y eco_net_drain_next_inverted}
-add_gate drain_next NOR2x1_ASAP7_75t_L [list A eco_net_drain_next_inverted B [output_net u_main_reset.stage2] Y eco_net_drain_next]
+add_gate drain_next_inverted NAND2x1_ASAP7_75t_L {A eco_net_drain_stored B eco_net_drain_either Y eco_net_drain_next_inverted} $request_location
+add_gate drain_next NOR2x1_ASAP7_75t_L [list A eco_net_drain_next_inverted B [output_net u_main_reset.stage2] Y eco_net_drain_next] $request_location
 
 # Add the request register beside the free-entry flags
 # It takes the clock leaf and scan enable of the edge-3 register beside them, and follows that
@@ -176,7 +210,7 @@ set register [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_7
 [$register findITerm CLK] connect [[$anchor findITerm CLK] getNet]
 [$register findITerm SE] connect [[$anchor findITerm SE] getNet]
 [$register findITerm D] connect [$block findNet eco_net_drain_next]
-set request_inverted [odb::dbNet_create $block eco_net_draining_inverted]
+set request_inverted [$block findNet eco_net_draining_inverted]
 [$register findITerm QN] connect $request_inverted
 set next_in_chain {}
 foreach term [$anchor_inverted getITerms] {
@@ -192,20 +226,13 @@ puts "eco: request register goes on the scan chain between u_decide.s3_holds_pla
 [lindex $next_in_chain 0] disconnect
 [lindex $next_in_chain 0] connect $request_inverted
 [$register findITerm SI] connect $anchor_inverted
-set x 0
-set y 0
-foreach bit {1 2 3} {
-  set box [[[register_output u_scoreboard.free_at_least\[$bit\]] getInst] getBBox]
-  incr x [$box xMin]
-  incr y [$box yMin]
-}
-$register setLocation [expr {$x / 3}] [expr {$y / 3}]
+$register setLocation {*}$request_location
 $register setPlacementStatus PLACED
 lappend added $register
 
 # Hold the plenty flags also while a write that holds a wait place is in edge 3 or 4
 # plenty_hold = draining | s3_holds_place | s4_holds_place, from three inverted outputs.
-add_gate drain_hold INVx2_ASAP7_75t_L [list A $request_inverted Y eco_net_drain_hold]
+add_gate drain_hold INVx2_ASAP7_75t_L [list A $request_inverted Y eco_net_drain_hold] $request_location
 add_gate plenty_hold NAND3x1_ASAP7_75t_L [list \
   A $request_inverted B [output_net u_decide.s3_holds_place] C [output_net u_decide.s4_holds_place] Y eco_net_plenty_hold]
 
