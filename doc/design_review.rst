@@ -12,7 +12,10 @@ are counterexamples that the pipeline model found beyond that review, and
 rows R28 and R29 come from the RTL and its testbench runs. Row R30 is a
 further case of the second review, row R31 comes from a testbench run
 given inputs outside its normal stream, and row R32 from the power reports
-of the signed-off layout. Their fixes are
+of the signed-off layout. Rows R33 to R35 come from the change of release
+1.2, which fixes R29, and from a review of that change by a reviewer who
+had no part in it and got the requirements, the specification and the
+change. Their fixes are
 described in the Barwing-COW specification, sections Pipeline, Wait queue,
 Free list and remap log, Protocol models, and Clock gating.
 
@@ -295,8 +298,10 @@ sign-off.
      - After a ``log_ready`` stall of two or more cycles under a push in
        every cycle, the single-port log memory must take every push, and
        records leave at about one every two cycles until pushes pause.
-     - None. It is a limit of the single-port log memory, stated in the
-       Barwing-COW interface specification, section Remap log.
+     - None in releases 1.0 and 1.1, where it was stated as a limit of the
+       single-port log memory. Release 1.2 holds admission while the
+       memory drains, so that pushes stop and the memory is read every
+       cycle (rows R33 and R34).
      - ``+test=log_drain``, run B1 (commit ``02e87ea``). Over the 512
        cycles after a stall of 2, 4, 8 or 16 cycles, records leave at
        0.4766 to 0.5039 per cycle (``log_drain_records_per_cycle`` 0.4766)
@@ -365,3 +370,53 @@ sign-off.
        lists each gate with its enable's setup and hold slack, and the
        idle-power check and sign-off's ``macro_power_mw`` goal give the
        power (runs L7 and S8).
+   * - R33
+     - serious
+     - Found in working the drain hold through the wait queue's rules. A
+       write at edge 2 is admitted holding a wait place while the log
+       drains. In the next cycle the drain has ended, and a younger write
+       is admitted as sure to find resources. The drain starts again before
+       the older write decides at edge 5, so it enters the wait queue,
+       and two cycles later the younger write redirects and takes an entry
+       and a free-list word ahead of it, against the Barwing-COW interface
+       specification, section Order and contention (R22).
+     - A write is not admitted as sure to find resources while a write
+       that holds a wait place is at edge 3 or 4, so a redirect that may
+       still defer is always older than the pieces that pass no check.
+     - ``+test=streams``. With the term removed, the RTL's assertion
+       "redirect admitted as plentiful found no resources" stops the run at
+       9,142 ns. With it, every run passes, and the last phase of
+       ``+test=log_drain`` finds no write passing a waiting redirect in
+       any of its 84 streams.
+   * - R34
+     - moderate
+     - Review of the change. In its first form the hold started whenever
+       the memory held records and the head had room for a read. With
+       ``log_ready`` high one cycle in two, the hold then rose and fell
+       every cycle, and a waiting redirect, which needs two cycles without
+       a hold to be released, was never released until the memory was
+       empty. Records left at 0.354 per cycle, against 0.465 on release
+       1.1, and 161 to 168 in 512 cycles with one cycle in three, against
+       171. Reads behind such a stream were held at edge 2 by release
+       slots that went unused (460 commands in 728 cycles against 677).
+     - The hold starts only after a record was taken in two cycles in a
+       row, and lasts until the memory is empty or the head is full with
+       no record taken. A slow consumer then starts no hold, and a stall
+       ends one, so the memory absorbs a stall as before: 238 records with
+       one cycle in two, 170 with one in three, and 677 cycles for the
+       reads.
+     - ``+test=log_drain``, the phases with ``log_ready`` high one cycle in
+       two and in three, which require at least 90% of the consumer's own
+       rate (``half_rate_log_records_per_cycle`` 0.4746,
+       ``third_rate_log_records_per_cycle`` 0.3340). On the first form the
+       one-in-two phase fails at 0.3516; the one-in-three phase measures
+       0.3164 there, within its 10%, so it does not tell the forms apart.
+   * - R35
+     - minor
+     - Review of the change. ``CNT_STALLS`` also counts the redirects that
+       a drain sends into the wait queue (16 to 24 more in a mixed stream
+       with a 16-cycle stall), which the register table did not say.
+     - The Barwing-COW interface specification states it, section
+       Registers, and gives the drain's case in section Order and
+       contention.
+     - Document.

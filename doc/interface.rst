@@ -571,16 +571,22 @@ wait in flip-flops ahead of the memory, so a ``log_ready`` stall of one
 cycle costs nothing.
 
 After a longer stall under a push in every cycle, the head flip-flops fill
-and every later push goes into the memory, which has a single port. The
-memory is read only in a cycle without a push, so the records stored in it
-stay there while pushes continue. Each record keeps its scoreboard entry
-live, so the scoreboard fills and new redirects wait. From then on each
-record that leaves frees one entry for one redirect, whose push takes the
-memory port for a cycle, so pushes and reads alternate. Records leave at
-about one every two cycles, and a stream of redirects is decided at the
-same rate, until the redirects pause and the memory empties. No record is
-lost, duplicated or reordered. The log cannot overflow, because every
-record belongs to a live scoreboard entry, so it holds at most
+and later pushes go into the memory, which has a single port and is read
+only in a cycle without a push. So that it drains at the consumer's rate,
+the block admits no new redirect while the memory drains. The drain starts
+in the cycle after the memory holds records, the head has room for a read
+and a record has been taken in that cycle and the one before, and it ends
+when the memory is empty, or when the head is full and no record is taken.
+A write that needs a redirect then waits in the wait queue, as when the
+scoreboard is full, and reads and in-place writes pass until the four wait
+places are taken. The redirects already admitted push their last records,
+the memory is read in every cycle and records leave at one per cycle until
+it is empty, and admission resumes in the cycle after. A consumer that
+takes a record at most every other cycle starts no drain, and a stall ends
+one. During a stall the memory therefore fills until every scoreboard
+entry holds a record and new redirects wait for entries. No record is lost,
+duplicated or reordered. The log cannot overflow, because every record
+belongs to a live scoreboard entry, so it holds at most
 ``SCOREBOARD_DEPTH`` records (29) of its 128 words.
 
 The testbench run ``+test=log_drain +seed=1`` measures this with a
@@ -591,10 +597,10 @@ shows a push in every cycle. A figure is the number of clock edges in its
 window at which a transfer is taken, divided by the edges in the window,
 and redirects must still be offered at the end of the window. The run
 checks every record against the reference model and that each redirect
-gave exactly one record. It sets no limit on these figures. Run B1 (commit
-``02e87ea``) gave:
+gave exactly one record. It sets no limit on the drain figures, and
+sign-off holds the three of them to at least 0.90. Run B2 gave:
 
-.. list-table:: Remap log under ``log_ready`` stalls, run B1
+.. list-table:: Remap log under ``log_ready`` stalls, run B2
    :header-rows: 1
    :widths: 30 50 20
 
@@ -605,11 +611,10 @@ gave exactly one record. It sets no limit on these figures. Run B1 (commit
      - Records taken on ``log_`` in the 512 cycles from the first cycle
        with ``log_ready`` high after a stall of 2, 4, 8 or 16 cycles. The
        figure is the lowest of the four.
-     - 0.4766 after 2 cycles, 0.4805 after 4, 0.4883 after 8, 0.5039
-       after 16
+     - 0.9609 after 2, 4 and 8 cycles, 0.9629 after 16
    * - Decisions after a stall, printed in the run's log
      - Pieces taken on ``be_`` in the same windows
-     - 0.5156, 0.5117, 0.5039, 0.5020
+     - 0.9570, 0.9531, 0.9453, 0.9316
    * - ``log_full_decisions_per_cycle``
      - Pieces taken on ``be_`` in the last 256 of 320 cycles with
        ``log_ready`` held low, while ``LOG_LEVEL`` and ``SB_LEVEL`` read 29
@@ -617,20 +622,31 @@ gave exactly one record. It sets no limit on these figures. Run B1 (commit
    * - ``log_full_release_records_per_cycle``
      - Records taken on ``log_`` in the 512 cycles from the first cycle
        with ``log_ready`` high after the hold
-     - 0.5020
+     - 0.9805
    * - ``log_full_release_decisions_per_cycle``
      - Pieces taken on ``be_`` in the same window
-     - 0.4980
+     - 0.9355
    * - ``slow_log_decisions_per_cycle``
      - Pieces taken on ``be_`` in 512 cycles, from 64 cycles after
        ``log_ready`` begins to be high in one cycle of four. Records leave
        at the same rate.
      - 0.2500
+   * - ``half_rate_log_records_per_cycle``
+     - Records taken on ``log_`` in the same window with ``log_ready`` high
+       one cycle in two
+     - 0.4746
+   * - ``third_rate_log_records_per_cycle``
+     - The same with ``log_ready`` high one cycle in three
+     - 0.3340
 
-A consumer slower than one record in two cycles therefore sets the decision
-rate of a redirect stream once the scoreboard is full, and the log memory
-costs nothing more. A stall of two cycles or more halves the rate of a
-stream of redirects until the stream pauses.
+A drain costs a window about 20 cycles, in which the redirects held during
+the drain are decided and their first records pushed. A consumer that takes
+records at most one cycle in two sets the record rate, to within 10% of its
+own, and the run fails below that. Such a consumer also sets the decision
+rate of a redirect stream once the scoreboard is full. Before release 1.2 the log memory took
+every push after a stall of two cycles or more, and records and decisions
+ran at about one every two cycles until the stream paused (run B1, 0.4766
+records per cycle after a stall of two cycles).
 
 A scoreboard entry retires in the cycle after its record is taken on
 ``log_``. Until then, every piece to its volume and chunk waits.
@@ -690,6 +706,9 @@ piece one cycle after the one before. The requirement is at most eight.
      - The piece waits until both are available. Waiting redirects take
        freed entries and new free-list words oldest first, ahead of new
        pieces, so a waiting redirect cannot be starved.
+   * - A redirect while the log memory drains (see Remap log)
+     - The piece waits as when the scoreboard is full, and leaves once
+       the memory is empty, oldest first.
    * - Waiting pieces
      - Up to four wait. Later pieces to other chunks pass them. A fifth
        piece that must wait holds every later piece, and ``cmd_ready``
@@ -828,7 +847,8 @@ Fields not listed read as 0.
      - ``CNT_STALLS``
      - RW
      - 0
-     - Pieces that entered the wait queue; a write clears it
+     - Pieces that entered the wait queue, redirects held by a log drain
+       among them; a write clears it
    * - 0x040
      - ``GT_INDEX``
      - RW

@@ -259,6 +259,15 @@ follows.
   no redirect waits and no released redirect with its reservation is at
   edge 3, because the redirect ahead of such a released one enters the
   queue. A waiting redirect is then never starved or passed.
+* While the log memory drains, admission counts no free scoreboard slot,
+  as if the scoreboard were full (see Free list and remap log). No redirect
+  takes a slot and a word at edge 5, so each enters the queue, no waiting
+  redirect is released, and no write is admitted as sure to find resources.
+  Reads and in-place writes pass as before until the four places are taken.
+  A write is also not admitted as sure to find resources while a write that
+  holds a wait place is at edge 3 or 4, because a drain that starts before
+  that write decides sends it into the queue, and the younger write would
+  then take a word ahead of it.
 * A redirect that entered the queue at edge 5 for lack of a slot or word is
   released only when a slot and a word are free beyond those already
   reserved, and carries that reservation to its decision, where it always
@@ -325,11 +334,23 @@ cannot overflow.
 The log is one 128x64 macro behind three head records in flip-flops. A push
 goes around the macro only while the macro holds nothing older, and the
 third head record lets the macro drain at one record per cycle. A
-``log_ready`` stall of one cycle therefore costs nothing. After a stall of
-two or more cycles under a push in every cycle, the single-port macro must
-take every push, and records leave at about one every two cycles until the
-pushes pause. This is a limit of the single-port log memory, and the
-Barwing-COW interface specification states it in section Remap log.
+``log_ready`` stall of one cycle therefore costs nothing. After a longer
+stall the single-port macro holds records, and a push takes its port in its
+cycle, so it could be read only between pushes. The log therefore holds
+admission while the macro drains. The register ``u_remap_log.draining`` is
+set in the cycle after the macro held records while the head had room for a
+read and a record was taken in that cycle and the one before, and the
+scoreboard then counts no free slot (see Wait queue). The redirects
+already admitted push their last records, and the macro is then read every
+cycle until it is empty, one cycle before the hold ends. The hold also ends
+when the head is full and no record is taken. A consumer that takes a
+record at most every other cycle therefore starts no hold, so that its own
+rate, not the hold's stop and start, sets the record rate, and a stall ends
+the hold, so that the macro absorbs the stall up to the scoreboard's depth
+as before. The register stands on the free-running clock
+beside the admission logic, in the middle of the block, because the pointer
+compare and the wire from the log's edge take most of a cycle. The figures
+are in the Barwing-COW interface specification, section Remap log.
 
 Memories
 --------
@@ -1331,3 +1352,19 @@ copy engine passes ``scan_en`` to the staging unit for its four gates; no
 port or register changes. Synthesis then gives 50,201 cells, 10,597 of
 them registers, with 6,935.4 um2 of standard cells, and the outline stays
 as frozen.
+
+A fourth change followed testbench run B1. After a ``log_ready`` stall of
+two cycles under a redirect in every cycle it measured 0.4766 records per
+cycle on ``log_``, and 0.498 decisions per cycle after a full log was
+released, because the single-port log memory took every push and was read
+only between pushes (review row R29). The log now holds admission while its
+memory drains (see Wait queue, and Free list and remap log), through one
+new register, ``u_remap_log.draining``, and terms in the scoreboard's
+free-entry flags, and a write is not admitted as sure to find resources
+while a write that holds a wait place is at edge 3 or 4 (review row R33).
+This change is release 1.2, made as a functional ECO on the routed layout
+L7 of release 1.1. The RTL and bench of release 1.1 stay as they are, so
+that the flow rebuilds L7 from them, and the change is kept as patches in
+``eco/`` that the build applies to a copy of the project. Synthesis of the
+new RTL gives 49,892 cells, 10,598 of them registers, with 6,894.8 um2 of
+standard cells. The layout keeps L7's cells and places and adds 30 cells.
