@@ -6,20 +6,22 @@ barwing_cow,bench_busy_start_ns,4543.7
 barwing_cow,bench_chunk_decisions_per_cycle,1
 barwing_cow,bench_command_latency_cycles,7
 barwing_cow,bench_copy_beats_per_cycle,1
+barwing_cow,bench_half_rate_log_records_per_cycle,0.4746
 barwing_cow,bench_idle_end_ns,13969.5
 barwing_cow,bench_idle_start_ns,11745.5
-barwing_cow,bench_log_drain_records_per_cycle,0.4766
+barwing_cow,bench_log_drain_records_per_cycle,0.9609
 barwing_cow,bench_log_full_decisions_per_cycle,0
-barwing_cow,bench_log_full_release_decisions_per_cycle,0.498
-barwing_cow,bench_log_full_release_records_per_cycle,0.502
+barwing_cow,bench_log_full_release_decisions_per_cycle,0.9355
+barwing_cow,bench_log_full_release_records_per_cycle,0.9805
 barwing_cow,bench_owned_write_read_decisions_per_cycle,1
 barwing_cow,bench_redirect_latency_cycles,7
 barwing_cow,bench_single_copy_beats_per_cycle,1
 barwing_cow,bench_slow_log_decisions_per_cycle,0.25
 barwing_cow,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow,bench_stalled_log_decisions_per_cycle,1
+barwing_cow,bench_third_rate_log_records_per_cycle,0.334
 barwing_cow,bench_waiting_read_decisions_per_cycle,1
-barwing_cow,cell_area_um2,9069.36
+barwing_cow,cell_area_um2,9072.94
 barwing_cow,core_area_um2,50920.4
 barwing_cow,die_area_um2,52970.9
 barwing_cow,excepted_endpoints,336
@@ -27,8 +29,8 @@ barwing_cow,exceptions,14
 barwing_cow,hold_slack_ns,0.008849
 barwing_cow,max_delays_ns,11.111
 barwing_cow,period_ns,1.111
-barwing_cow,power_mw,53.422
-barwing_cow,setup_slack_ns,0.060804
-barwing_cow,synth_cells,50185
-barwing_cow,timed_endpoints,48548
-barwing_cow,wire_length_um,910168
+barwing_cow,power_mw,53.4244
+barwing_cow,setup_slack_ns,0.052675
+barwing_cow,synth_cells,49876
+barwing_cow,timed_endpoints,48552
+barwing_cow,wire_length_um,910577
