@@ -410,7 +410,10 @@ sign-off.
        rate (``half_rate_log_records_per_cycle`` 0.4746,
        ``third_rate_log_records_per_cycle`` 0.3340). On the first form the
        one-in-two phase fails at 0.3516; the one-in-three phase measures
-       0.3164 there, within its 10%, so it does not tell the forms apart.
+       0.3164 there, within its 10%, so it does not tell the forms apart. The
+       stall phases also require no piece on ``be_`` from eight cycles after
+       the drain starts until the memory is empty, which catches a hold that
+       ends after one cycle.
    * - R35
      - minor
      - Review of the change. ``CNT_STALLS`` also counts the redirects that

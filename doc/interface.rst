@@ -597,8 +597,13 @@ shows a push in every cycle. A figure is the number of clock edges in its
 window at which a transfer is taken, divided by the edges in the window,
 and redirects must still be offered at the end of the window. The run
 checks every record against the reference model and that each redirect
-gave exactly one record. It sets no limit on the drain figures, and
-sign-off holds the three of them to at least 0.90. Run B2 gave:
+gave exactly one record. The drain starts two cycles after ``log_ready``
+rises at the end of a stall, in the cycle after two records were taken in a
+row. In each stall window the run requires that no piece is taken on
+``be_`` from eight cycles after the drain starts until the memory is empty,
+that records then leave in every cycle until none is owed, and at least
+0.95 records per cycle. Sign-off holds the three drain figures to at least
+0.90. Run B2 gave:
 
 .. list-table:: Remap log under ``log_ready`` stalls, run B2
    :header-rows: 1

@@ -1,4 +1,4 @@
-Release 1.2: bench phases for the remap-log drain and the last two free scoreboard slots
+Release 1.2: bench phases and checks for the remap-log drain and the last two free scoreboard slots
 --- a/tb/barwing_cow_tb.sv
 +++ b/tb/barwing_cow_tb.sv
 @@ -1730,6 +1730,84 @@
@@ -94,7 +94,64 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
  
      phase("free list empty, one word while another redirect is in flight");
      free_auto = 0;
-@@ -2926,7 +3005,7 @@
+@@ -2882,6 +2961,56 @@
+ 
+   int log_window = 512;
+ 
++  // first edge from first up to last at which a transfer is taken (taken = 1) or not taken (taken = 0), or -1
++  function automatic longint first_edge(longint edges[$], longint first, longint last, bit taken);
++    for (longint edge_cycle = first; edge_cycle <= last; edge_cycle++)
++      if ((edges_between(edges, edge_cycle, edge_cycle) > 0) == taken)
++        return edge_cycle;
++    return -1;
++  endfunction
++
++  // The drain starts two edges after log_ready rises, from the records taken at the first two. Redirects admitted
++  // before it leave on be_ within the command latency of eight cycles and push their records, the memory is then
++  // read at every edge, and no redirect is admitted until it is empty. The memory is empty at the latest three
++  // records before the log, which holds three records in its head.
++  localparam int ADMITTED_CYCLES = 8;
++  localparam int HEAD_RECORDS = 3;
++  real drain_records_min = 0.95;
++
++  task automatic check_drain(int stall, longint release_edge);
++    longint last = release_edge + log_window - 1;
++    longint drain_start = release_edge + 2;
++    longint gap_start;
++    longint resume;
++    longint drain_end;
++    int late_pieces;
++    int owed;
++
++    // find the drain's run of records
++    gap_start = first_edge(record_edges, release_edge, last, 0);
++    resume = gap_start < 0 ? -1 : first_edge(record_edges, gap_start, last, 1);
++    drain_end = resume < 0 ? -1 : first_edge(record_edges, resume, last, 0);
++    if (drain_end < 0) begin
++      fail($sformatf("stall %0d cycles: no drain found in the %0d cycles from cycle %0d", stall, log_window,
++                     release_edge));
++      return;
++    end
++    $display("test %s: stall %0d cycles: drain from cycle %0d, records at every edge from cycle %0d to %0d",
++             test, stall, drain_start, resume, drain_end - 1);
++
++    // check that admission is held while the memory drains
++    late_pieces = edges_between(piece_edges, drain_start + ADMITTED_CYCLES, drain_end - HEAD_RECORDS);
++    if (late_pieces > 0)
++      fail($sformatf("stall %0d cycles: %0d pieces taken on be_ from cycle %0d to %0d, after the drain started at cycle %0d and before the log memory was empty",
++                     stall, late_pieces, drain_start + ADMITTED_CYCLES, drain_end - HEAD_RECORDS, drain_start));
++
++    // check that the records leave at every edge until the log is empty
++    owed = edges_between(piece_edges, 0, drain_end - 1) - edges_between(record_edges, 0, drain_end - 1);
++    if (owed != 0)
++      fail($sformatf("stall %0d cycles: no record taken at cycle %0d with log_ready high, while %0d records were owed",
++                     stall, drain_end, owed));
++  endtask
++
+   // Queue whole-chunk redirects to fresh chunks in changing banks, and wait until a record has left at each of
+   // the last 64 edges, which shows a push in every cycle.
+   task automatic start_redirect_stream(int commands);
+@@ -2926,7 +3055,7 @@
      int pieces;
  
      phase($sformatf("log_ready low %0d cycles under a redirect in every cycle", stall));
@@ -103,7 +160,18 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
      arm_log_pattern(1, ~64'd0 << stall);
      wait_cycles(stall + 2);
      release_edge = log_low_edges.size() > 0 ? log_low_edges[$] + 1 : cycle;
-@@ -2957,7 +3036,7 @@
+@@ -2940,6 +3069,10 @@
+     decisions_rate = per_edge(pieces, log_window);
+     $display("test %s: stall %0d cycles: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
+              test, stall, records, pieces, log_window, release_edge, live_peak);
++    check_drain(stall, release_edge);
++    if (records_rate < drain_records_min)
++      fail($sformatf("stall %0d cycles: %0.4f records per cycle in the window, below %0.4f", stall, records_rate,
++                     drain_records_min));
+     end_redirect_stream(base_records, base_redirects);
+   endtask
+ 
+@@ -2957,7 +3090,7 @@
      logic [31:0] data;
  
      phase("log_ready held low under a redirect in every cycle");
@@ -112,7 +180,7 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
      log_hold = 1;
      wait (log_low_edges.size() > 0);
      first_low = log_low_edges[0];
-@@ -2992,18 +3071,19 @@
+@@ -2992,18 +3125,19 @@
      end_redirect_stream(base_records, base_redirects);
    endtask
  
@@ -137,7 +205,7 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
      wait (log_low_edges.size() > 0);
      first_low = log_low_edges[0];
      while (cycle < first_low + 64 + log_window)
-@@ -3012,8 +3092,8 @@
+@@ -3012,8 +3146,8 @@
      pieces = edges_between(piece_edges, first_low + 64, first_low + 63 + log_window);
      records_rate = per_edge(records, log_window);
      decisions_rate = per_edge(pieces, log_window);
@@ -148,7 +216,7 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
      log_ready_period = 0;
      end_redirect_stream(base_records, base_redirects);
    endtask
-@@ -3102,13 +3182,15 @@
+@@ -3102,13 +3236,15 @@
        fail("case not reached: no redirect waited in any alignment");
    endtask
  
@@ -165,7 +233,7 @@ Release 1.2: bench phases for the remap-log drain and the last two free scoreboa
  
      setup();
      foreach (stalls[s]) begin
-@@ -3123,9 +3205,20 @@
+@@ -3123,9 +3259,20 @@
      $display("FIGURE log_full_release_records_per_cycle %0.4f", records_rate);
      $display("FIGURE log_full_release_decisions_per_cycle %0.4f", decisions_rate);
  
