@@ -8,19 +8,27 @@ you need to place, clock, power, time and connect an instance. Each port,
 register and field is specified in the Barwing-COW interface specification,
 and the design behind them in the Barwing-COW specification.
 
-Every figure below names the run that made it. Run L7 is the signed-off
-layout, built from commit ``8827e75`` (RTL of commit ``cada931``), and run
-S8 is its whole sign-off. The
-runs are listed in runs/README.rst. Figures marked *(estimate)* rest on the
-SRAM views of the platform, which are abstract and characterized at the
-typical corner only. The constraints take them with 10% more or less on
-their delays and 10% more on their setup and hold checks.
+Every figure below names the run that made it. Run L8 is the signed-off
+layout of release 1.2, and run S9 is its whole sign-off. Release 1.2 makes
+the remap log hold admission while its memory drains, so that records leave
+at one per cycle after a ``log_ready`` stall (see Contracts). L8 is a
+functional ECO, made at commit ``65e5ef5``, on layout L7 of release 1.1
+(commit ``8827e75``, RTL of commit ``cada931``). The ECO adds 30 cells (29
+gates and the register ``u_remap_log.draining``), removes, resizes and moves
+none, and reroutes 76 nets. The pins, their order, the outline, the
+placement and the clock tree are those of L7, except that the new register
+is one more sink of the tree, and the ``frozen`` check of S9 holds L8 to
+them. A figure of L7 or of its sign-off S8 is kept below only where the ECO
+cannot change it. The runs are listed in runs/README.rst. Figures marked
+*(estimate)* rest on the SRAM views of the platform, which are abstract and
+characterized at the typical corner only. The constraints take them with 10%
+more or less on their delays and 10% more on their setup and hold checks.
 
 Hand-off views
 --------------
 
 ``make handoff`` (flow/handoff.mk) writes the views from the signed-off
-database of L7 into build/handoff/, with manifest.txt, which gives the commit
+database of L8 into build/handoff/, with manifest.txt, which gives the commit
 and the checksum of every file. It then reads the netlist, the SPEF and the
 generated constraints in a plain timing session, and stops unless setup and
 hold agree with the sign-off run within 2% of the period
@@ -44,11 +52,11 @@ hold agree with the sign-off run within 2% of the period
      - Everything inside the outline. No wire of the chip may cross the
        block on M1 to M9.
    * - ``barwing_cow.v``
-     - Final netlist of L7, with the clock tree, the hold buffers and the
+     - Final netlist of L8, with the clock tree, the hold buffers and the
        stitched scan chains
      - Taps and fillers, which have no logic
    * - ``barwing_cow.spef``
-     - Parasitics of every net, extracted from L7
+     - Parasitics of every net, extracted from L8
      - Variation of the wires between corners. The kit has one set of
        extraction rules, so this one SPEF serves every corner.
    * - ``barwing_cow_func.sdc``, ``barwing_cow_shift.sdc``
@@ -62,7 +70,7 @@ hold agree with the sign-off run within 2% of the period
        input is driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded
        with 10 fF.
    * - ``barwing_cow_clock.rpt``
-     - Clock report of L7: arrival range and skew at each corner, each SRAM
+     - Clock report of L8: arrival range and skew at each corner, each SRAM
        clock pin's insertion delay, each SRAM's own gate with its enable and
        the enable's setup and hold slack, and every clock gate with its
        enable
@@ -78,17 +86,26 @@ hold agree with the sign-off run within 2% of the period
        them), hold checks at ``rst_n`` and ``presetn``, and any arc from
        ``rst_n`` to the outputs that it clears (see Timing at the chip)
    * - ``manifest.txt``
-     - Commit, checksums of the layout files of L7 and of every view
+     - Commit, checksums of the layout files of L8 and of every view
      -
 
 The views of a corner are at the kit's conditions: slow 0.63 V and 100 C,
 typical 0.70 V and 25 C, fast 0.77 V and 0 C. The scan shift mode has
 views at the slow and fast corners only.
 
+Run H3 is ``make handoff`` on L8. Its plain timing session clocked all
+10,614 rising-edge registers in ``func``, and in each of its four sessions
+(``func`` and ``shift``, slow and fast corner) its worst setup and hold
+came within 8.5 ps of S9's. The largest difference is setup in ``func`` at
+the slow corner, 44.2 ps plain against 52.7 ps *(estimate)* in sign-off.
+The abstract of H3 has the checksum of release 1.1's (runs/README.rst,
+section Release 1.1), so a chip that holds that ``barwing_cow.lef`` can keep
+it.
+
 Placing an instance
 -------------------
 
-The die of ``barwing_cow`` is 281.88 x 187.92 um (run L7), which is 5,220
+The die of ``barwing_cow`` is 281.88 x 187.92 um (run S9), which is 5,220
 sites of 0.054 um by 696 rows of 0.27 um, so it fits the chip's site and
 row grid when its origin is placed on that grid. The abstract states no
 symmetry, so place every instance unrotated and unmirrored (R0). Its west
@@ -98,10 +115,13 @@ on M5, a vertical one.
 Pins
 ~~~~
 
-Every signal pin lies on the die edge, at least 8.1 um from each corner.
-The tables below are generated from the DEF of run L7
-(build/flow/7_eco.def) by scripts/pin_table.tcl, which you run from the
-repository's root with ``openroad -no_init -exit scripts/pin_table.tcl``.
+Every signal pin lies on the die edge, at least 8.1 um from each corner. The
+tables below are generated from the DEF of run L7 (build/flow/7_eco.def) by
+scripts/pin_table.tcl, which you run from the repository's root with
+``openroad -no_init -exit scripts/pin_table.tcl``. They hold for L8
+unchanged, because the ECO leaves every pin where it was. The ``frozen``
+check of S9 finds no change of port, pin or pin order, and the pin and
+supply sections of L8's DEF (build/flow/8_function.def) equal those of L7's.
 Positions are pin centres in micrometres from the lower left corner of the
 die. A bus is listed from bit 0, and ``[0:127]`` means bits 0 to 127 in that
 order along the edge.
@@ -240,7 +260,8 @@ Supply pins
 
 ``VDD`` and ``VSS`` are the block's M8 and M9 straps. The supply rails of
 the cells are on M1 and M2, with straps on M5, M6 and M7 between them and
-M8 (flow/pdn.tcl).
+M8 (flow/pdn.tcl). The ECO of L8 left the grid as it was, so the table of
+L7 below holds for L8.
 
 .. list-table:: Supply pins of run L7 (generated by scripts/pin_table.tcl)
    :header-rows: 1
@@ -283,7 +304,7 @@ M8 (flow/pdn.tcl).
      - y = 2.151 to 185.769
 
 Connect the chip's supply to all 13 M9 straps of each net. Sign-off measured
-the static drop with each net held ideal over its 13 M9 pin shapes (run S8),
+the static drop with each net held ideal over its 13 M9 pin shapes (run S9),
 so a chip grid that reaches fewer of them, or only their ends, adds drop
 that the figures under Power do not contain. The M9 straps of each net
 repeat every 21.6 um, so a chip grid of the same pitch meets all of them
@@ -295,20 +316,21 @@ Keep-outs and abutment
 The abstract obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across an instance on those layers. Inside, signals are
 routed on M2 to M7 and the clock tree on M4 to M7 (flow/settings.tcl). In
-run S8 the signal nets have 96.8 mm of wire on M2, 192.0 mm on M3,
-142.8 mm on M4, 204.8 mm on M5, 165.8 mm on M6 and 107.9 mm on M7, and none
+run S9 the signal nets have 96.8 mm of wire on M2, 192.1 mm on M3,
+142.8 mm on M4, 205.0 mm on M5, 165.8 mm on M6 and 108.1 mm on M7, and none
 on M1, M8 or M9. Supplies use M1, M2 and M5 to M9, so the block occupies
 every metal up to M9.
 
 The block's rows start 2.16 um inside the outline, and the router uses that
 margin. Along the west, east and south edges, which carry pins over nearly
 their whole length, wires on M2 to M7 run in the margin, some within 0.1 um
-of the outline (DEF of run L7), so nothing may abut these edges. Leave a
-routing channel in front of every pin span. Along the north edge the pins
-and the wires in the margin lie between x = 134.6 and 190.8 um. Outside
-that span the margin holds only the ends of the M5 and M9 straps, 2.14 um
-inside the outline, so chip cells may be placed against the outline there.
-No chip-level DRC has been run on an instance with neighbours.
+of the outline (DEF of run L8, as in L7), so nothing may abut these edges.
+Leave a routing channel in front of every pin span. Along the north edge the
+pins and the wires in the margin lie between x = 134.6 and 190.8 um (both
+layouts). Outside that span the margin holds only the ends of the M5 and M9
+straps, 2.14 um inside the outline, so chip cells may be placed against the
+outline there. No chip-level DRC has been run on an instance with
+neighbours.
 
 Inside the block, each SRAM has a 2 um placement keep-out and there are no
 routing blockages. Neither concerns the chip.
@@ -354,15 +376,17 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree inside the block runs from the ``clk`` pin up the centre column, on
-one level of clock gates, to 10,505 flip-flops, and through a gate of its
+one level of clock gates, to 10,506 flip-flops, and through a gate of its
 own to each of the 16 SRAM clock pins, all at most 350 ps from the pin at
 every corner. Balance the chip's clock to the mean arrival at the
 registers, because the port budgets count from it. These means come from
-the ``clocks`` check of run S8, which takes each register midway between
+the ``clocks`` check of run S9, which takes each register midway between
 its early and late arrival. The other figures come from the clock report of
-run L7, which gives late arrivals with the derates of the constraints, so
-every arrival there is later than the midpoint that the mean takes for that
-register.
+layout L8 (run O2), which gives late arrivals with the derates of the
+constraints, so every arrival there is later than the midpoint that the
+mean takes for that register. The ECO's one new sink, the register
+``u_remap_log.draining``, hangs on a leaf buffer of the tree, and every
+figure below is within 0.1 ps of L7's.
 
 .. list-table::
    :header-rows: 1
@@ -372,52 +396,52 @@ register.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean arrival at the registers (S8)
+   * - ``clk``, mean arrival at the registers (S9)
      - 253.8
      - 191.4
      - 156.5
-   * - ``clk``, flip-flops, earliest to latest (L7)
+   * - ``clk``, flip-flops, earliest to latest (L8)
      - 258.1 to 307.0
      - 190.8 to 236.1
      - 153.7 to 196.0
-   * - ``clk``, skew across the flip-flops (L7)
-     - 49.0
+   * - ``clk``, skew across the flip-flops (L8)
+     - 48.9
      - 45.2
      - 42.3
-   * - ``clk``, SRAM clock pins, earliest to latest (L7)
+   * - ``clk``, SRAM clock pins, earliest to latest (L8)
      - 287.2 to 332.3 *(estimate)*
      - 214.7 to 249.4 *(estimate)*
      - 174.2 to 202.9 *(estimate)*
-   * - ``pclk``, mean arrival at the registers (S8)
+   * - ``pclk``, mean arrival at the registers (S9)
      - 77.0
      - 56.4
      - 44.9
-   * - ``pclk``, 92 flip-flops, earliest to latest (L7)
+   * - ``pclk``, 92 flip-flops, earliest to latest (L8)
      - 83.6 to 85.8
      - 60.9 to 62.6
      - 47.7 to 49.6
 
 The port registers of ``clk`` lie within 25.9 ps of the mean at the slow
-corner (run S8, limit 55.55 ps). The SRAM insertion delays are estimates,
+corner (run S9, limit 55.55 ps). The SRAM insertion delays are estimates,
 because the clock pin's load comes from the SRAM views. Each SRAM is clocked
 through its own gate, which makes it up to 25 ps later than the latest
 flip-flop; the ``clocks`` check takes registers only, so the SRAMs do not
 move the means above.
 
-The excerpt below is the slow corner of the clock report of run L7
-(build/flow/reports/clock_report_7_eco.rpt, written by
+The excerpt below is the slow corner of the clock report of layout L8, run
+O2 (build/flow/reports/clock_report_8_function.rpt, written by
 scripts/clock_report.tcl through ``make clock-report``). Its arrivals are
 late, with the derates of the constraints, measured from the edge at the
 clock pin with extracted parasitics. The typical and fast corners follow in
 the same file, and the SRAM insertion delays and gating slacks in it are
 estimates. The worst paths of the gates' enables and of the SRAMs' outputs
-are in build/flow/reports/clock_7_eco_CORNER_sram_paths.rpt.
+are in build/flow/reports/clock_8_function_CORNER_sram_paths.rpt.
 
 ::
 
-    clk    10505 flip-flops  earliest  258.1 ps  u_scoreboard.job_head[0]$_SDFF_PP0_/CLK
+    clk    10506 flip-flops  earliest  258.1 ps  u_scoreboard.job_head[0]$_SDFF_PP0_/CLK
     clk                      latest    307.0 ps  u_bitmap.g_buffer[3].row_q[2]$_SDFFE_PP0P_/CLK
-    clk   skew   49.0 ps (limit 80)  insertion  307.0 ps (limit 350)
+    clk   skew   48.9 ps (limit 80)  insertion  307.0 ps (limit 350)
 
     pclk      92 flip-flops  earliest   83.6 ps  u_apb_bridge.request_wdata[14]$_SDFFE_PP0P_/CLK
     pclk                     latest     85.8 ps  u_apb_bridge.apb_prdata[12]$_SDFFE_PP0P_/CLK
@@ -428,7 +452,7 @@ are in build/flow/reports/clock_7_eco_CORNER_sram_paths.rpt.
     u_bitmap.g_bank[0].u_bank.u_macro/clk        fakeram_256x128      _012854_                       312.9 ps
     u_bitmap.g_bank[1].u_bank.u_macro/clk        fakeram_256x128      _012855_                       313.1 ps
     u_bitmap.g_bank[2].u_bank.u_macro/clk        fakeram_256x128      _012856_                       287.2 ps
-    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012857_                       287.5 ps
+    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012857_                       287.6 ps
     u_bitmap.g_bank[4].u_bank.u_macro/clk        fakeram_256x128      _012858_                       319.0 ps
     u_bitmap.g_bank[5].u_bank.u_macro/clk        fakeram_256x128      _012859_                       330.8 ps
     u_bitmap.g_bank[6].u_bank.u_macro/clk        fakeram_256x128      _012860_                       328.3 ps
@@ -439,32 +463,35 @@ are in build/flow/reports/clock_7_eco_CORNER_sram_paths.rpt.
     u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro/clk fakeram7_64x256      _012922_                       314.8 ps
     u_free_list.g_bank[0].u_bank.u_macro/clk     fakeram7_256x32      _012915_                       330.6 ps
     u_free_list.g_bank[1].u_bank.u_macro/clk     fakeram7_256x32      _012916_                       332.3 ps
-    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012853_                       317.2 ps
-    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012882_                       294.2 ps
+    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012853_                       317.3 ps
+    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012882_                       294.3 ps
 
-    SRAM clock gates (setup and hold: slack of the enable against the gate's clock)
+    SRAM clock gates
+    Each SRAM's gate, the gate's clock arrival, the SRAM's insertion, the gate's enable net and the
+    slack of that enable against the gate's clock (setup and hold, ps).
+
     SRAM                                                 gate master            gate in   SRAM in    setup     hold  enable net
-    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.3     312.9    183.4    195.0  _049311_
-    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.7     313.1    205.8    195.5  _049327_
-    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.2     287.2    233.5    167.4  _049339_
-    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.0     287.5    188.5    154.7  _049347_
-    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       270.8     319.0    181.7    151.9  _049355_
-    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       280.3     330.8    209.5    147.7  _049393_
-    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.4     328.3    205.7    216.1  _049403_
-    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.3     328.2    200.5    173.1  _049414_
+    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.3     312.9    174.9    195.1  _049311_
+    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.7     313.1    197.3    196.3  _049327_
+    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.2     287.2    230.3    167.4  _049339_
+    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.0     287.6    185.4    154.7  _049347_
+    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       270.8     319.0    176.4    151.9  _049355_
+    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       280.3     330.8    199.7    147.7  _049393_
+    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.4     328.3    191.9    216.1  _049403_
+    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.3     328.2    186.8    173.1  _049414_
     u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL       240.3     288.6    541.6    198.2  _038723_
     u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL       240.3     287.4    547.0    188.9  _038724_
     u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL       264.5     316.3    515.6    176.7  net3217
     u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL       264.5     314.8    523.9    198.9  net3216
-    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     330.6    380.7    148.4  _045085_
-    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     332.3    395.1    172.0  _045717_
-    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       267.3     317.2    512.9    365.8  net6425
-    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       243.2     294.2    628.0    167.6  _039810_
+    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     330.6    380.6    148.4  _045085_
+    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     332.3    395.0    172.0  _045717_
+    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       267.3     317.3    512.9    365.9  net6425
+    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       243.2     294.3    616.4    174.8  _039810_
 
 Clock gating
 ~~~~~~~~~~~~
 
-The block has 90 clock gates on ``clk`` (clock report of run L7), all
+The block has 90 clock gates on ``clk`` (clock report of layout L8), all
 instantiated in the RTL and one level deep: 74 for registers and one for
 each SRAM. A gated register sees a trunk buffer, its gate and a leaf
 buffer. Each SRAM's gate (``ICGx5_ASAP7_75t_SL``) stands 2 um outside the
@@ -473,8 +500,10 @@ leaf buffer, and drives the SRAM's clock pin alone, so an SRAM sees the
 trunk buffers and its gate. Its enable is the SRAM's chip enable, so the
 SRAM takes a clock edge only in a cycle in which it is read or written;
 each wrapper asserts that rule in simulation. The 92 flip-flops on
-``pclk`` are not gated. Every gate's test enable is ``scan_en``, so every
-gate is open in ``shift``.
+``pclk`` are not gated, and neither is ``u_remap_log.draining``, the
+register that the ECO of L8 added beside the admission logic, which takes
+every edge of ``clk`` from a leaf buffer. Every gate's test enable is
+``scan_en``, so every gate is open in ``shift``.
 Most enables are also high while the main reset is asserted, so that the
 registers behind them take their synchronous reset. The fan-out is that of
 each gate, as the report gives it.
@@ -619,7 +648,7 @@ each gate, as the report gives it.
    * - ``u_remap_log.u_gate_log``
      - 1
      - 222
-     - Every register of the remap log
+     - Every register of the remap log but ``draining``
      - A record held, arriving, read or taken
    * - ``u_regs.u_access_gate``
      - 1
@@ -685,7 +714,7 @@ Timing at the chip
 
 The block is closed on its own: setup and hold at the slow, typical and fast
 corners in both modes, with 5% on-chip variation, 35 ps of setup and 8 ps of
-hold uncertainty (run S8). With the timing views, the chip times only the
+hold uncertainty (run S9). With the timing views, the chip times only the
 paths outside the block. With the netlist, the SPEF and the generated
 constraints, it can time the block flat. Either way you must give the chip
 the following.
@@ -703,7 +732,7 @@ Port budgets
 APB crossing
    Inside the block, the APB request and acknowledge cross between ``clk``
    and ``pclk`` through two-flop synchronizers, and the address and data
-   are held stable while the request is up (84 crossings in run S8). Each
+   are held stable while the request is up (84 crossings in run S9). Each
    direction is bounded by ``set_max_delay -ignore_clock_latency`` of one
    ``clk`` period, 1,111 ps, with ``set_false_path -hold``
    (constraints/barwing_cow_func.sdc). The timing views hold no path
@@ -722,7 +751,7 @@ Asynchronous resets
    (``u_main_reset`` and ``u_apb_reset``). The block bounds each from its
    pin with ``set_max_delay -ignore_clock_latency`` of 1,111 ps and no hold
    check, and the path inside met it with 1,023 ps to spare at the slow
-   corner (``rst_n``, run S8). Give the path from each reset's source in
+   corner (``rst_n``, run S9). Give the path from each reset's source in
    the chip to the pin the same kind of bound, less what the block uses,
    and no hold check. The views hold one setup arc from each reset pin to
    its clock, which is the synchronizer's recovery check with the clock
@@ -750,26 +779,28 @@ Scan shift
 Parasitics
    The kit has one set of extraction rules, so the one SPEF is used at
    every corner, as it was at sign-off (169.0 pF of wire capacitance at the
-   slow and the fast corner, run S8). Wire variation between corners is
+   slow and the fast corner, run S9). Wire variation between corners is
    therefore not modelled, neither in the SPEF nor in the timing views.
 
 SRAM paths
    The SRAM views are typical only, so the constraints derate their delays
    by 10% either way and their setup and hold checks by 10%. Slack on a
    path that starts or ends at an SRAM is therefore an estimate. The worst
-   setup path of run S8 ends at an SRAM: +60.8 ps *(estimate)* in ``func``
-   at the slow corner, from the free-list level (``u_free_list.level[6]``)
-   to the address of bitmap bank 6, through the hold buffers of that
-   input. The worst hold path, +8.8 ps at the fast corner from
-   ``apb_pwdata[2]`` to the APB bridge, touches no SRAM. The SRAMs' own
-   gates are timed like registers: their enables keep at least +181.7 ps
-   of setup at the slow corner and +65.2 ps of hold at the fast corner
-   against the gates' clocks (clock report of run L7) *(estimate)*.
+   setup path of run S9 ends at an SRAM: +52.7 ps *(estimate)* in ``func``
+   at the slow corner. It starts at the ECO's register
+   ``u_remap_log.draining`` and runs through the ECO's gate on a free-entry
+   flag of the scoreboard and through admission to the address of bitmap
+   bank 6, ending in the hold buffers of that input. The worst hold paths,
+   +8.8 ps at the fast corner from ``apb_pwdata[2]`` to the APB bridge and
+   +27.3 ps at the slow corner, touch no SRAM. The SRAMs' own gates are
+   timed like registers: their enables keep at least +174.9 ps of setup at
+   the slow corner and +65.2 ps of hold at the fast corner against the
+   gates' clocks (clock report of layout L8) *(estimate)*.
 
 Power
 -----
 
-The block draws from ``VDD`` and ``VSS`` only. Run S8 measured 53.4 mW
+The block draws from ``VDD`` and ``VSS`` only. Run S9 measured 53.4 mW
 *(estimate)* over the whole workload run of the testbench (14.86 us, busy
 and idle phases together) at the typical corner, with extracted wires. Of
 this, 7.4 mW is in the standard cells (2.0 mW in the clock tree, 2.7 mW in
@@ -777,23 +808,27 @@ the flip-flops, 2.7 mW in the logic) and 46.0 mW *(estimate)* in the SRAMs:
 what their views give, about 6.0 mW, plus the 2.5 mW for each active SRAM
 that the requirements take for the static drop. At 0.70 V that is about
 76 mA for each instance, and 427 mW *(estimate)* for the eight. Each SRAM
-takes a clock edge only when it is accessed: in the workload the
-generation table in 26.1% of the cycles, each staging buffer in 23.0%,
-each free-list bank in 8.5%, each bitmap bank in 2.4 to 2.9%, and the
-remap log's memory in none, since its consumer is always ready there
-(runs/README.rst, section Sign-off of L7).
+takes a clock edge only when it is accessed. In the workload of S9
+(scripts/sram_clock_share.py on the activity that its power check
+annotated) the generation table is clocked in 26.1% of the cycles, each
+staging buffer in 23.0%, each free-list bank in 8.5 to 8.6%, each bitmap
+bank in 2.4 to 2.9%, and the remap log's memory in none, since its
+consumer is always ready there. Under a consumer that stalls, the log's
+memory is clocked for every record written into it and, during a drain, in
+every cycle until it is empty (see Contracts), so the block then draws
+more than the workload figure.
 
-The idle-power check of run I1 compares the workload's busy and idle
-windows at the typical corner. The standard cells draw 14.15 mW busy and
-1.36 mW with the clocks running and no commands, which is 9.63% of busy
+The idle-power check of run I2, on L8, compares the workload's busy and
+idle windows at the typical corner. The standard cells draw 14.15 mW busy and
+1.36 mW with the clocks running and no commands, which is 9.64% of busy
 (limit 15%); most of the idle figure is the clock tree up to the gates
 (1.00 mW). With every SRAM gate closed, the SRAMs draw 2.06 mW idle
 *(estimate)*, all of it the leakage of their views, so an idle instance
-draws 3.42 mW *(estimate)* and the eight 27.4 mW. The SRAMs' idle target of
+draws 3.43 mW *(estimate)* and the eight 27.4 mW. The SRAMs' idle target of
 2 mW is missed by that leakage and stands listed in the README;
 the block's idle target of 4 mW is met (runs/idle_power.rst).
 
-The static IR drop of run S8, at the workload power, is 1.21% (8.5 mV) on
+The static IR drop of run S9, at the workload power, is 1.21% (8.5 mV) on
 ``VDD`` and 1.02% (7.1 mV) on ``VSS`` *(estimate)*, both worst at the
 remap log on the north edge, measured from ideal supplies on the M9 pin
 shapes (runs/README.rst). The drop counts the SRAM power above, so it is
@@ -828,6 +863,55 @@ Log consumer (``log_``)
    through the chunk map (section Integration contracts, and section Remap
    log). Holding ``log_ready`` low stalls the retiring of entries, and in
    the end the redirects.
+
+   Three records wait in flip-flops ahead of the log's memory, so a stall of
+   one cycle costs nothing. After a longer stall under a stream of
+   redirects, later records go into the memory. From release 1.2 the block
+   drains it at one record per cycle once you take records again. Before,
+   records left at about one in two cycles (0.4766 records per cycle after
+   a stall of two cycles, run B1). While the memory drains, the block admits
+   no new redirect. A write that needs one waits in the wait queue and is
+   counted in ``CNT_STALLS``, and reads and in-place writes pass until the
+   four wait places are taken. A drain starts only after a record has been
+   taken in two cycles in a row, so a consumer that takes at most one record
+   in two cycles starts none. Such a consumer sets the record rate, as
+   before release 1.2, and once the scoreboard is full it also sets the rate
+   at which a redirect stream is decided. During a drain the log's memory
+   takes a clock edge in every cycle, where it took none in the workload.
+   Run B2, the ``log_drain`` run of the testbench in S9, offered a
+   whole-chunk redirect in every cycle:
+
+   .. list-table:: Remap log after ``log_ready`` stalls, run B2
+      :header-rows: 1
+      :widths: 40 40 20
+
+      * - Figure
+        - Window
+        - Measured
+      * - ``log_drain_records_per_cycle``
+        - ``log_ready`` high after a stall of 2, 4, 8 or 16 cycles, the
+          lowest of the four
+        - 0.9609
+      * - ``log_full_release_records_per_cycle``
+        - ``log_ready`` high after a hold that filled every scoreboard
+          entry
+        - 0.9805
+      * - ``log_full_release_decisions_per_cycle``
+        - The same window, pieces taken on ``be_``
+        - 0.9355
+      * - ``half_rate_log_records_per_cycle``
+        - ``log_ready`` high one cycle in two
+        - 0.4746
+      * - ``third_rate_log_records_per_cycle``
+        - ``log_ready`` high one cycle in three
+        - 0.3340
+      * - ``slow_log_decisions_per_cycle``
+        - ``log_ready`` high one cycle in four, pieces taken on ``be_``
+        - 0.2500
+
+   Each window is 512 cycles, as the interface specification defines it
+   in section Remap log, and sign-off holds the first three figures to at
+   least 0.90.
 
 Free-list refill (``fl_``)
    Firmware pushes each free physical chunk number once, in bits 28:0.
@@ -882,12 +966,15 @@ Scan
 ----
 
 Each instance has 16 scan chains, chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``, which hold 10,593 flip-flops in all. Every flip-flop is on a
+``pclk``, which hold 10,594 flip-flops in all. Every flip-flop is on a
 chain except the two stages of each reset synchronizer. Each scan
 flip-flop gives only an inverted output, and the chains also pass
 inverting buffers, so whether a chain delivers its pattern inverted depends
-on the whole chain. The scan shift check of run O1 (layout L7) traced each
-one:
+on the whole chain. The ECO of L8 put its register ``u_remap_log.draining``
+on chain 5, between ``u_decide.s3_holds_place`` and
+``u_decide.count_error``, so chain 5 is one flip-flop longer than in L7 and
+now delivers its pattern inverted. The scan shift check of run O2 (layout
+L8) traced each chain (build/scan/8_function/chains.rpt):
 
 .. list-table::
    :header-rows: 1
@@ -897,11 +984,11 @@ one:
      - Clock
      - Flip-flops each
      - Output
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0 to 3, 6 to 8, 10 to 13
      - ``clk``
      - 700
      - true
-   * - 4, 9, 14
+   * - 4, 5, 9, 14
      - ``clk``
      - 701
      - inverted
