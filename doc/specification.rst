@@ -897,7 +897,10 @@ Reference model and testbench
 
 A reference model of the interface specification comes before the RTL. The
 self-checking testbench is written from the interface specification, apart
-from the RTL. It drives the ports, models the
+from the RTL. The model predicts what leaves each port and in which order,
+not in which cycle, so the drain hold of release 1.2, which changes only
+when redirects are decided, leaves it as it was, and the bench checks the
+hold's cycles from the ports. It drives the ports, models the
 back-end, the AXI slave, the log consumer and firmware, and checks each
 piece, record and AXI transfer against the model. It checks order only per
 volume and chunk, and takes the pieces of one command in any order across
@@ -939,8 +942,9 @@ section Throughput figures.
    * - ``+test=wait_queue +seed=1``
      - A read waiting on a copy with unrelated traffic passing it, five
        waiting pieces holding later pieces, a full scoreboard, an empty free
-       list with a younger redirect competing for the refill word, and the
-       exact count in ``CNT_STALLS``.
+       list with a younger redirect competing for the refill word, the
+       exact count in ``CNT_STALLS``, and two redirects that take the last
+       two free scoreboard entries in consecutive cycles without waiting.
      - R4, R22, R28
    * - ``+test=fill +seed=1``
      - All five error causes, including a bitmap index that wraps past
@@ -981,10 +985,12 @@ section Throughput figures.
    * - ``+test=log_drain +seed=1``
      - Whole-chunk redirects offered in every cycle with ``log_ready`` low
        for 2, 4, 8 and 16 cycles, then held low until the log holds a
-       record for every scoreboard entry, then high one cycle in four.
-       Prints the record and decision rates defined in the Barwing-COW
-       interface specification, section Remap log, and checks every
-       record and that each redirect gave exactly one. A last phase runs
+       record for every scoreboard entry, then high one cycle in four, in
+       two and in three. Prints the record and decision rates defined in
+       the Barwing-COW interface specification, section Remap log, checks
+       the drain after each stall and the slow consumers' record rates as
+       that section states, and checks every record and that each redirect
+       gave exactly one. A last phase runs
        84 streams of 160 commands, each with ``log_ready`` low for 6
        cycles and a read to another volume every 7 to 14 commands at
        every offset, so that redirects wait for entries behind released
@@ -992,7 +998,7 @@ section Throughput figures.
        took its free-list word in the order its command arrived, and
        prints how many streams put redirects into the wait queue and in
        how many a write passed a waiting redirect.
-     - R29, R31
+     - R29, R31, R33, R34
 
 Protocol models
 ~~~~~~~~~~~~~~~
