@@ -166,6 +166,49 @@ figures carry no mark either way.
        handoff`` on a clean checkout, with an empty build folder and an
        empty home folder
      - this file
+   * - E7 to E10
+     - before ``2ce978a`` (E7, E8), ``2ce978a`` (E9), before ``65e5ef5``
+       (E10); E7, E8 and E10 were not committed
+     - Placement trials of release 1.2's patch on L7, four forms of the
+       drain request and its placement
+     - eco.rst
+   * - M2
+     - ``d6ced38``
+     - ``make model`` and ``make model-faults`` with the log drain's hold
+       in the pipeline model
+     - model/README.rst
+   * - V3
+     - ``2ce978a``, and the final form of the rule by hand
+     - Review of release 1.2's change: a temporary ``+test=review`` in a
+       copy of the bench, on the first form of the rule, the final form and
+       release 1.1 (not committed)
+     - design_review.rst, rows R33 to R35
+   * - D1
+     - ``65e5ef5``
+     - ``make eco-diff``: what a patch copied from the new synthesis would
+       change
+     - eco.rst
+   * - L8
+     - ``65e5ef5``
+     - Release 1.2: ``make eco-layout``, the functional ECO on L7; the
+       signed-off database of release 1.2
+     - eco.rst
+   * - S9, B2
+     - ``65e5ef5``
+     - Whole sign-off of L8, with ``--record``; B2 is the ``log_drain`` run
+       of its bench
+     - eco.rst
+   * - O2, I2, H3
+     - ``3bf1155``, with the patches of ``65e5ef5``
+     - ``make own-checks`` on L8, with the idle-power check (I2) and the
+       hand-off (H3) among them
+     - this file, doc/integration.rst
+   * - R4
+     - ``ba35a73``
+     - Release 1.2: ``make signoff`` (with ``--release``) and then ``make
+       handoff`` on a clean checkout, with an empty build folder and an
+       empty home folder
+     - this file
 
 Layout L4 by stage
 ------------------
@@ -863,3 +906,59 @@ from H2's only in the folder names that it prints::
     7d4319d30fc3f4ad7b1d8b54baaf4aed165236c201e76985eedab0fd1f7c04b0  barwing_cow_func_fast.lib
     06416453d099e1a75d0b945b8949fac2151426638bbf3d190a7064ef78b5d61b  barwing_cow_shift_slow.lib
     4d8ff7161ae7e69387d7199e7b62a298fee28bb8016e17b258e0b5bd5902b9ff  barwing_cow_shift_fast.lib
+
+Release 1.2 (run R4)
+--------------------
+
+Run R4 is release 1.2: a clean checkout of commit ``ba35a73`` (tagged
+``v1.2``), an empty build folder and an empty home folder, ``make signoff``
+and then ``make handoff``, in 4,943 s in all, while CI's run of the same
+commit went on beside it for its first 14 minutes. ``make signoff`` built
+L7 from release 1.1's files, synthesized the new RTL in the copy, ran the
+ECO stage, the whole sign-off with ``--release`` and every own check. L7's
+database came out byte for byte as before, and L8's database, DEF and
+netlist byte for byte as those of S9's layout, with the GDS equal in every
+shape (a layout comparison in KLayout; only the stream's dates differ).
+Both commands ended with exit status 0. The verdict lines::
+
+    PASS  frozen       7 of 7 items passed, 323 s
+    PASS  mutants      2 of 2 items passed, 1475 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle_power_check: PASS, idle is 9.64% of busy, at most 15.00% allowed
+    idle_power_check: OPEN, SRAM idle power is 2.062 mW, at most 2.000 mW allowed; listed as idle_power_sram_mw: ...
+    idle_power_check: PASS, block idle power is 3.426 mW, at most 4.000 mW allowed
+    own checks: all passed
+    check: views PASS
+    check: plain timing PASS
+
+Its sign-off figures equal S9's (setup +52.7 ps, hold +8.8 ps, power
+53.4 mW, ``macro_power_mw`` 46.0 mW, 30 cells added and 76 nets rerouted).
+Its mutant check, with the bench's drain check that S9 did not have yet,
+caught 29 of 30 and 19 of 20, with survivors 22 and 97, and the four-state
+run, its bad case and the SRAM gate's bad case ran on release 1.2's RTL in
+the copy. The plain timing session of its hand-off gave 44.2 ps of setup in
+``func`` at the slow corner against sign-off's 52.7 ps. The abstract equals
+release 1.1's. The hand-off manifest of R4::
+
+    Barwing-COW hand-off views
+    commit ba35a73349f8bedd632edd69e0534f34596dd668
+    layout 8c83025f9cfa4bc5e5afa93d6cf902d2335b578f05954ecac9ee47c2d9bdaaf9  build/flow/8_function.odb
+    layout 8b3b8b8dc8c415f168de2d469d66c5a0e5777a75613c5f1bba0bcb681e273113  build/flow/8_function.def
+    layout af46ee1d38219cf256e7c3321a435ce695a449bf09c3c46501a4153bb3d04223  build/flow/8_function.v
+    layout 37fc65418f28da6ff8f932b00b1bff7f08bb2caf89699dda7b897ed8a5755d99  build/flow/8_function.gds
+
+    37fc65418f28da6ff8f932b00b1bff7f08bb2caf89699dda7b897ed8a5755d99  barwing_cow.gds
+    7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09  barwing_cow.lef
+    af46ee1d38219cf256e7c3321a435ce695a449bf09c3c46501a4153bb3d04223  barwing_cow.v
+    8ec92e4b5aa07caf99768aade6762f5dceec1d50ae60b69cdbc83b5d6a18e496  barwing_cow.spef
+    a774fdda7effc45d700ba96bc22f9a96c6eab8310d9b87887d3ca5ab9118bdb4  barwing_cow_func.sdc
+    7eb8aab89db8af3eddf4aa3619a30807609cb928060821bc3500ae74b89b654a  barwing_cow_shift.sdc
+    5255e1be4799cb19581e12fc9407c9b6fa2ca932f89062f5aac8053b7f7bd0ea  barwing_cow_clock.rpt
+    67cc815c3ca007de05d272df502836af31a420ff7022590ca2b7ad0170fc3890  barwing_cow_func_slow.lib
+    5b5024bf740673fba07954c5c2b0bc1fde74c2846d8b87ede9685f976abf882f  barwing_cow_func_typical.lib
+    02829a7bf0b065a279e9053ccca327957109b2a035af92f783e7607624abc0d3  barwing_cow_func_fast.lib
+    b596173024a5fa9dc99f5b30c0205b72ceac7f9f19c007385c2cf14e2863e6cd  barwing_cow_shift_slow.lib
+    c7fac0b83007b4ea78518f9c464294d45a20b55f800bb5f29c048446df53eda0  barwing_cow_shift_fast.lib
