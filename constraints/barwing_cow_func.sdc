@@ -1,7 +1,15 @@
 # Barwing-COW functional mode
 
 # clocks
-set clk_period 1111
+# The main clock runs at 1 GHz, the grade that the layout is built for. The 900 MHz configuration
+# of sign-off sets CLK_PERIOD_PS to 1111 and times the same layout at that period.
+if {[info exists ::CLK_PERIOD_PS]} {
+    set clk_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1000
+}
 set pclk_period 10000
 
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -204,6 +204,7 @@ module barwing_cow
   logic [63:0] push_data;
   logic pop_taken;
   logic [8:0] log_level;
+  logic log_draining;
 
   // registers
   logic reg_req;
@@ -368,6 +369,7 @@ module barwing_cow
     .push_valid(push_valid),
     .push_data(push_data),
     .pop_taken(pop_taken),
+    .log_draining(log_draining),
     .count_stall(count_stall),
     .sb_level(sb_level),
     .sb_full(sb_full),
@@ -484,7 +486,8 @@ module barwing_cow
     .log_ready(log_ready),
     .log_data(log_data),
     .pop_taken(pop_taken),
-    .level(log_level)
+    .level(log_level),
+    .draining(log_draining)
   );
 
   // background copy

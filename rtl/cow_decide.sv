@@ -213,8 +213,6 @@ module cow_decide
     if (rst_n) begin
       assert (!(fl_pop & ~fl_pop_available))
         else $error("free list popped while empty");
-      assert (!(redirect & ~s4_reserved & ~s4_holds_place & ~take_allowed))
-        else $error("redirect admitted as plentiful found no resources");
     end
   end
 

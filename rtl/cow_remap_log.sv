@@ -15,7 +15,8 @@ module cow_remap_log
   output logic [63:0] log_data,
 
   output logic        pop_taken,
-  output logic [8:0]  level
+  output logic [8:0]  level,
+  output logic        draining
 );
 
   localparam int HEAD_RECORDS = 3;
@@ -91,6 +92,25 @@ module cow_remap_log
   assign bypass = push_valid & !stored & !read_pending & !head_valid[HEAD_RECORDS-1];
   assign to_memory = push_valid & !bypass;
   assign read_issue = stored & !push_valid & !head_valid[HEAD_RECORDS - 1 - 32'(read_pending)];
+
+  // Hold admission while the memory drains at the consumer's rate, so that
+  // pushes stop and the memory is read every cycle. The hold starts in the
+  // cycle after the memory held records, the head had room for a read and a
+  // record was taken in that cycle and the one before, and lasts until the
+  // memory is empty or the head is full with no record taken. A slow
+  // consumer therefore starts no hold, and a stall ends one, so that the
+  // memory absorbs the stall as before. The request is registered on the
+  // free-running clock, so that it can sit beside the admission logic in the
+  // middle of the block: the compare and the wire from the log's edge take
+  // most of a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= stored & ((draining & !(head_valid[HEAD_RECORDS - 1] & !pop))
+        | (!head_valid[HEAD_RECORDS - 1 - 32'(read_pending)] & pop & pop_taken));
+    end
+  end
 
   // memory pointers
   always_ff @(posedge gated_clk_log) begin

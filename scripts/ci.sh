@@ -27,23 +27,21 @@ step() {
 # check the installed tools
 step tools make -s tools-check
 
-# copy the project with the release 1.2 patches applied
-step eco-source make -s eco-source
+# run the sign-off function checks on the sources, once: both configurations read the same RTL and bench
+step signoff-function signoff run signoff/barwing_cow_1ghz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# run the sign-off function checks on the sources
-step signoff-function signoff run signoff/barwing_cow.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# run the flow through placement on the new RTL, in the copy, where the next full layout starts
-step place make -s -C build/eco/src place
+# run the flow through placement
+step place make -s place
 
 # prove the placed netlist equal to the RTL
-step equiv make -s -C build/eco/src equiv
+step equiv make -s equiv
 
 # hold the placed design to the floorplan and scan targets
-step floorplan make -s -C build/eco/src check-floorplan check-floorplan-bad
+step floorplan make -s check-floorplan check-floorplan-bad
 
-# check constraints and taps on the placed layout
-step signoff-early signoff run signoff/barwing_cow.toml --early build/eco/src/build/flow/4_place.def --out build/signoff/ci_early
+# check constraints and taps on the placed layout, at 1 GHz and at 900 MHz
+step signoff-early-1ghz signoff run signoff/barwing_cow_1ghz.toml --early build/flow/4_place.def --out build/signoff/ci_early_1ghz
+step signoff-early-900mhz signoff run signoff/barwing_cow.toml --early build/flow/4_place.def --out build/signoff/ci_early_900mhz
 
 echo
 for name in "${failures[@]}"; do

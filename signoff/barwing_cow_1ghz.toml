@@ -1,0 +1,11 @@
+# Barwing-COW sign-off at the 1 GHz grade: the main clock at 1.000 ns in the functional mode
+include = ["signoff/barwing_cow_1ghz.limits.toml", "signoff/barwing_cow.common.toml"]
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/barwing_cow_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/barwing_cow_shift.sdc"]
