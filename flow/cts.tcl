@@ -248,13 +248,23 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "cts: $added port buffers added, $kept port nets kept"
 
-# Repair slew, setup and hold
+# Repair slew, setup and hold on global routes
+# Steiner trees miss the detours of nets that cross the SRAM array, so the repairs read a
+# global route, with the trunk on M6 and M7 as the route stage has it.
+set_global_routing_layer_adjustment $signal_layers 0.0
+set congestion_file $reports_dir/5_cts_congestion.rpt
+route_globally $congestion_file
+report_stage 5_cts_global
+record_metrics 5_cts_global
+
 # Slew and load keep a fifth in hand for the routed wires.
+global_route -start_incremental
 repair_slew 20
 repair_corners 10 15
 detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
 check_placement
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage 5_cts
 record_metrics 5_cts
 

@@ -49,7 +49,7 @@ STAMP_WORDS_place := $(PNR)
 $(BUILD)/stamps/place.md5: $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/4_place.odb: $(BUILD)/stamps/place.md5
 	$(call run_stage,place)
-	@grep -E "^(worst slack|tns|Design area|checks:|scan: chain)|GPL-1019" $(FLOW_DIR)/4_place.log
+	@grep -E "^(worst slack|tns|Design area|checks:|place:|scan: chain)|GPL-1019" $(FLOW_DIR)/4_place.log
 place: $(FLOW_DIR)/4_place.odb
 
 # floorplan and scan targets on the placed design

@@ -23,10 +23,10 @@ proc stop_on_overflow {file} {
 }
 set congestion_file $reports_dir/6_route_congestion.rpt
 file delete -force $congestion_file
-global_route -congestion_report_file $congestion_file -verbose
+estimate_parasitics -placement
+route_globally $congestion_file
 stop_on_overflow $congestion_file
 write_guides $results_dir/6_route.guide
-estimate_parasitics -global_routing
 report_stage 6_route_global
 record_metrics 6_route_global
 

@@ -128,6 +128,18 @@ proc record_metrics {stage} {
   close $file
 }
 
+# Global routes with routed slacks
+# The router takes the nets that the timer finds critical first and puts them on the faster
+# upper layers. On a first call those slacks come from Steiner trees, which miss the detours
+# around the SRAMs, and the same placement read 190 ps worse than on a second call, which
+# takes the slacks of the first call's routes.
+proc route_globally {congestion_file} {
+  global_route -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+  global_route -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+}
+
 # Both modes hold scan_en constant, so its buffer tree shows no slew in either, while sign-off
 # judges that tree's slews all the same. Slew repair therefore runs with scan_en switching.
 proc repair_slew {margin} {

@@ -26,6 +26,8 @@ module cow_free_list
 
   logic                       accept;
   logic [9:0]                 level_next;
+  logic [9:0]                 level_up;
+  logic [9:0]                 level_down;
 
   logic                       in_valid;
   logic [PHYS_CHUNK_BITS-1:0] in_word;
@@ -73,10 +75,15 @@ module cow_free_list
   // refill handshake
   assign accept = fl_valid & fl_ready;
 
+  // Count both ways ahead of the handshake, so that fl_valid and pop, which
+  // arrive late, only select the next level.
+  assign level_up = level + 10'd1;
+  assign level_down = level - 10'd1;
+
   always_comb begin
     case ({accept, pop})
-      2'b10: level_next = level + 10'd1;
-      2'b01: level_next = level - 10'd1;
+      2'b10: level_next = level_up;
+      2'b01: level_next = level_down;
       default: level_next = level;
     endcase
   end
