@@ -50,7 +50,7 @@ check_constraints $flow_dir/4_place_setup.rpt
 # report at the slow corner with derates and uncertainty on global routes, clocks still ideal
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $flow_dir/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 200 -sort_by_slack -slack_max 100 -format end \
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -slack_max 200 -format end \
     > $flow_dir/4_place_endpoints.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -96,6 +96,8 @@ proc report_stage {stage} {
   tee -append -file $file {report_clock_skew}
   tee -append -file $file {report_clock_latency}
   tee -append -file $file {report_design_area}
+  report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 200 \
+    -sort_by_slack -format end > $reports_dir/${stage}_endpoints.rpt
   run_hook stage_report $stage
 }
 
