@@ -69,7 +69,8 @@ proc open_checkpoint {stage corners} {
       read_liberty $file
     }
   }
-  set ::clock_tree_built [expr {$stage ne "4_place"}]
+  # The checkpoints of placement and of the spare cells come before the tree
+  set ::clock_tree_built [expr {$stage ni {4_place 4_spares}}]
   if {[llength $corners] > 1} {
     read_constraints
     foreach {scene mode corner} $scenes {
