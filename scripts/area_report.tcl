@@ -17,6 +17,9 @@ if {[info exists ::env(LIMITS)]} {
 # Hold repair names its cells hold<N>, in the tree stage, at global routing and in an ECO alike.
 set hold_pattern {^hold[0-9]+$}
 
+# Spare cells are counted apart, so that the shares and counts below are the function's.
+set spare_pattern {^spare_}
+
 proc is_physical {master} {
   return [regexp {^(FILLER|DECAP|TAPCELL)} $master]
 }
@@ -26,7 +29,7 @@ proc measure {block} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set figures [dict create core [expr {[$core dx] / $dbu * [$core dy] / $dbu}] \
-    cells 0 cell_area 0.0 taps 0.0 macros 0.0 slvt 0 rvt 0 hold 0 hold_area 0.0]
+    cells 0 cell_area 0.0 taps 0.0 macros 0.0 slvt 0 rvt 0 hold 0 hold_area 0.0 spares 0 spare_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -42,6 +45,11 @@ proc measure {block} {
     if {[is_physical $name]} {
       continue
     }
+    if {[regexp $::spare_pattern [$inst getName]]} {
+      dict incr figures spares
+      dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+      continue
+    }
     dict incr figures cells
     dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
     if {[string match *_ASAP7_75t_SL $name]} {
@@ -54,8 +62,8 @@ proc measure {block} {
       dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
     }
   }
-  dict set figures utilization [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures taps] \
-    + [dict get $figures macros]) / [dict get $figures core]}]
+  dict set figures utilization [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures spare_area] \
+    + [dict get $figures taps] + [dict get $figures macros]) / [dict get $figures core]}]
   return $figures
 }
 
@@ -81,6 +89,8 @@ puts $report [format "%-34s %12.1f um2" "core" [dict get $figures core]]
 puts $report [format "%-34s %12.1f um2" "macros" [dict get $figures macros]]
 puts $report [format "%-34s %12.1f um2" "taps" [dict get $figures taps]]
 puts $report [format "%-34s %12.1f um2  %d cells" "standard cells" [dict get $figures cell_area] [dict get $figures cells]]
+puts $report [format "%-34s %12.1f um2  %d cells" "spare cells" [dict get $figures spare_area] [dict get $figures spares]]
+puts [format "area_report: spare cells %d (area %.1f um2)" [dict get $figures spares] [dict get $figures spare_area]]
 puts $report [format "%-34s %12.1f %%" "utilization" [dict get $figures utilization]]
 
 # Check the starting outline
