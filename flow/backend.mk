@@ -13,7 +13,8 @@ BACKEND_ENV = BUILD_DIR=$(BUILD) ECO_PARASITICS=$(ECO_PARASITICS)
 BACKEND_SDC ?= constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 BACKEND_COMMON := flow/session.tcl flow/settings.tcl $(BACKEND_SDC) tools/backend_tools.mk tools/backend_hooks.tcl
 
-.PHONY: cts route finish eco layout gds picture clock-report area-report backend-checks backend-checks-bad
+.PHONY: spares cts route finish eco layout gds picture clock-report area-report backend-checks backend-checks-bad
+spares: $(FLOW_RESULTS)/4_spares.odb
 cts: $(FLOW_RESULTS)/5_cts.odb
 route: $(FLOW_RESULTS)/6_route.odb
 finish: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.gds
@@ -37,7 +38,8 @@ $(FLOW_STAMPS)/%.sum: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "backend: inputs of $* changed"; fi
 
-STAMP_INPUTS_cts = flow/cts.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/4_place.odb
+STAMP_INPUTS_spares = flow/spares.tcl flow/checks.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/4_place.odb
+STAMP_INPUTS_cts = flow/cts.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/4_spares.odb
 STAMP_INPUTS_route = flow/route.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/5_cts.odb
 STAMP_INPUTS_finish = flow/finish.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/6_route.odb
 ECO_PARASITICS ?=
@@ -45,7 +47,8 @@ STAMP_INPUTS_eco = flow/eco.tcl $(BACKEND_COMMON) $(FLOW_RESULTS)/final.odb \
 	$(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 STAMP_INPUTS_picture = flow/picture.py $(FLOW_RESULTS)/7_eco.gds $(FLOW_RESULTS)/7_eco.def
 
-$(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/4_place.odb
+$(FLOW_STAMPS)/spares.sum: $(FLOW_RESULTS)/4_place.odb
+$(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/4_spares.odb
 $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_cts.odb
 $(FLOW_STAMPS)/finish.sum: $(FLOW_RESULTS)/6_route.odb
 $(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/final.odb
@@ -60,16 +63,18 @@ $(FLOW_RESULTS)/$(2).odb: $(FLOW_STAMPS)/$(1).sum
 	@echo "backend: $(1), log in $(FLOW_LOGS)/$(2).log"
 	@set -o pipefail; start=$$$$(date +%s); \
 	$(BACKEND_ENV) $(BACKEND_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log \
-	  | { grep --line-buffered -E '^(cts|route|finish|eco|metrics):|ERROR|^Error' || true; }; \
+	  | { grep --line-buffered -E '^(spares|cts|route|finish|eco|metrics):|ERROR|^Error' || true; }; \
 	status=$$$$?; echo "backend: $(1) ended with $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
 	if [ $$$$status -ne 0 ] || [ ! -f $$@ ]; then tail -30 $(FLOW_LOGS)/$(2).log; rm -f $$@; exit 1; fi
 	@touch $$@
 endef
+$(eval $(call backend_stage,spares,4_spares))
 $(eval $(call backend_stage,cts,5_cts))
 $(eval $(call backend_stage,route,6_route))
 $(eval $(call backend_stage,finish,final))
 $(eval $(call backend_stage,eco,7_eco))
 
+$(FLOW_RESULTS)/4_spares.def: $(FLOW_RESULTS)/4_spares.odb
 $(FLOW_RESULTS)/5_cts.def: $(FLOW_RESULTS)/5_cts.odb
 $(FLOW_RESULTS)/6_route.def: $(FLOW_RESULTS)/6_route.odb
 $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/final.odb

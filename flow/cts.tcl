@@ -1,7 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] session.tcl]
-open_checkpoint 4_place {slow fast}
+open_checkpoint 4_spares {slow fast}
 set block [ord::get_db_block]
 
 # Estimate clock wires on M5

@@ -186,7 +186,11 @@ def main():
 
     print(f"scan_chains: reading {options.netlist}")
     netlist = Netlist(options.netlist)
-    flops = sorted(name for name, master in netlist.masters.items() if SCAN_FLOP.match(master))
+    # Spare flip-flops wait for a metal-only ECO, inputs tied, and stand on no chain.
+    spares = sorted(name for name, master in netlist.masters.items()
+                    if SCAN_FLOP.match(master) and name.startswith("spare_"))
+    flops = sorted(name for name, master in netlist.masters.items()
+                   if SCAN_FLOP.match(master) and not name.startswith("spare_"))
     print(f"scan_chains: {len(netlist.masters)} instances, {len(flops)} scan flip-flops")
 
     # Only flip-flops with an asynchronous reset or set may stay off the chains, having no scan twin.
@@ -269,6 +273,10 @@ def main():
     stitched = len(owner)
     off_chain = [name for name in flops if name not in owner]
     lines.append(f"{stitched} of {len(flops)} scan flip-flops on chains, {len(off_chain)} off chain")
+    lines.append(f"{len(spares)} spare flip-flops, on no chain")
+    misplaced = [name for name in spares if name in owner]
+    if misplaced:
+        errors.append(f"{len(misplaced)} spare flip-flops are on a chain, first {misplaced[0]}")
 
     # A flip-flop whose D and SI share a net shifts the same with its scan enable stuck low.
     unproven = [name for name in flops if netlist.net(name, "D") is not None and netlist.net(name, "D") == netlist.net(name, "SI")]
