@@ -146,7 +146,8 @@ set index 0
 foreach point $points {
   lassign $point x y
   set group [format g%02d $index]
-  set tie_net [odb::dbNet_create $block spare_${group}_tie]
+  # A net named as a cell stops sign-off's netlist reader, so the tie net is named apart.
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
   set cell_x [expr {[$core xMin] + ($x - $group_width / 2 - [$core xMin]) / $site_width * $site_width}]
   set cell_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   dict for {kind master_name} $group_kinds {

@@ -1,0 +1,107 @@
+1 GHz speed grade
+=================
+
+Release 2.0 closes the block at 1.000 ns at the slow corner as a new layout
+from RTL, in release 1.2's outline and pin placement. The runs below were
+made on 2026-12-23 with the drain hold of release 1.2 in rtl/ and tb/, and
+with the sign-off constraints' main clock at 1000 ps. Slack is in ps, at
+SS, in ``func``, with OCV derates and 35 ps of uncertainty.
+
+Why the routed result was not predicted
+---------------------------------------
+
+In layouts L5 to L8 the flow's slack fell about 180 ps from the repaired
+tree stage to global route, and repair after routing won it back. Run C1
+timed L7's tree-stage database on Steiner wires and then on a global route,
+in one session: worst slack went from +28.7 ps to -252.1 ps. The two
+estimates share the layers' RC, so the cause is length, not RC. On the
+worst path, a two-pin net whose pins stand 40 um apart read 7.0 fF on the
+Steiner tree and was routed 78 um long, mostly on M6 and M7 (14.9 fF); a
+net of 13 loads read 8.2 fF and was routed 133 um long (27.4 fF). These are
+nets that cross the bitmap array, where the banks block M1 to M4 and where
+the router's crowded places lie: the 12 um channels between banks, whose
+M4 pin edges face each other (``check_routability`` found 835 crowded
+gcells, the worst at x = 57 to 67 um and x = 109 to 114 um). Steiner trees
+see none of it. The clock wire estimate was not the cause: the trunk is
+priced on its routing layers in both estimates, and the SRAM pins' view is
+the same in the flow and in sign-off.
+
+Two more effects appeared once the repairs read global routes:
+
+- The router takes the nets that the timer finds critical first. On its
+  first call in a session those slacks come from Steiner wires; a second
+  call, after the first call's routes were estimated, read trial T3's
+  tree-stage database at -44.4 ps against -230.9 ps for the first (run G1).
+- Repair between ``global_route -start_incremental`` and
+  ``-end_incremental`` patches routes that a new route of the same cells
+  does not reproduce: trial T2's tree-stage database read +48.8 ps after
+  such a repair and -9.3 ps on a new route (run G1).
+
+The fix is in the flow: placement and the tree stage repair and report on
+global routes, and every stage routes globally twice before it reads
+slack (``route_globally`` in flow/session.tcl). Each stage also writes
+every endpoint within 200 ps of failing, and scripts/correlation.py
+follows sign-off's worst endpoints through them.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Change
+     - Result
+   * - T1
+     - Synthesis at 1.000 ns (50,232 cells) and the placement stage of
+       release 1.2, Steiner wires, no setup repair
+     - -61.3 ps; ``fl_valid`` through the free list's level adder (a chain
+       of nine full adders) to ``fl_ready`` and ``level[9:8]``, and the
+       bitmap's bit select to ``owned``
+   * - T2
+     - The free list counts its level both ways ahead of the handshake, so
+       that ``fl_valid`` and ``pop`` only select; placement repairs setup on
+       one global route; the tree stage repairs on one global route
+     - placement -257.3 ps before repair, +83.5 after; tree +3.6 on its
+       patched routes; route stage -138.3 on a new route, +46.1 repaired
+   * - T3
+     - Tree stage judged on a new global route after each of three repair
+       rounds
+     - rounds -59.9, -119.6, -34.3, end -73.6; route stage -248.3, repaired
+       +27.2; extracted +25.7. Does not converge.
+   * - T3b
+     - T3 with routability-driven global placement
+     - placement identical to T3 (the placer found no congestion to act
+       on); dropped
+   * - T4
+     - Two global routes in every stage (the fix above)
+     - placement +73.3; tree on Steiner wires +13.4, on global routes
+       -20.6, repaired +6.5; route stage -20.5, repaired +39.5;
+       extracted +33.0. Sign-off ``--only slack,electrical``: pass, setup
+       +40.6 ps *(estimate)*, hold +11.8 ps
+   * - L9
+     - T4 with 525 spare cells (flow/spares.tcl)
+     - tree on global routes -14.1, repaired +38.9; route stage -44.8,
+       repaired +30.9; extracted +46.6; after the timing ECO +45.4, hold
+       at FF +10.9 (flow)
+
+The worst paths at 1 GHz, by class, on T1's placement and T4's sign-off:
+
+- ``fl_valid`` into the free list's level adder (450 ps outside the
+  block): -61.3 ps in T1, shortened in the RTL as above; +45.4 ps at
+  ``fl_ready`` after L9's timing ECO, the flow's worst endpoint there.
+- The bitmap's bit select from ``s3_bit_copy`` through the 128-to-1 read
+  mux of each bank to ``owned``: -56.5 ps in T1, -248.3 ps on T3's first
+  route, where its wires across the array detoured; closed by repair once
+  the repairs read global routes.
+- The free list's level through admission to a bitmap bank's address, and
+  the bank's clock gate enable: T4's worst in sign-off (+40.6 ps at
+  ``u_bitmap.g_bank[1]`` ``addr_in[5]``, +48.6 ps at its gate's ENA).
+- ``u_regs`` maintenance registers into the banks' write data: -42.5 ps
+  in T3, met after repair.
+- ``axi_wready`` into the copy engine's skid counter (550 ps outside):
+  +52.6 ps after L9's timing ECO.
+
+No pipeline change was made, so no path moved to another cycle and command
+latency stays at 7 cycles.
