@@ -999,3 +999,94 @@ L8) traced each chain (build/scan/8_function/chains.rpt):
 
 Hold ``scan_en`` at 0 in functional operation. Shift runs at 100 MHz on
 both clocks with ``scan_en`` at 1, as the ``shift`` constraints give.
+
+Spare cells
+-----------
+
+Layout L9 contains 75 groups of spare cells for metal-only ECOs, 525 cells
+in all. They are added after placement by flow/spares.tcl. Each
+group holds seven LVT cells, and its tie cell drives every input of the
+group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Kind
+     - Cell
+     - Pins
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - A, B tied low
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - A, B tied low
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - A tied low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - A tied low
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - A1, A2, B1, B2 tied low. With the group's inverter on the select it
+       is a 2-input mux, because the kit has no mux cell.
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - CLK on a leaf of the ``clk`` tree, D, SI and SE tied low, QN open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - L drives the group's tie net
+
+Every spare is named ``spare_gNN_KIND`` (for example ``spare_g07_nand2``),
+with the groups numbered from south to north and then west to east, and the
+tie net of a group is ``spare_gNN_low``, named apart from the tie cell
+because a net and a cell of one name stop sign-off's netlist reader. Every spare except the flip-flop has
+dont_touch, and so has every tie net, so timing repair never resizes or
+removes them. The flip-flops cannot have dont_touch, because the clock tree
+could not connect them. They hang on leaves of the ``clk`` tree like any
+register. They hold 0, are on no scan chain, and count as neither scan
+flip-flops nor function cells in the area report.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+The spares are 1% of the 50,201 cells of synthesis. That is about 500 cells,
+or 72 groups of seven, before the grid rounds the number. The core
+(277.3 x 183.6 um) is divided into 10 columns by 7 rows of 27.7 x 26.2 um.
+Each grid cell gets one group at the free point nearest its centre, at
+least the 2 um macro halo away from every macro. A grid cell whose centre
+lies on a macro therefore still gets a group, in the channel or strip
+beside that macro. This gives 67 groups in L9. ECOs most often touch the
+admission and scoreboard logic (``u_decide`` and ``u_scoreboard``, placed in L9
+between x = 147.2 and 223.2 um and y = 46.0 and 142.4 um). Each inner grid
+corner in that box that is free of macros gets one more group, which adds
+8 in L9 and doubles the grid's density there. Legalization moves only the spares, by 0.21 um on average and at most
+2.92 um in L9. On a trial placement with 79 groups the nearest group was
+on average 8.8 um away inside that box and 11.5 um outside it, at most
+17.8 and 33.2 um (Manhattan distance from any row site); that was not
+measured again on L9.
+
+Using a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO that uses spares changes only metal and vias. No cell is added or
+moved, and the base layers stay as they are.
+
+1. Find the nearest free spare of the kind you need. Among the cells named
+   ``spare_*_KIND``, take the one nearest the cells that it will join whose
+   inputs are all still on its group's ``spare_gNN_low`` net. A spare that
+   an earlier ECO used has its pins on other nets.
+2. Clear dont_touch on that spare and on its tie net. A pin cannot be
+   connected to or disconnected from a cell or net that has it.
+3. Disconnect the inputs that you need from the tie net. Then connect them,
+   and the output, to the nets of the change. Leave the unused inputs tied.
+   For a mux, the select drives the inverter and A2, the inverter's output
+   drives B2, and the data go to A1 and B1.
+4. A spare flip-flop already takes its clock, so connect only D and QN.
+   QN is inverted, and the group's inverter gives the true output. Leave SI
+   and SE tied, so that the flip-flop stays off the scan chains.
+5. Set dont_touch again on the tie net. Remove the wires of every net
+   whose pins changed, between ``global_route -start_incremental`` and
+   ``global_route -end_incremental``, and route them with
+   ``detailed_route``.
