@@ -209,6 +209,25 @@ figures carry no mark either way.
        handoff`` on a clean checkout, with an empty build folder and an
        empty home folder
      - this file
+   * - C1
+     - ``ae7b76f``
+     - L7's tree-stage database timed on Steiner wires and on a global
+       route, with the lengths and layers of the worst path's nets
+     - speed_grade.rst
+   * - T1 to T4, T3b
+     - ``ae7b76f`` to ``5890a21``
+     - 1 GHz trials: synthesis and placement at 1.000 ns, then repairs on
+       global routes in placement and the tree stage
+     - speed_grade.rst
+   * - G1
+     - ``5890a21``
+     - First against second global route, and patched against new routes,
+       on the tree-stage databases of T2 and T3
+     - speed_grade.rst
+   * - L9
+     - ``cdf4998``
+     - 1 GHz layout with 525 spare cells
+     - speed_grade.rst
 
 Layout L4 by stage
 ------------------
