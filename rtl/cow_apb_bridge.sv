@@ -45,6 +45,7 @@ module cow_apb_bridge (
   logic request_write;
   logic [31:0] request_wdata;
   logic acknowledge_synced;
+  logic main_released;
   logic main_running_synced;
   logic [1:0] acknowledge_low_count;
   logic [1:0] start_count;
@@ -57,7 +58,9 @@ module cow_apb_bridge (
   main_state_t main_state;
   logic acknowledge;
   logic request_synced;
+  logic main_released_synced;
   logic stale;
+  logic reset_pending;
   logic abandoned;
   logic [1:0] request_low_count;
   logic [31:0] answer_rdata;
@@ -65,19 +68,12 @@ module cow_apb_bridge (
   logic gated_clk_main;
   logic main_gate_enable;
 
-  // Synchronize the handshake and the main reset state
+  // Synchronize the handshake
   cow_sync u_acknowledge_sync (
     .clk(pclk),
     .rst_n(prst_n),
     .d(acknowledge),
     .q(acknowledge_synced)
-  );
-
-  cow_sync u_main_running_sync (
-    .clk(pclk),
-    .rst_n(prst_n),
-    .d(rst_n),
-    .q(main_running_synced)
   );
 
   cow_sync u_stale_sync (
@@ -92,6 +88,33 @@ module cow_apb_bridge (
     .rst_n(rst_n),
     .d(request),
     .q(request_synced)
+  );
+
+  // Catch every main reset on the APB side.
+  // This reset synchronizer clears at once with the main reset and releases
+  // two pclk edges after it ends, so a main reset that begins and ends
+  // between two pclk edges still reads as a reset for two pclk samples.
+  cow_reset_sync u_main_reset_catch (
+    .clk(pclk),
+    .rst_n_in(rst_n),
+    .rst_n_out(main_released)
+  );
+
+  // Register the main reset state for the APB side
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      main_running_synced <= 1'b0;
+    end else begin
+      main_running_synced <= main_released;
+    end
+  end
+
+  // Tell the main side when the APB side has judged the reset
+  cow_sync u_main_released_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(main_released),
+    .q(main_released_synced)
   );
 
   // Count acknowledge-low samples on the APB side.
@@ -111,8 +134,9 @@ module cow_apb_bridge (
 
   // Count edges since the access was seen.
   // The main reset state is judged two edges after the access starts, when
-  // the synchronizer shows the state at its start, so an access just after
-  // a release goes through and one during a reset fails.
+  // the catch shows whether a main reset came at any time since its start,
+  // so an access just after a release goes through and one that meets a
+  // reset fails.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       start_count <= 2'd0;
@@ -178,9 +202,10 @@ module cow_apb_bridge (
   assign apb_pready = pready_q & prst_n;
   assign apb_pslverr = pslverr_q & prst_n;
 
-  // Gate the main side while no request is up and the stale count has settled
+  // Gate the main side while no request is up, the stale count has settled
+  // and the last main reset has been judged
   assign main_gate_enable = request_synced | (main_state != MAIN_IDLE) | abandoned | stale
-    | (request_low_count != 2'd3) | ~rst_n;
+    | reset_pending | (request_low_count != 2'd3) | ~rst_n;
 
   cow_clock_gate u_gate_main (
     .clk(clk),
@@ -207,6 +232,19 @@ module cow_apb_bridge (
     end
   end
 
+  // Refuse every request until the APB side has judged the main reset.
+  // The APB side sees a main reset up to two pclk edges late and can raise
+  // a request meanwhile. After a short reset that request can arrive when
+  // the stale count has already settled, so it is answered with an error
+  // until the catch has released and the request has been seen low.
+  always_ff @(posedge gated_clk_main) begin
+    if (!rst_n) begin
+      reset_pending <= 1'b1;
+    end else if (main_released_synced && !request_synced && request_low_count == 2'd3) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
   // Serve the request in the main domain.
   // A request that falls before its answer was abandoned by an APB reset,
   // so the access is finished without an acknowledge that a later request
@@ -226,7 +264,7 @@ module cow_apb_bridge (
       case (main_state)
         MAIN_IDLE: begin
           abandoned <= 1'b0;
-          if (request_synced && !stale) begin
+          if (request_synced && !stale && !reset_pending) begin
             reg_addr <= request_addr;
             reg_write <= request_write;
             reg_wdata <= request_wdata;

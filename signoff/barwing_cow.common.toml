@@ -86,8 +86,13 @@ reason = "scan flip-flops are swapped in and their chains stitched after placeme
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.stale", "u_main_reset.stage2"]
-reason = "APB request and acknowledge cross by four-phase handshake; the stale flag and the main reset state are levels"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.stale", "u_apb_bridge.u_main_reset_catch.stage2"]
+reason = "APB request and acknowledge cross by four-phase handshake; the stale flag and the release of the APB side's catch of the main reset are levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.stage2"]
+reason = "the main reset clears the APB bridge's catch of it on pclk at once, and the catch releases through its own two pclk stages"
 
 [[crossing]]
 scheme = "qualified"
