@@ -9,6 +9,8 @@ all: place
 help:
 	@echo "make bench      testbench runs in the simulator"
 	@echo "make sram-gate-bad  the SRAM gate assertion on a late clock enable, which must fire"
+	@echo "make bridge-clock-ratios  the main reset run at twelve main clock periods"
+	@echo "make bridge-clock-ratios-bad  the same run at 1.00 ns without the bridge's reset catch, which must fail"
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      synthesis, floorplan, power grid, placement"
@@ -28,7 +30,8 @@ ci:
 # The whole sign-off run, then the project's own checks of what it does not measure. Every
 # check runs even when one before it fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
-	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad handoff handoff-bad
+	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad \
+	bridge-clock-ratios bridge-clock-ratios-bad handoff handoff-bad
 
 # The whole run holds the release bars, so nothing may stand open.
 # Both configurations judge the one layout: the 1 GHz grade, then 900 MHz.

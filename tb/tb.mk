@@ -73,3 +73,74 @@ sram-gate-bad: $(SRAM_GATE_BAD_DIR)/obj/bench
 	grep -m 1 "Assertion failed in .*u_lookup.u_table" $(SRAM_GATE_BAD_DIR)/run.log \
 		|| { echo "sram-gate-bad: the run failed, but not on the gate assertion"; exit 1; }; \
 	echo "sram-gate-bad: the late clock enable was caught"
+
+# The APB bridge at main clock periods around the 1 GHz grade.
+# The main_reset run ends with ENABLE writes that span short main resets, and how the
+# bridge answers them depends on where each reset falls between pclk edges. Every period
+# must pass; a missing verdict, a crash or a time-out fails.
+BRIDGE_PERIODS := 0.95 0.98 1.00 1.02 1.05 1.08 1.10 1.111 1.12 1.15 1.2 1.25
+BRIDGE_RUN := +test=main_reset +seed=1
+BRIDGE_TIMEOUT_S := 120
+BRIDGE_DIR := $(BENCH_DIR)/bridge_clock_ratios
+BRIDGE_BAD_DIR := $(BENCH_DIR)/bridge_clock_ratios_bad
+BRIDGE_BAD_RTL := $(patsubst rtl/%,$(BRIDGE_BAD_DIR)/rtl/%,$(RTL_FILES))
+
+# Run $(BRIDGE_RUN) in folder $(1) at the period $(2), with the include folder $(3) and the
+# RTL files $(4); the log is $(1)/$(2).log and its exit status $(1)/$(2).status.
+define bridge_run
+	@mkdir -p $(1)
+	@printf '%s\n' --timescale 1ns/1ps -I$(3) $(SIM_MODELS) $(4) $(BENCH_FILES) > $(1)/$(2).f
+	@start=$$(date +%s%N); \
+	timeout $(BRIDGE_TIMEOUT_S) $(SIM) -f $(1)/$(2).f --top $(BENCH_TOP) $(BRIDGE_RUN) +period_ns=$(2) \
+		> $(1)/$(2).log 2>&1; \
+	echo $$? > $(1)/$(2).status; \
+	awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f\n", (end - start) / 1e9 }' > $(1)/$(2).seconds
+endef
+
+# Give the verdict of the run at period $(2) in folder $(1): PASS only for exit status 0 and
+# BENCH PASS as the last line that is not a figure or a report line.
+define bridge_verdict
+	if [ ! -s $(1)/$(2).log ] || [ ! -f $(1)/$(2).status ]; then echo "FAIL, no log"; \
+	elif [ "$$(cat $(1)/$(2).status)" -eq 124 ]; then echo "FAIL, time-out after $(BRIDGE_TIMEOUT_S) s"; \
+	elif [ "$$(cat $(1)/$(2).status)" -ne 0 ]; then echo "FAIL, exit status $$(cat $(1)/$(2).status)"; \
+	elif [ "$$(grep -v -E '^(FIGURE |- )' $(1)/$(2).log | grep -v '^$$' | tail -1)" != "BENCH PASS" ]; then \
+		echo "FAIL, $$(grep -m 1 -E 'ERROR|BENCH FAIL' $(1)/$(2).log || echo 'no verdict')"; \
+	else echo "PASS"; fi
+endef
+
+.PHONY: bridge-clock-ratios bridge-clock-ratios-bad bridge-clock-ratios-one bridge-clock-ratios-bad-run
+bridge-clock-ratios-one:
+	$(call bridge_run,$(BRIDGE_DIR),$(PERIOD),rtl,$(RTL_FILES))
+
+bridge-clock-ratios-bad-run:
+	$(call bridge_run,$(BRIDGE_BAD_DIR),1.00,$(BRIDGE_BAD_DIR)/rtl,$(BRIDGE_BAD_RTL))
+
+bridge-clock-ratios:
+	@rm -rf $(BRIDGE_DIR)
+	@echo "bridge-clock-ratios: $(BRIDGE_RUN) at $(words $(BRIDGE_PERIODS)) main clock periods, $(BENCH_JOBS) at a time"
+	@for period in $(BRIDGE_PERIODS); do echo $$period; done | \
+		taskset -c 0-$$(( $(BENCH_JOBS) - 1 )) xargs -P $(BENCH_JOBS) -I {} \
+		$(MAKE) -s --no-print-directory bridge-clock-ratios-one PERIOD={}
+	@failed=0; for period in $(BRIDGE_PERIODS); do \
+		verdict=$$($(call bridge_verdict,$(BRIDGE_DIR),$$period)); \
+		echo "bridge-clock-ratios: $$period ns $$verdict, $$(cat $(BRIDGE_DIR)/$$period.seconds 2>/dev/null || echo ?) s"; \
+		[ "$$verdict" = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	echo "bridge-clock-ratios: $$(( $(words $(BRIDGE_PERIODS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# tests/cases/bridge_reset_unfixed.patch takes the catch of short main resets out of the
+# bridge, in a copy of the RTL; the run at 1.00 ns must then fail on cmd_ready.
+bridge-clock-ratios-bad:
+	@rm -rf $(BRIDGE_BAD_DIR)
+	@mkdir -p $(BRIDGE_BAD_DIR)
+	@cp -r rtl $(BRIDGE_BAD_DIR)/rtl
+	@patch -s -d $(BRIDGE_BAD_DIR) -p1 < tests/cases/bridge_reset_unfixed.patch
+	@echo "bridge-clock-ratios-bad: $(BRIDGE_RUN) at 1.00 ns without the catch"
+	@taskset -c 0-$$(( $(BENCH_JOBS) - 1 )) $(MAKE) -s --no-print-directory bridge-clock-ratios-bad-run
+	@verdict=$$($(call bridge_verdict,$(BRIDGE_BAD_DIR),1.00)); \
+	echo "bridge-clock-ratios-bad: 1.00 ns $$verdict, $$(cat $(BRIDGE_BAD_DIR)/1.00.seconds) s"; \
+	if [ "$$verdict" = PASS ]; then echo "bridge-clock-ratios-bad: the run passed without the catch"; exit 1; fi; \
+	grep -m 1 "ERROR.*cmd_ready rose after an ENABLE write" $(BRIDGE_BAD_DIR)/1.00.log > /dev/null \
+		|| { echo "bridge-clock-ratios-bad: the run failed, but not on cmd_ready"; exit 1; }; \
+	echo "bridge-clock-ratios-bad: the ENABLE write that spanned a short main reset was caught"
