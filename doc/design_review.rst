@@ -15,9 +15,10 @@ given inputs outside its normal stream, and row R32 from the power reports
 of the signed-off layout. Rows R33 to R35 come from the change of release
 1.2, which fixes R29, and from a review of that change by a reviewer who
 had no part in it and got the requirements, the specification and the
-change. Their fixes are
-described in the Barwing-COW specification, sections Pipeline, Wait queue,
-Free list and remap log, Protocol models, and Clock gating.
+change. Row R36 comes from a testbench run at the 1 GHz grade. Their fixes
+are described in the Barwing-COW specification, sections Pipeline, Wait
+queue, Free list and remap log, Protocol models, Clock gating, and Clocks,
+resets and modes.
 
 Runs named ``+test=NAME`` are runs of the testbench, each with
 ``+seed=1`` unless seeds are given. The others are steps of the flow or of
@@ -423,3 +424,24 @@ sign-off.
        Registers, and gives the drain's case in section Order and
        contention.
      - Document.
+   * - R36
+     - serious
+     - ``+test=main_reset`` at a main clock period of 1.000 ns:
+       ``ERROR at 34639.5 ns: cmd_ready rose after an ENABLE write begun 20
+       ns before a short main reset``, 104 errors. The main reset lasted
+       17.8 ns, under two ``pclk`` periods, and the bridge's two-flop sample
+       of it on ``pclk`` saw it at one edge. The ``pclk`` side judged the
+       access from the older sample and raised the request 2.2 ns after the
+       reset, the main side's stale count had settled as it arrived, and
+       the write set ``ENABLE`` after the reset while the access ended with
+       ``apb_pslverr``.
+     - The bridge catches the main reset in a reset synchronizer of its own
+       on ``pclk``, which reads as a reset for two ``pclk`` samples however
+       short the reset, and refuses an access that meets it. The main side
+       answers every request with an error until the catch's release has
+       crossed to ``clk`` and the request has been seen low.
+     - ``+test=main_reset`` (its phase of 15 ENABLE writes across a short
+       main reset) in sign-off at 1.000 and 1.111 ns, and
+       ``make bridge-clock-ratios``, the same run at twelve periods from
+       0.95 to 1.25 ns, with ``make bridge-clock-ratios-bad``, in which the
+       run at 1.00 ns fails on ``cmd_ready`` without the catch.

@@ -439,12 +439,34 @@ synchronizer, which falls as soon as ``rst_n`` is asserted, so no port
 completes a transfer during a reset. What each reset alone does is given in
 the Barwing-COW interface specification, section Resets.
 
+The APB bridge judges the main reset through a reset synchronizer of its own
+on ``pclk`` (``u_main_reset_catch``), which the main reset clears at once and
+which releases two ``pclk`` edges after the reset ends. A main reset that
+begins and ends between two ``pclk`` edges therefore still reads as a reset
+for two samples, so a main reset shorter than two ``pclk`` periods is never
+missed. An access that meets a main reset before the main side has served
+it ends with ``apb_pslverr`` and no effect. Two edges after an access
+starts, the ``pclk`` side refuses it if the catch shows a main reset at any
+time since its first edge, and otherwise raises the request. Because the
+``pclk`` side sees a main reset up to two edges late, it can raise a request
+in between, and after a short reset the main side's stale count may have
+settled before that request arrives. The main side therefore refuses every
+request with an error until the catch's release has crossed to ``clk`` and
+the request has been seen low (``reset_pending``). Neither rule depends on
+the length of the reset or the ratio of the two clocks. Only a clean answer
+to an access that begins after the reset has ended assumes that ``clk`` runs
+well above ``pclk``, as it does in ``func``. With a slower ``clk`` such an
+access can also end with ``apb_pslverr``. The catch adds no ``pclk`` cycle
+to the first access after a main reset.
+
 Scan
 ----
 
-All flip-flops are scan flip-flops, except the two stages of each reset
-synchronizer. The flip-flops are stitched into 16 chains: chains 0 to 14 on
-``clk`` and chain 15 on ``pclk``, so no chain crosses a domain. Chains are
+All flip-flops are scan flip-flops, except the two stages of each of the
+three reset synchronizers (``rst_n`` on ``clk``, ``presetn`` on ``pclk``,
+and the APB bridge's catch of the main reset on ``pclk``). The flip-flops
+are stitched into 16 chains: chains 0 to 14 on ``clk`` and chain 15 on
+``pclk``, so no chain crosses a domain. Chains are
 swapped in after the floorplan and stitched by location after the first
 global placement. The ASAP7 scan flip-flops give only QN, so each stage
 inverts, and a chain of odd length delivers its pattern inverted. No chain
@@ -963,8 +985,10 @@ section Throughput figures.
      - ``rst_n`` asserted between edges 20 beats into a write burst and
        again with ``be_``, ``log_``, ``cmd_`` and ``fl_`` all waiting, APB
        accesses during the reset, reset values, the bitmap rebuild and a
-       waiting command taken after ``ENABLE``.
-     - R7, R8, R9
+       waiting command taken after ``ENABLE``, then 15 ``ENABLE`` writes
+       begun 4 to 60 ns before a main reset of 16.3 cycles, none of which
+       may take effect after it.
+     - R7, R8, R9, R36
    * - ``+test=apb_reset +seed=1``
      - The register map, masks, writes to read-only registers, unmapped
        addresses and counter clearing, then twelve ``presetn`` resets at
@@ -1070,13 +1094,16 @@ bursts, strobes or staging. They also leave out ``RELEASE`` after a copy
 error, the back-end's own queue (the back-end completes an access when it
 takes it), indirect bitmap access and the fill engine's use of the banks
 (the fill is one step once ``DRAINED`` holds), resets, the APB crossing,
-the counters and throughput. Four pieces cannot fill a wait queue of three
-places and still hold edge 5, so the deadlock is shown with two places. In
-the pipeline model deadlock is checked as a bound instead of a liveness
-property, which cannot be proved at this size within the time limit. From
-every state, an environment that keeps ``be_`` ready, pushes a word and
-retires the oldest entry in every cycle must let every piece leave within
-24 cycles, and the other checks must hold in each of those cycles.
+the counters and throughput. Neither model carries the APB bridge, so its
+answer to a main reset shorter than two ``pclk`` periods (review row R36) is
+checked by the testbench and ``make bridge-clock-ratios`` alone. Four pieces
+cannot fill a wait queue of three places and still hold edge 5, so the
+deadlock is shown with two places. In the pipeline model deadlock is checked
+as a bound instead of a liveness property, which cannot be proved at this
+size within the time limit. From every state, an environment that keeps
+``be_`` ready, pushes a word and retires the oldest entry in every cycle
+must let every piece leave within 24 cycles, and the other checks must hold
+in each of those cycles.
 
 The pipeline model counts a retired slot as free in the second cycle after
 the retire, as the scoreboard does. It leaves out two parts of how the RTL
@@ -1281,6 +1308,12 @@ figure, and a miss stands in the pending list of sign-off until it is met.
    * - SRAM gate assertion
      - ``make sram-gate-bad``: the wrappers' assertion fails when a gate
        takes its chip enable a cycle late
+   * - bridge clock ratios
+     - ``make bridge-clock-ratios``: ``+test=main_reset`` at main clock
+       periods of 0.95, 0.98, 1.00, 1.02, 1.05, 1.08, 1.10, 1.111, 1.12,
+       1.15, 1.2 and 1.25 ns in the simulator, all of which must pass, and
+       ``make bridge-clock-ratios-bad``, in which the run at 1.00 ns must
+       fail on ``cmd_ready`` with the catch taken out
    * - hold buffers
      - Area of the hold buffers as a share of standard-cell area, at most
        10%
@@ -1374,3 +1407,31 @@ that the flow rebuilds L7 from them, and the change is kept as patches in
 ``eco/`` that the build applies to a copy of the project. Synthesis of the
 new RTL gives 49,892 cells, 10,598 of them registers, with 6,894.8 um2 of
 standard cells. The layout keeps L7's cells and places and adds 30 cells.
+
+A fifth change followed a failing testbench run at the 1 GHz grade.
+``+test=main_reset +seed=1`` at a main clock period of 1.000 ns ended with
+104 errors, the first ``ERROR at 34639.5 ns: cmd_ready rose after an ENABLE
+write begun 20 ns before a short main reset`` (review row R36). The ENABLE
+write had started on ``pclk`` at 34593.7 ns, and ``rst_n`` was low from
+34613.7 ns until ``main_rst_n`` released at 34631.5 ns, less than two
+``pclk`` periods. The bridge sampled ``main_rst_n`` through a two-flop
+synchronizer on ``pclk``, which saw it low at one edge only, and judged the
+access from the sample of the edge at which the reset began, so it raised
+the request at 34633.7 ns. The main side's synchronizer had refilled with
+zeros after the reset, so its stale count settled at 34635.5 ns, as the
+request arrived, and the write was served at 34636.5 ns. The access then
+ended with ``apb_pslverr``, but ``ENABLE`` was set and ``cmd_ready`` rose at
+34638.5 ns. The reset lasts 16.3 main clock cycles and ``main_rst_n`` about
+1.7 more, which is under two ``pclk`` periods below a period of about 1.11
+ns. Whether such a reset meets one ``pclk`` edge or two depends on its
+phase, so seed 1 passed from 1.02 ns on, while with seeds 2 to 8 the old
+bridge also fails six of the seven runs at 1.02 ns and two at 1.05 ns. The
+bridge now catches the main reset with a reset synchronizer on ``pclk`` and
+refuses requests on the main side until the catch has released (see Clocks,
+resets and modes). This adds two flip-flops with an asynchronous clear on
+``pclk``, replaces the two-flop synchronizer of the main reset on ``pclk``
+by one register, and adds a two-flop synchronizer and ``reset_pending`` on
+``clk``. No port or register of the interface changes. Synthesis then gives
+50,492 cells, 10,602 of them registers, against 50,232 and 10,598 before the
+change, and ``make bridge-clock-ratios`` passes at every main clock period
+from 0.95 to 1.25 ns that it runs.
