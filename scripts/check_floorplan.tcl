@@ -303,8 +303,12 @@ foreach inst $cells {
     if {[string match SDFH* $master]} { incr scan_flops }
     if {[regexp {^DFF} $master]} { lappend plain_flops $inst }
 }
-set async_only [expr {[llength [lmap inst $plain_flops { if {[[$inst getMaster] getName] ne "DFFASRHQNx1_ASAP7_75t_L"} { set inst } else continue }]] == 0}]
-result "scan flip-flops" [expr {$async_only && [llength $plain_flops] == 4}] \
+# Only the stages of the three reset synchronizers stay plain: they need an asynchronous reset,
+# which no scan flip-flop has.
+set unexpected [lmap inst $plain_flops {
+    if {[[$inst getMaster] getName] ne "DFFASRHQNx1_ASAP7_75t_L" || ![string match {*reset*.stage[12]$*} [$inst getName]]} { set inst } else continue
+}]
+result "scan flip-flops" [expr {[llength $unexpected] == 0 && [llength $plain_flops] == 6}] \
     "$scan_flops scan flip-flops; plain ones: [lmap inst $plain_flops { $inst getName }]"
 
 set chained 0
