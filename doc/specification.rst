@@ -1402,9 +1402,9 @@ new register, ``u_remap_log.draining``, and terms in the scoreboard's
 free-entry flags, and a write is not admitted as sure to find resources
 while a write that holds a wait place is at edge 3 or 4 (review row R33).
 This change is release 1.2, made as a functional ECO on the routed layout
-L7 of release 1.1. The RTL and bench of release 1.1 stay as they are, so
-that the flow rebuilds L7 from them, and the change is kept as patches in
-``eco/`` that the build applies to a copy of the project. Synthesis of the
+L7 of release 1.1, with the change kept as patches that the build applied
+to a copy of the project (tag ``v1.2``). For the 1 GHz grade the change is
+in the sources. Synthesis of the
 new RTL gives 49,892 cells, 10,598 of them registers, with 6,894.8 um2 of
 standard cells. The layout keeps L7's cells and places and adds 30 cells.
 
@@ -1435,3 +1435,15 @@ by one register, and adds a two-flop synchronizer and ``reset_pending`` on
 50,492 cells, 10,602 of them registers, against 50,232 and 10,598 before the
 change, and ``make bridge-clock-ratios`` passes at every main clock period
 from 0.95 to 1.25 ns that it runs.
+
+For the 1 GHz grade the free list also counts its level both ways ahead of
+the refill handshake, so that ``fl_valid`` and the pop only select the next
+level, because at 1.000 ns the path from ``fl_valid`` through the level's
+adder missed setup by 61.3 ps on the first placement (run T1). The function
+is unchanged cycle for cycle, and equivalence of each placed netlist with
+the RTL proves it.
+
+The 1 GHz layout also carries 525 spare cells in 75 groups for metal-only
+ECOs (integration notes, section Spare cells). They are outside the
+function: their inputs are tied low, their outputs are open, and the spare
+flip-flops are clocked but on no scan chain.
