@@ -228,6 +228,15 @@ figures carry no mark either way.
      - ``cdf4998``
      - 1 GHz layout with 525 spare cells
      - speed_grade.rst
+   * - L10
+     - ``9029f2e``
+     - 1 GHz layout with the bridge's main-reset catch and the spare cells
+     - speed_grade.rst
+   * - S11
+     - ``9029f2e``
+     - Whole sign-off of L10 under the 1 GHz configuration, without the
+       release bars, and the correlation table from it
+     - speed_grade.rst
 
 Layout L4 by stage
 ------------------

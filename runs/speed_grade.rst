@@ -103,5 +103,95 @@ The worst paths at 1 GHz, by class, on T1's placement and T4's sign-off:
 - ``axi_wready`` into the copy engine's skid counter (550 ps outside):
   +52.6 ps after L9's timing ECO.
 
+Layout L10 and the correlation
+------------------------------
+
+L10 is L9 with the bridge's main-reset catch (review row R36), from commit
+``9029f2e``: synthesis 50,492 cells, 10,602 of them registers, and 525
+spare cells. Its flow reads, worst slack at SS: placement +86.4 ps after
+repair; tree stage +27.9 on Steiner wires, +25.7 on global routes, +23.9
+repaired; route stage +18.4 on global routes, +24.4 repaired; +38.5
+extracted after detailed routing, +38.6 after the timing ECO, hold at FF
++11.5 ps.
+
+Run S11 is the whole sign-off of L10 under signoff/barwing_cow_1ghz.toml,
+without the release bars. scripts/correlation.py follows its five worst
+setup endpoints back through the stages' endpoint reports ('> 200' is an
+endpoint more than 200 ps from failing at that stage):
+
+.. list-table:: Slack of S11's five worst setup endpoints at each stage of L10 (ps)
+   :header-rows: 1
+   :widths: 30 7 7 7 7 7 7 7 7 7
+
+   * - Endpoint
+     - placement, global route
+     - tree, Steiner wires
+     - tree, global route
+     - tree, repaired
+     - route stage, global route
+     - route stage, repaired
+     - extracted after routing
+     - after timing ECO
+     - sign-off S11
+   * - ``u_copy_engine.skid_count[1]$_SDFF_PP0_/D``
+     - 131.2
+     - 97.5
+     - 77.4
+     - 50.1
+     - 55.7
+     - 30.4
+     - 38.5
+     - 38.6
+     - 36.1
+   * - ``u_lookup.s2_write$_SDFFE_PP0P_/D``
+     - 88.5
+     - 27.9
+     - 33.8
+     - 29.5
+     - 22.4
+     - 24.4
+     - 45.1
+     - 42.4
+     - 43.4
+   * - ``u_lookup.s2_bundle[93]$_SDFFE_PP0P_/D``
+     - 96.3
+     - 36.0
+     - 41.9
+     - 38.6
+     - 31.6
+     - 32.8
+     - 53.4
+     - 50.6
+     - 51.7
+   * - ``u_remap_log.u_memory.u_macro/addr_in[5]``
+     - > 200
+     - > 200
+     - > 200
+     - 23.9
+     - 22.4
+     - 46.0
+     - 49.4
+     - 49.6
+     - 55.3
+   * - ``u_remap_log.u_memory.u_macro/addr_in[6]``
+     - > 200
+     - > 200
+     - > 200
+     - 24.6
+     - 23.2
+     - 46.9
+     - 50.0
+     - 50.3
+     - 56.2
+
+From the route stage's repaired global routes on, every one of the five
+lies within 21 ps of sign-off; on the route stage's first global route the
+remap log's address pins read 33 ps low. On the tree stage's global route
+the copy engine's skid counter reads 41 ps high: its slack fell in the
+tree stage's repair (77.4 to 50.1 ps) and in the route stage's (55.7 to
+30.4 ps), and the cause was not traced. Placement reads the remap log's
+address pins over 200 ps high; it times with ideal clocks, before the
+SRAM's gated clock exists.
+
 No pipeline change was made, so no path moved to another cycle and command
 latency stays at 7 cycles.
