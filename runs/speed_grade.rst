@@ -193,5 +193,24 @@ tree stage's repair (77.4 to 50.1 ps) and in the route stage's (55.7 to
 address pins over 200 ps high; it times with ideal clocks, before the
 SRAM's gated clock exists.
 
+S11's verdict, from commit ``9029f2e`` on L10::
+
+    PASS  slack        42 of 42 items passed, 578 s
+    PASS  mutants      2 of 2 items passed, 1335 s
+    PASS  goals        11 of 11 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for barwing_cow_1ghz: run once with --record, and commit it
+    SIGNOFF FAIL barwing_cow_1ghz (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +36.1 ps *(estimate)* and hold +10.2 ps, 50,476 cells
+counted, wire 901.2 mm, power 54.851 mW *(estimate)*, the bench figures
+of runs/signoff.csv's release 1.2 rows unchanged (command latency 7
+cycles, ``log_drain_records_per_cycle`` 0.9609), mutant survivors 22 and
+97 as before. Every other check passed. ``record`` fails because the
+1 GHz configuration has no row yet; that row needs a run with
+``--record`` of its own, which was not made. The project's own layout
+checks (clock, area, scan shift, idle power, hand-off) were not run on L10,
+and the 900 MHz configuration was not run on it.
+
 No pipeline change was made, so no path moved to another cycle and command
 latency stays at 7 cycles.
