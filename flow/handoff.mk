@@ -7,7 +7,8 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS := func_slow func_typical func_fast shift_slow shift_fast
 HANDOFF_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 HANDOFF_THREADS ?= 4
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+# The hand-off is of the 1 GHz grade, so its plain timing is held to that sign-off.
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)_1ghz/report.json
 HANDOFF_DATABASE := $(FLOW_RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_DEF := $(FLOW_RESULTS)/$(HANDOFF_STAGE).def
 HANDOFF_CLOCK_REPORT := $(FLOW_REPORTS)/clock_report_$(HANDOFF_STAGE).rpt
