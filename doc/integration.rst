@@ -8,31 +8,36 @@ you need to place, clock, power, time and connect an instance. Each port,
 register and field is specified in the Barwing-COW interface specification,
 and the design behind them in the Barwing-COW specification.
 
-Every figure below names the run that made it. Run L8 is the signed-off
-layout of release 1.2, and run S9 is its whole sign-off. Release 1.2 makes
-the remap log hold admission while its memory drains, so that records leave
-at one per cycle after a ``log_ready`` stall (see Contracts). L8 is a
-functional ECO, made at commit ``65e5ef5``, on layout L7 of release 1.1
-(commit ``8827e75``, RTL of commit ``cada931``). The ECO adds 30 cells (29
-gates and the register ``u_remap_log.draining``), removes, resizes and moves
-none, and reroutes 76 nets. The pins, their order, the outline, the
-placement and the clock tree are those of L7, except that the new register
-is one more sink of the tree, and the ``frozen`` check of S9 holds L8 to
-them. A figure of L7 or of its sign-off S8 is kept below only where the ECO
-cannot change it. The runs are listed in runs/README.rst. Figures marked
-*(estimate)* rest on the SRAM views of the platform, which are abstract and
-characterized at the typical corner only. The constraints take them with 10%
-more or less on their delays and 10% more on their setup and hold checks.
+Every figure below names the run that made it. Release 2.0 is layout L10, a
+new layout from the RTL of commit ``9029f2e`` for the 1 GHz grade. The RTL
+is that of release 1.2, from which release 2.0 started. From release 1.2 the
+remap log holds admission while its memory drains, so that records leave at
+one per cycle after a ``log_ready`` stall (see Contracts). For 1 GHz the
+free list computes its next level ahead of the refill handshake, which
+leaves its function the same cycle for cycle. One fix was made: the APB
+bridge now catches every main reset on ``pclk`` in a reset synchronizer of
+its own (review row R36, and the Barwing-COW specification, section Clocks,
+resets and modes). L10 keeps the outline (281.88 x 187.92 um) and the pin
+placement of release 1.2, and is clocked at 1 GHz (1.000 ns). Run S12 is its
+whole sign-off at 1 GHz. A second configuration signs the same layout off at
+900 MHz, with ``clk`` timed at 1.111 ns, in run S13 (see
+runs/speed_grade.rst), so a 900 MHz chip may use it as well. Run O3 is the
+project's own checks on L10 (clock report, area report, scan shift and the
+others), I3 the idle-power check among them, and H4 is ``make handoff`` on
+L10. The runs are listed in runs/README.rst. Figures marked *(estimate)*
+rest on the SRAM views of the platform, which are abstract and characterized
+at the typical corner only. The constraints take them with 10% more or less
+on their delays and 10% more on their setup and hold checks.
 
 Hand-off views
 --------------
 
 ``make handoff`` (flow/handoff.mk) writes the views from the signed-off
-database of L8 into build/handoff/, with manifest.txt, which gives the commit
-and the checksum of every file. It then reads the netlist, the SPEF and the
-generated constraints in a plain timing session, and stops unless setup and
-hold agree with the sign-off run within 2% of the period
-(22 ps of the 1,111 ps of ``clk``).
+database of L10 into build/handoff/, with manifest.txt, which gives the
+commit and the checksum of every file. The hand-off is of the 1 GHz grade.
+It reads the netlist, the SPEF and the generated constraints in a plain
+timing session, and stops unless setup and hold agree with the 1 GHz
+sign-off run within 2% of the period (20 ps of the 1,000 ps of ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +57,11 @@ hold agree with the sign-off run within 2% of the period
      - Everything inside the outline. No wire of the chip may cross the
        block on M1 to M9.
    * - ``barwing_cow.v``
-     - Final netlist of L8, with the clock tree, the hold buffers and the
-       stitched scan chains
+     - Final netlist of L10, with the clock tree, the hold buffers, the
+       spare cells and the stitched scan chains
      - Taps and fillers, which have no logic
    * - ``barwing_cow.spef``
-     - Parasitics of every net, extracted from L8
+     - Parasitics of every net, extracted from L10
      - Variation of the wires between corners. The kit has one set of
        extraction rules, so this one SPEF serves every corner.
    * - ``barwing_cow_func.sdc``, ``barwing_cow_shift.sdc``
@@ -65,12 +70,15 @@ hold agree with the sign-off run within 2% of the period
        clock arrival at the register of mean arrival, from which the port
        budgets count, is written as a number for each corner. Set
        ``barwing_cow_corner`` to ``slow``, ``typical`` or ``fast`` before
-       reading the file, which stops with an error otherwise.
+       reading the file, which stops with an error otherwise. ``clk`` is
+       timed at 1,000 ps unless the Tcl variable ``CLK_PERIOD_PS`` or the
+       environment variable of that name is set, so a 900 MHz chip reads
+       the file with ``CLK_PERIOD_PS`` set to 1111.
      - The chip. Port budgets stand in for the paths outside, and each
        input is driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded
        with 10 fF.
    * - ``barwing_cow_clock.rpt``
-     - Clock report of L8: arrival range and skew at each corner, each SRAM
+     - Clock report of L10: arrival range and skew at each corner, each SRAM
        clock pin's insertion delay, each SRAM's own gate with its enable and
        the enable's setup and hold slack, and every clock gate with its
        enable
@@ -86,26 +94,63 @@ hold agree with the sign-off run within 2% of the period
        them), hold checks at ``rst_n`` and ``presetn``, and any arc from
        ``rst_n`` to the outputs that it clears (see Timing at the chip)
    * - ``manifest.txt``
-     - Commit, checksums of the layout files of L8 and of every view
+     - Commit, checksums of the layout files of L10 and of every view
      -
 
 The views of a corner are at the kit's conditions: slow 0.63 V and 100 C,
 typical 0.70 V and 25 C, fast 0.77 V and 0 C. The scan shift mode has
 views at the slow and fast corners only.
 
-Run H3 is ``make handoff`` on L8. Its plain timing session clocked all
-10,614 rising-edge registers in ``func``, and in each of its four sessions
-(``func`` and ``shift``, slow and fast corner) its worst setup and hold
-came within 8.5 ps of S9's. The largest difference is setup in ``func`` at
-the slow corner, 44.2 ps plain against 52.7 ps *(estimate)* in sign-off.
-The abstract of H3 has the checksum of release 1.1's (runs/README.rst,
-section Release 1.1), so a chip that holds that ``barwing_cow.lef`` can keep
-it.
+Run H4 is ``make handoff`` on L10, compared with S12. Its plain timing
+session clocked all 10,693 rising-edge registers in ``func``, and in each
+of its four sessions (``func`` and ``shift``, slow and fast corner) its
+worst setup and hold came within 8.3 ps of S12's.
+
+.. list-table:: Plain timing of run H4 against sign-off S12 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Session
+     - Setup, H4
+     - Setup, S12
+     - Hold, H4
+     - Hold, S12
+   * - ``func`` slow
+     - 35.4
+     - 36.1
+     - 33.8
+     - 33.6
+   * - ``func`` fast
+     - 214.0
+     - 214.9
+     - 12.8
+     - 10.2
+   * - ``shift`` slow
+     - 5,519.1
+     - 5,527.4
+     - 38.0
+     - 33.6
+   * - ``shift`` fast
+     - 5,727.5
+     - 5,731.2
+     - 13.4
+     - 10.2
+
+The largest difference is setup in ``shift`` at the slow corner, 8.3 ps
+against the 200 ps that 2% of the 10 ns shift period allows. The check of
+the views passed as well: the abstract is 281.880 x 187.920 um, the size of
+the die, and the abstract and every timing view hold all 1,176 port bits of
+the netlist. The ``barwing_cow.lef`` of H4 has the SHA-256 checksum
+``7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09``,
+which the hand-off manifests of releases 1.0, 1.1 and 1.2 give as well
+(runs/README.rst, runs R2, R3 and R4). The abstract of L10 is therefore
+identical to release 1.2's, and a chip that holds that ``barwing_cow.lef``
+can keep it.
 
 Placing an instance
 -------------------
 
-The die of ``barwing_cow`` is 281.88 x 187.92 um (run S9), which is 5,220
+The die of ``barwing_cow`` is 281.88 x 187.92 um (run S12), which is 5,220
 sites of 0.054 um by 696 rows of 0.27 um, so it fits the chip's site and
 row grid when its origin is placed on that grid. The abstract states no
 symmetry, so place every instance unrotated and unmirrored (R0). Its west
@@ -116,15 +161,18 @@ Pins
 ~~~~
 
 Every signal pin lies on the die edge, at least 8.1 um from each corner. The
-tables below are generated from the DEF of run L7 (build/flow/7_eco.def) by
-scripts/pin_table.tcl, which you run from the repository's root with
-``openroad -no_init -exit scripts/pin_table.tcl``. They hold for L8
-unchanged, because the ECO leaves every pin where it was. The ``frozen``
-check of S9 finds no change of port, pin or pin order, and the pin and
-supply sections of L8's DEF (build/flow/8_function.def) equal those of L7's.
-Positions are pin centres in micrometres from the lower left corner of the
-die. A bus is listed from bit 0, and ``[0:127]`` means bits 0 to 127 in that
-order along the edge.
+tables below were generated by scripts/pin_table.tcl from the DEF of layout
+L7, release 1.1's layout, whose pins release 1.2 kept. You run the script
+from the repository's root with
+``openroad -no_init -exit scripts/pin_table.tcl``, and it reads
+build/flow/7_eco.def, which is now L10's DEF. The tables were not generated
+again from L10, but they hold for it unchanged. L10 is made in the same
+outline by the same pin and grid scripts and settings (flow/pins.tcl,
+flow/pdn.tcl and flow/settings.tcl, unchanged since L7), and its abstract,
+which holds every pin, has the checksum of release 1.2's (run H4, see
+Hand-off views). Positions are pin centres in micrometres from the lower
+left corner of the die. A bus is listed from bit 0, and ``[0:127]`` means
+bits 0 to 127 in that order along the edge.
 
 .. list-table:: Signal pins of run L7 (generated by scripts/pin_table.tcl)
    :header-rows: 1
@@ -260,8 +308,9 @@ Supply pins
 
 ``VDD`` and ``VSS`` are the block's M8 and M9 straps. The supply rails of
 the cells are on M1 and M2, with straps on M5, M6 and M7 between them and
-M8 (flow/pdn.tcl). The ECO of L8 left the grid as it was, so the table of
-L7 below holds for L8.
+M8 (flow/pdn.tcl). L10's grid is built by the same script in the same
+outline, and its abstract, which holds the supply pins, equals release
+1.2's (run H4), so the table of L7 below holds for L10.
 
 .. list-table:: Supply pins of run L7 (generated by scripts/pin_table.tcl)
    :header-rows: 1
@@ -304,7 +353,7 @@ L7 below holds for L8.
      - y = 2.151 to 185.769
 
 Connect the chip's supply to all 13 M9 straps of each net. Sign-off measured
-the static drop with each net held ideal over its 13 M9 pin shapes (run S9),
+the static drop with each net held ideal over its 13 M9 pin shapes (run S12),
 so a chip grid that reaches fewer of them, or only their ends, adds drop
 that the figures under Power do not contain. The M9 straps of each net
 repeat every 21.6 um, so a chip grid of the same pitch meets all of them
@@ -316,21 +365,21 @@ Keep-outs and abutment
 The abstract obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across an instance on those layers. Inside, signals are
 routed on M2 to M7 and the clock tree on M4 to M7 (flow/settings.tcl). In
-run S9 the signal nets have 96.8 mm of wire on M2, 192.1 mm on M3,
-142.8 mm on M4, 205.0 mm on M5, 165.8 mm on M6 and 108.1 mm on M7, and none
-on M1, M8 or M9. Supplies use M1, M2 and M5 to M9, so the block occupies
-every metal up to M9.
+run S12 the signal nets have 92.7 mm of wire on M2, 181.8 mm on M3,
+143.5 mm on M4, 207.2 mm on M5, 165.7 mm on M6 and 110.3 mm on M7
+(901.2 mm in all), and none on M1, M8 or M9. Supplies use M1, M2 and M5 to
+M9, so the block occupies every metal up to M9.
 
 The block's rows start 2.16 um inside the outline, and the router uses that
 margin. Along the west, east and south edges, which carry pins over nearly
-their whole length, wires on M2 to M7 run in the margin, some within 0.1 um
-of the outline (DEF of run L8, as in L7), so nothing may abut these edges.
-Leave a routing channel in front of every pin span. Along the north edge the
-pins and the wires in the margin lie between x = 134.6 and 190.8 um (both
-layouts). Outside that span the margin holds only the ends of the M5 and M9
-straps, 2.14 um inside the outline, so chip cells may be placed against the
-outline there. No chip-level DRC has been run on an instance with
-neighbours.
+their whole length, wires on M2 to M7 ran in the margin of L8, some within
+0.1 um of the outline, so nothing may abut these edges. Leave a routing
+channel in front of every pin span. Along the north edge of L8 the pins and
+the wires in the margin lay between x = 134.6 and 190.8 um, and outside
+that span the margin held only the ends of the M5 and M9 straps, 2.14 um
+inside the outline. L10 was routed anew, and its margin was not measured,
+so check L10's DEF before you place chip cells against its north outline.
+No chip-level DRC has been run on an instance with neighbours.
 
 Inside the block, each SRAM has a 2 um placement keep-out and there are no
 routing blockages. Neither concerns the chip.
@@ -357,14 +406,19 @@ Clocks
    * - Port
      - What the chip provides
    * - ``clk``
-     - 900 MHz (1.111 ns) from the chip's clock spine, at the pin in the
-       middle of the south edge. In ``shift`` it runs at 100 MHz.
+     - 1 GHz (1.000 ns) from the chip's clock spine, at the pin in the
+       middle of the south edge. A 900 MHz controller uses the same block
+       with ``clk`` at 1.111 ns (see Hand-off views for the constraints).
+       In ``shift`` it runs at 100 MHz.
    * - ``pclk``
      - 100 MHz APB clock, asynchronous to ``clk``, in both modes. The block
        holds the synchronizers for every crossing.
    * - ``rst_n``
      - Main reset, active low, asserted asynchronously. The block
-       synchronizes its release, two ``clk`` edges after it rises.
+       synchronizes its release, two ``clk`` edges after it rises. The APB
+       bridge also catches it on ``pclk`` in a reset synchronizer of its
+       own, so a main reset shorter than two ``pclk`` periods is never
+       missed there.
    * - ``presetn``
      - APB reset, active low, asserted asynchronously and released two
        ``pclk`` edges after it rises.
@@ -376,17 +430,15 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree inside the block runs from the ``clk`` pin up the centre column, on
-one level of clock gates, to 10,506 flip-flops, and through a gate of its
-own to each of the 16 SRAM clock pins, all at most 350 ps from the pin at
-every corner. Balance the chip's clock to the mean arrival at the
-registers, because the port budgets count from it. These means come from
-the ``clocks`` check of run S9, which takes each register midway between
-its early and late arrival. The other figures come from the clock report of
-layout L8 (run O2), which gives late arrivals with the derates of the
-constraints, so every arrival there is later than the midpoint that the
-mean takes for that register. The ECO's one new sink, the register
-``u_remap_log.draining``, hangs on a leaf buffer of the tree, and every
-figure below is within 0.1 ps of L7's.
+one level of clock gates, to 10,584 flip-flops (75 of them spare cells), and
+through a gate of its own to each of the 16 SRAM clock pins, all at most
+350 ps from the pin at every corner. Balance the chip's clock to the mean
+arrival at the registers, because the port budgets count from it. These
+means come from the ``clocks`` check of run S12, which takes each register
+midway between its early and late arrival. The other figures come from the
+clock report of layout L10 (run O3), which gives late arrivals with the
+derates of the constraints, so every arrival there is later than the
+midpoint that the mean takes for that register.
 
 .. list-table::
    :header-rows: 1
@@ -396,117 +448,118 @@ figure below is within 0.1 ps of L7's.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean arrival at the registers (S9)
-     - 253.8
-     - 191.4
-     - 156.5
-   * - ``clk``, flip-flops, earliest to latest (L8)
-     - 258.1 to 307.0
-     - 190.8 to 236.1
-     - 153.7 to 196.0
-   * - ``clk``, skew across the flip-flops (L8)
+   * - ``clk``, mean arrival at the registers (S12)
+     - 245.2
+     - 184.6
+     - 150.8
+   * - ``clk``, flip-flops, earliest to latest (O3)
+     - 241.6 to 292.5
+     - 181.4 to 222.5
+     - 147.3 to 183.9
+   * - ``clk``, skew across the flip-flops (O3)
+     - 51.0
+     - 41.1
+     - 36.5
+   * - ``clk``, SRAM clock pins, earliest to latest (O3)
+     - 273.8 to 300.4 *(estimate)*
+     - 204.5 to 227.1 *(estimate)*
+     - 165.3 to 186.3 *(estimate)*
+   * - ``pclk``, mean arrival at the registers (S12)
+     - 81.9
+     - 61.0
      - 48.9
-     - 45.2
-     - 42.3
-   * - ``clk``, SRAM clock pins, earliest to latest (L8)
-     - 287.2 to 332.3 *(estimate)*
-     - 214.7 to 249.4 *(estimate)*
-     - 174.2 to 202.9 *(estimate)*
-   * - ``pclk``, mean arrival at the registers (S9)
-     - 77.0
-     - 56.4
-     - 44.9
-   * - ``pclk``, 92 flip-flops, earliest to latest (L8)
-     - 83.6 to 85.8
-     - 60.9 to 62.6
-     - 47.7 to 49.6
+   * - ``pclk``, 93 flip-flops, earliest to latest (O3)
+     - 84.6 to 89.8
+     - 63.3 to 67.0
+     - 50.4 to 53.9
 
-The port registers of ``clk`` lie within 25.9 ps of the mean at the slow
-corner (run S9, limit 55.55 ps). The SRAM insertion delays are estimates,
+The port registers of ``clk`` lie within 17.1 ps of the mean at the slow
+corner (run S12, limit 50 ps). The SRAM insertion delays are estimates,
 because the clock pin's load comes from the SRAM views. Each SRAM is clocked
-through its own gate, which makes it up to 25 ps later than the latest
-flip-flop; the ``clocks`` check takes registers only, so the SRAMs do not
-move the means above.
+through its own gate, which makes it up to 7.9 ps later than the latest
+flip-flop at the slow corner (run O3). The ``clocks`` check takes registers
+only, so the SRAMs do not move the means above.
 
-The excerpt below is the slow corner of the clock report of layout L8, run
-O2 (build/flow/reports/clock_report_8_function.rpt, written by
+The excerpt below is the slow corner of the clock report of layout L10, run
+O3 (build/flow/reports/clock_7_eco_slow.rpt, written by
 scripts/clock_report.tcl through ``make clock-report``). Its arrivals are
 late, with the derates of the constraints, measured from the edge at the
-clock pin with extracted parasitics. The typical and fast corners follow in
-the same file, and the SRAM insertion delays and gating slacks in it are
-estimates. The worst paths of the gates' enables and of the SRAMs' outputs
-are in build/flow/reports/clock_8_function_CORNER_sram_paths.rpt.
+clock pin with extracted parasitics. Each corner has its own report,
+build/flow/reports/clock_7_eco_CORNER.rpt, and the hand-off's
+``barwing_cow_clock.rpt`` holds all three. The SRAM insertion delays and
+gating slacks in them are estimates. The worst paths of the gates' enables
+and of the SRAMs' outputs are in
+build/flow/reports/clock_7_eco_CORNER_sram_paths.rpt.
 
 ::
 
-    clk    10506 flip-flops  earliest  258.1 ps  u_scoreboard.job_head[0]$_SDFF_PP0_/CLK
-    clk                      latest    307.0 ps  u_bitmap.g_buffer[3].row_q[2]$_SDFFE_PP0P_/CLK
-    clk   skew   48.9 ps (limit 80)  insertion  307.0 ps (limit 350)
+    clk    10584 flip-flops  earliest  241.6 ps  u_copy_engine.out_data[206]$_DFFE_PP_/CLK
+    clk                      latest    292.5 ps  u_bitmap.g_buffer[7].word_q[6]$_SDFFE_PP0P_/CLK
+    clk   skew   51.0 ps (limit 80)  insertion  292.5 ps (limit 350)
 
-    pclk      92 flip-flops  earliest   83.6 ps  u_apb_bridge.request_wdata[14]$_SDFFE_PP0P_/CLK
-    pclk                     latest     85.8 ps  u_apb_bridge.apb_prdata[12]$_SDFFE_PP0P_/CLK
-    pclk  skew    2.2 ps (limit 80)  insertion   85.8 ps (limit 350)
+    pclk      93 flip-flops  earliest   84.6 ps  u_apb_bridge.u_main_reset_catch.stage2$_DFF_PN0_/CLK
+    pclk                     latest     89.8 ps  u_apb_bridge.apb_prdata[29]$_SDFFE_PP0P_/CLK
+    pclk  skew    5.1 ps (limit 80)  insertion   89.8 ps (limit 350)
 
     SRAM clock pins
     pin                                          master               net                           insertion
-    u_bitmap.g_bank[0].u_bank.u_macro/clk        fakeram_256x128      _012854_                       312.9 ps
-    u_bitmap.g_bank[1].u_bank.u_macro/clk        fakeram_256x128      _012855_                       313.1 ps
-    u_bitmap.g_bank[2].u_bank.u_macro/clk        fakeram_256x128      _012856_                       287.2 ps
-    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012857_                       287.6 ps
-    u_bitmap.g_bank[4].u_bank.u_macro/clk        fakeram_256x128      _012858_                       319.0 ps
-    u_bitmap.g_bank[5].u_bank.u_macro/clk        fakeram_256x128      _012859_                       330.8 ps
-    u_bitmap.g_bank[6].u_bank.u_macro/clk        fakeram_256x128      _012860_                       328.3 ps
-    u_bitmap.g_bank[7].u_bank.u_macro/clk        fakeram_256x128      _012861_                       328.2 ps
-    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro/clk fakeram7_64x256      _012924_                       288.6 ps
-    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro/clk fakeram7_64x256      _012925_                       287.4 ps
-    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro/clk fakeram7_64x256      _012923_                       316.3 ps
-    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro/clk fakeram7_64x256      _012922_                       314.8 ps
-    u_free_list.g_bank[0].u_bank.u_macro/clk     fakeram7_256x32      _012915_                       330.6 ps
-    u_free_list.g_bank[1].u_bank.u_macro/clk     fakeram7_256x32      _012916_                       332.3 ps
-    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012853_                       317.3 ps
-    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012882_                       294.3 ps
+    u_bitmap.g_bank[0].u_bank.u_macro/clk        fakeram_256x128      _012859_                       300.4 ps
+    u_bitmap.g_bank[1].u_bank.u_macro/clk        fakeram_256x128      _012860_                       300.3 ps
+    u_bitmap.g_bank[2].u_bank.u_macro/clk        fakeram_256x128      _012861_                       281.6 ps
+    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012862_                       273.8 ps
+    u_bitmap.g_bank[4].u_bank.u_macro/clk        fakeram_256x128      _012863_                       285.2 ps
+    u_bitmap.g_bank[5].u_bank.u_macro/clk        fakeram_256x128      _012864_                       285.2 ps
+    u_bitmap.g_bank[6].u_bank.u_macro/clk        fakeram_256x128      _012865_                       292.5 ps
+    u_bitmap.g_bank[7].u_bank.u_macro/clk        fakeram_256x128      _012866_                       291.6 ps
+    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro/clk fakeram7_64x256      _012929_                       274.2 ps
+    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro/clk fakeram7_64x256      _012930_                       274.3 ps
+    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro/clk fakeram7_64x256      _012928_                       292.2 ps
+    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro/clk fakeram7_64x256      _012927_                       296.3 ps
+    u_free_list.g_bank[0].u_bank.u_macro/clk     fakeram7_256x32      _012920_                       289.6 ps
+    u_free_list.g_bank[1].u_bank.u_macro/clk     fakeram7_256x32      _012921_                       289.3 ps
+    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012858_                       294.1 ps
+    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012887_                       290.8 ps
 
     SRAM clock gates
     Each SRAM's gate, the gate's clock arrival, the SRAM's insertion, the gate's enable net and the
     slack of that enable against the gate's clock (setup and hold, ps).
 
     SRAM                                                 gate master            gate in   SRAM in    setup     hold  enable net
-    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.3     312.9    174.9    195.1  _049311_
-    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       265.7     313.1    197.3    196.3  _049327_
-    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.2     287.2    230.3    167.4  _049339_
-    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.0     287.6    185.4    154.7  _049347_
-    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       270.8     319.0    176.4    151.9  _049355_
-    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       280.3     330.8    199.7    147.7  _049393_
-    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.4     328.3    191.9    216.1  _049403_
-    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       278.3     328.2    186.8    173.1  _049414_
-    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL       240.3     288.6    541.6    198.2  _038723_
-    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL       240.3     287.4    547.0    188.9  _038724_
-    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL       264.5     316.3    515.6    176.7  net3217
-    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL       264.5     314.8    523.9    198.9  net3216
-    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     330.6    380.6    148.4  _045085_
-    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       280.7     332.3    395.0    172.0  _045717_
-    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       267.3     317.3    512.9    365.9  net6425
-    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       243.2     294.3    616.4    174.8  _039810_
+    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       249.8     300.4    196.1    230.3  _047319_
+    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       250.0     300.3    179.8    211.0  _049922_
+    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       230.8     281.6    165.2    181.2  _047331_
+    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       227.2     273.8    162.0    146.8  _047343_
+    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       236.5     285.2    136.5    270.2  _049910_
+    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       236.6     285.2    122.2    219.9  _049934_
+    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       242.1     292.5    175.3    162.4  _049947_
+    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       242.3     291.6    186.8    159.1  _049960_
+    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL       224.9     274.2    316.9    251.3  _034763_
+    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL       225.2     274.3    321.5    209.8  _034764_
+    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL       242.8     292.2    305.6    269.2  net3343
+    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL       248.2     296.3    307.4    242.1  net3342
+    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       238.0     289.6    260.5    137.2  _033675_
+    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       238.1     289.3    270.4    154.5  _044067_
+    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       243.8     294.1    385.1    364.4  net6345
+    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       238.7     290.8    319.6    158.4  _018746_
 
 Clock gating
 ~~~~~~~~~~~~
 
-The block has 90 clock gates on ``clk`` (clock report of layout L8), all
-instantiated in the RTL and one level deep: 74 for registers and one for
-each SRAM. A gated register sees a trunk buffer, its gate and a leaf
-buffer. Each SRAM's gate (``ICGx5_ASAP7_75t_SL``) stands 2 um outside the
-SRAM's pin edge, hangs on the net that drives the nearest ungated register
-leaf buffer, and drives the SRAM's clock pin alone, so an SRAM sees the
-trunk buffers and its gate. Its enable is the SRAM's chip enable, so the
-SRAM takes a clock edge only in a cycle in which it is read or written;
-each wrapper asserts that rule in simulation. The 92 flip-flops on
-``pclk`` are not gated, and neither is ``u_remap_log.draining``, the
-register that the ECO of L8 added beside the admission logic, which takes
-every edge of ``clk`` from a leaf buffer. Every gate's test enable is
-``scan_en``, so every gate is open in ``shift``.
-Most enables are also high while the main reset is asserted, so that the
-registers behind them take their synchronous reset. The fan-out is that of
-each gate, as the report gives it.
+The block has 90 clock gates on ``clk`` (clock report of layout L10,
+run O3), all instantiated in the RTL and one level deep: 74 for registers
+and one for each SRAM. A gated register sees the trunk buffers, its gate and
+a leaf buffer. Each SRAM's gate (``ICGx5_ASAP7_75t_SL``) stands 2 um outside
+the SRAM's pin edge, hangs on the net that drives the nearest ungated
+register leaf buffer, and drives the SRAM's clock pin alone, so an SRAM sees
+the trunk buffers and its gate. Its enable is the SRAM's chip enable, so the
+SRAM takes a clock edge only in a cycle in which it is read or written; each
+wrapper asserts that rule in simulation. The 93 flip-flops on ``pclk`` are
+not gated. Neither are ``u_remap_log.draining``, which holds admission while
+the log's memory drains, and the 75 spare flip-flops, which take every edge
+of ``clk``. Every gate's test enable is ``scan_en``, so every gate is open
+in ``shift``. Most enables are also high while the main reset is asserted,
+so that the registers behind them take their synchronous reset. The fan-out
+is that of each gate, as the report gives it.
 
 .. list-table::
    :header-rows: 1
@@ -678,9 +731,10 @@ each gate, as the report gives it.
      - A row captured or loaded
    * - ``u_apb_bridge.u_gate_main``
      - 1
-     - 84
+     - 85
      - ``clk`` side of the APB bridge
-     - A request up, an access in progress, or the handshake settling
+     - A request up, an access in progress, a main reset still to be
+       served, or the handshake settling
    * - ``u_bitmap.g_bank[0:7].u_bank.u_gate``
      - 8
      - 1
@@ -714,7 +768,9 @@ Timing at the chip
 
 The block is closed on its own: setup and hold at the slow, typical and fast
 corners in both modes, with 5% on-chip variation, 35 ps of setup and 8 ps of
-hold uncertainty (run S9). With the timing views, the chip times only the
+hold uncertainty, and ``clk`` at 1,000 ps (run S12). The 900 MHz
+configuration times the same layout with ``clk`` at 1,111 ps (run S13, see
+runs/speed_grade.rst). With the timing views, the chip times only the
 paths outside the block. With the netlist, the SPEF and the generated
 constraints, it can time the block flat. Either way you must give the chip
 the following.
@@ -731,36 +787,44 @@ Port budgets
 
 APB crossing
    Inside the block, the APB request and acknowledge cross between ``clk``
-   and ``pclk`` through two-flop synchronizers, and the address and data
-   are held stable while the request is up (84 crossings in run S9). Each
-   direction is bounded by ``set_max_delay -ignore_clock_latency`` of one
-   ``clk`` period, 1,111 ps, with ``set_false_path -hold``
-   (constraints/barwing_cow_func.sdc). The timing views hold no path
-   between ``clk`` and ``pclk``: no pin has arcs to both clocks, and the
+   and ``pclk`` through two-flop synchronizers, and the address and data are
+   held stable while the request is up (86 crossings in run S12, those of
+   the resets among them). Each direction is bounded by
+   ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with
+   ``set_false_path -hold`` (constraints/barwing_cow_func.sdc). The bound is
+   the constraints' ``clk_period``, so it follows the period: 1,000 ps at
+   1 GHz, and 1,111 ps when ``CLK_PERIOD_PS`` is set to 1111. The timing
+   views hold no path between ``clk`` and ``pclk``: apart from ``rst_n``
+   (see Asynchronous resets), no pin has arcs to both clocks, and the
    exceptions are left out of the views, as the writer warns for each. With
    the views the chip needs nothing for the crossing, but must keep the
-   clocks that drive ``clk`` and ``pclk`` asynchronous. If you time the block flat, keep these exceptions but
-   narrow them to each instance, because the generated constraints write
-   them from clock to clock, and at the chip that would also catch paths
-   of your own between the clocks that drive ``clk`` and ``pclk``. Never
-   replace them with clock groups, which would leave the crossing
-   unbounded.
+   clocks that drive ``clk`` and ``pclk`` asynchronous. If you time the
+   block flat, keep these exceptions but narrow them to each instance,
+   because the generated constraints write them from clock to clock, and at
+   the chip that would also catch paths of your own between the clocks that
+   drive ``clk`` and ``pclk``. Never replace them with clock groups, which
+   would leave the crossing unbounded.
 
 Asynchronous resets
-   ``rst_n`` and ``presetn`` each go to a reset synchronizer
-   (``u_main_reset`` and ``u_apb_reset``). The block bounds each from its
-   pin with ``set_max_delay -ignore_clock_latency`` of 1,111 ps and no hold
-   check, and the path inside met it with 1,023 ps to spare at the slow
-   corner (``rst_n``, run S9). Give the path from each reset's source in
-   the chip to the pin the same kind of bound, less what the block uses,
-   and no hold check. The views hold one setup arc from each reset pin to
-   its clock, which is the synchronizer's recovery check with the clock
-   latency counted, and neither the 1,111 ps bound nor a hold or removal
-   arc. At assertion, every ready and valid output of the
-   ``clk`` domain falls at once, without a clock edge. The timing views
-   hold no arc from ``rst_n`` to these outputs, so that fall is not timed
-   at the chip, and a partner that is not reset with ``rst_n`` sees it as
-   an asynchronous change.
+   ``rst_n`` goes to the main reset synchronizer (``u_main_reset``) on
+   ``clk`` and to the APB bridge's catch
+   (``u_apb_bridge.u_main_reset_catch``) on ``pclk``, and ``presetn`` to
+   ``u_apb_reset`` on ``pclk``. The block bounds each reset from its pin
+   with ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and no
+   hold check. Like the crossing's, the bound follows ``clk_period``:
+   1,000 ps at 1 GHz and 1,111 ps with ``CLK_PERIOD_PS`` at 1111. The path
+   from ``rst_n`` to ``u_main_reset`` met it with 922.5 ps to spare at the
+   slow corner (run S12). Give the path from each reset's source in the chip
+   to the pin the same kind of bound, less what the block uses, and no hold
+   check. The views hold a setup arc from each reset pin to the clock of its
+   synchronizer, which is the synchronizer's recovery check with the clock
+   latency counted, and neither the bound nor a hold or removal arc. Whether
+   L10's views also hold an arc from ``rst_n`` to ``pclk``, for the bridge's
+   catch, was not checked. At assertion, every ready and valid output of the
+   ``clk`` domain falls at once, without a clock edge. The timing views hold
+   no arc from ``rst_n`` to these outputs, so that fall is not timed at the
+   chip, and a partner that is not reset with ``rst_n`` sees it as an
+   asynchronous change.
 
 Scan shift
    In ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1. The scan
@@ -771,68 +835,71 @@ Scan shift
    rising edge through the kit's clock gate (``ICGx1_ASAP7_75t_L``) while
    its test enable is held at 1, so with ``scan_en`` at 1 and the kit's
    Liberty it leaves most registers behind the 74 register gates, and the
-   SRAMs behind their 16, untimed. Sign-off
-   times them. The hand-off check therefore fails on an untimed register
-   only in ``func``, and prints a note for ``shift``. A timer that does not
-   treat the gate so must time every register in ``shift``.
+   SRAMs behind their 16, untimed (407 of the 10,693 rising-edge registers
+   are clocked in the ``shift`` sessions of run H4). Sign-off times them.
+   The hand-off check therefore fails on an untimed register only in
+   ``func``, and prints a note for ``shift``. A timer that does not treat
+   the gate so must time every register in ``shift``.
 
 Parasitics
    The kit has one set of extraction rules, so the one SPEF is used at
-   every corner, as it was at sign-off (169.0 pF of wire capacitance at the
-   slow and the fast corner, run S9). Wire variation between corners is
+   every corner, as it was at sign-off (166.5 pF of wire capacitance at the
+   slow and the fast corner, run S12). Wire variation between corners is
    therefore not modelled, neither in the SPEF nor in the timing views.
 
 SRAM paths
    The SRAM views are typical only, so the constraints derate their delays
    by 10% either way and their setup and hold checks by 10%. Slack on a
    path that starts or ends at an SRAM is therefore an estimate. The worst
-   setup path of run S9 ends at an SRAM: +52.7 ps *(estimate)* in ``func``
-   at the slow corner. It starts at the ECO's register
-   ``u_remap_log.draining`` and runs through the ECO's gate on a free-entry
-   flag of the scoreboard and through admission to the address of bitmap
-   bank 6, ending in the hold buffers of that input. The worst hold paths,
-   +8.8 ps at the fast corner from ``apb_pwdata[2]`` to the APB bridge and
-   +27.3 ps at the slow corner, touch no SRAM. The SRAMs' own gates are
-   timed like registers: their enables keep at least +174.9 ps of setup at
-   the slow corner and +65.2 ps of hold at the fast corner against the
-   gates' clocks (clock report of layout L8) *(estimate)*.
+   setup path of run S12, +36.1 ps in ``func`` at the slow corner, runs from
+   ``axi_wready`` into the copy engine's skid counter
+   (``u_copy_engine.skid_count[1]``) and touches no SRAM, so every path at
+   an SRAM keeps at least that much. The worst hold path, +10.2 ps
+   *(estimate)* at the fast corner, ends at an SRAM: it runs from
+   ``u_copy_engine.rdata_q[110]`` to the write data of staging buffer 3.
+   The worst at the slow corner, +33.6 ps from
+   ``u_copy_engine.slot_mask[0][1]`` to a scan input in the copy engine,
+   touches no SRAM. The SRAMs' own gates are timed like registers: their
+   enables keep at least +122.2 ps of setup at the slow corner and
+   +59.8 ps of hold at the fast corner against the gates' clocks (clock
+   report of layout L10, run O3) *(estimate)*.
 
 Power
 -----
 
-The block draws from ``VDD`` and ``VSS`` only. Run S9 measured 53.4 mW
-*(estimate)* over the whole workload run of the testbench (14.86 us, busy
-and idle phases together) at the typical corner, with extracted wires. Of
-this, 7.4 mW is in the standard cells (2.0 mW in the clock tree, 2.7 mW in
-the flip-flops, 2.7 mW in the logic) and 46.0 mW *(estimate)* in the SRAMs:
-what their views give, about 6.0 mW, plus the 2.5 mW for each active SRAM
-that the requirements take for the static drop. At 0.70 V that is about
-76 mA for each instance, and 427 mW *(estimate)* for the eight. Each SRAM
-takes a clock edge only when it is accessed. In the workload of S9
-(scripts/sram_clock_share.py on the activity that its power check
-annotated) the generation table is clocked in 26.1% of the cycles, each
-staging buffer in 23.0%, each free-list bank in 8.5 to 8.6%, each bitmap
-bank in 2.4 to 2.9%, and the remap log's memory in none, since its
-consumer is always ready there. Under a consumer that stalls, the log's
-memory is clocked for every record written into it and, during a drain, in
-every cycle until it is empty (see Contracts), so the block then draws
-more than the workload figure.
+The block draws from ``VDD`` and ``VSS`` only. Run S12 measured 54.85 mW
+*(estimate)* over the whole workload run of the testbench (13.91 us with
+``clk`` at 1 GHz, busy and idle phases together) at the typical corner, with
+extracted wires. Of this, 8.55 mW is in the standard cells (2.44 mW in the
+clock tree, 3.04 mW in the flip-flops, 3.07 mW in the logic) and 46.30 mW
+*(estimate)* in the SRAMs: what their views give, about 6.3 mW, plus the
+2.5 mW for each active SRAM that the requirements take for the static drop.
+At 0.70 V that is about 78 mA for each instance, and 439 mW *(estimate)* for
+the eight. Power with ``clk`` at 1.111 ns was not measured on L10. Each SRAM
+takes a clock edge only when it is accessed. How often each one is clocked
+in the workload (scripts/sram_clock_share.py) was measured on L8 and not on
+L10. The log's consumer is always ready in the workload, so the remap log's
+memory takes no edge there. Under a consumer that stalls, the log's memory
+is clocked for every record written into it and, during a drain, in every
+cycle until it is empty (see Contracts), so the block then draws more than
+the workload figure.
 
-The idle-power check of run I2, on L8, compares the workload's busy and
-idle windows at the typical corner. The standard cells draw 14.15 mW busy and
-1.36 mW with the clocks running and no commands, which is 9.64% of busy
-(limit 15%); most of the idle figure is the clock tree up to the gates
-(1.00 mW). With every SRAM gate closed, the SRAMs draw 2.06 mW idle
+The idle-power check of run I3, on L10, compares the workload's busy and
+idle windows at the typical corner. The standard cells draw 16.54 mW busy
+and 1.87 mW with the clocks running and no commands, which is 11.31% of busy
+(limit 15%). Most of the idle figure is the clock tree up to the gates
+(1.37 mW). With every SRAM gate closed, the SRAMs draw 2.06 mW idle
 *(estimate)*, all of it the leakage of their views, so an idle instance
-draws 3.43 mW *(estimate)* and the eight 27.4 mW. The SRAMs' idle target of
-2 mW is missed by that leakage and stands listed in the README;
-the block's idle target of 4 mW is met (runs/idle_power.rst).
+draws 3.93 mW *(estimate)* and the eight 31.5 mW. The SRAMs' idle target of
+2 mW is missed by that leakage, which no gating lowers
+(runs/idle_power.rst), and stands listed in the README. The block's idle
+target of 4 mW is met.
 
-The static IR drop of run S9, at the workload power, is 1.21% (8.5 mV) on
+The static IR drop of run S12, at the workload power, is 1.21% (8.5 mV) on
 ``VDD`` and 1.02% (7.1 mV) on ``VSS`` *(estimate)*, both worst at the
-remap log on the north edge, measured from ideal supplies on the M9 pin
-shapes (runs/README.rst). The drop counts the SRAM power above, so it is
-an estimate as well. The drop of the chip's grid up to the block's pins
+remap log's memory on the north edge, measured from ideal supplies on the
+13 M9 pin shapes of each net. The drop counts the SRAM power above, so it
+is an estimate as well. The drop of the chip's grid up to the block's pins
 adds to it. Neither the requirements nor the specification state an IR-drop
 budget for the chip, only the block's own limit of 3% on each rail (21 mV
 at 0.70 V). The block takes 40% of that limit on ``VDD`` and 34% on
@@ -866,9 +933,9 @@ Log consumer (``log_``)
 
    Three records wait in flip-flops ahead of the log's memory, so a stall of
    one cycle costs nothing. After a longer stall under a stream of
-   redirects, later records go into the memory. From release 1.2 the block
-   drains it at one record per cycle once you take records again. Before,
-   records left at about one in two cycles (0.4766 records per cycle after
+   redirects, later records go into the memory. The block drains it at one
+   record per cycle once you take records again. Releases before 1.2 let
+   records leave at about one in two cycles (0.4766 records per cycle after
    a stall of two cycles, run B1). While the memory drains, the block admits
    no new redirect. A write that needs one waits in the wait queue and is
    counted in ``CNT_STALLS``, and reads and in-place writes pass until the
@@ -878,10 +945,10 @@ Log consumer (``log_``)
    before release 1.2, and once the scoreboard is full it also sets the rate
    at which a redirect stream is decided. During a drain the log's memory
    takes a clock edge in every cycle, where it took none in the workload.
-   Run B2, the ``log_drain`` run of the testbench in S9, offered a
-   whole-chunk redirect in every cycle:
+   The ``log_drain`` run of the testbench in S12 offered a whole-chunk
+   redirect in every cycle:
 
-   .. list-table:: Remap log after ``log_ready`` stalls, run B2
+   .. list-table:: Remap log after ``log_ready`` stalls, run S12
       :header-rows: 1
       :widths: 40 40 20
 
@@ -924,7 +991,7 @@ AXI slave (``axi_``)
    reset cannot be resumed (section Resets, Main reset alone). It resolves
    volume-window addresses like an in-place piece (section Integration
    contracts). For the full copy rate of one beat per cycle it answers each
-   read burst within 120 cycles of its address (133 ns at 900 MHz) and
+   read burst within 120 cycles of its address (120 ns at 1 GHz) and
    takes write beats without back-pressure (section Copy rate). Every burst
    of an instance uses ID 0, so an interconnect that joins several
    instances must keep the bursts of each instance in order. A response of
@@ -966,15 +1033,15 @@ Scan
 ----
 
 Each instance has 16 scan chains, chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``, which hold 10,594 flip-flops in all. Every flip-flop is on a
-chain except the two stages of each reset synchronizer. Each scan
-flip-flop gives only an inverted output, and the chains also pass
+``pclk``, which hold 10,596 flip-flops in all. Every flip-flop is on a
+chain except the two stages of each of the three reset synchronizers
+(``u_main_reset``, ``u_apb_reset`` and the APB bridge's
+``u_main_reset_catch``) and the 75 spare flip-flops (see Spare cells). Each
+scan flip-flop gives only an inverted output, and the chains also pass
 inverting buffers, so whether a chain delivers its pattern inverted depends
-on the whole chain. The ECO of L8 put its register ``u_remap_log.draining``
-on chain 5, between ``u_decide.s3_holds_place`` and
-``u_decide.count_error``, so chain 5 is one flip-flop longer than in L7 and
-now delivers its pattern inverted. The scan shift check of run O2 (layout
-L8) traced each chain (build/scan/8_function/chains.rpt):
+on the whole chain. The scan shift check of run O3 (layout L10) traced each
+chain (build/scan/7_eco/chains.rpt) and shifted patterns through every
+chain in simulation without a mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -984,18 +1051,18 @@ L8) traced each chain (build/scan/8_function/chains.rpt):
      - Clock
      - Flip-flops each
      - Output
-   * - 0 to 3, 6 to 8, 10 to 13
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
      - 700
      - true
-   * - 4, 5, 9, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
      - 701
      - inverted
    * - 15
      - ``pclk``
-     - 90
-     - true
+     - 89
+     - inverted
 
 Hold ``scan_en`` at 0 in functional operation. Shift runs at 100 MHz on
 both clocks with ``scan_en`` at 1, as the ``shift`` constraints give.
@@ -1003,10 +1070,10 @@ both clocks with ``scan_en`` at 1, as the ``shift`` constraints give.
 Spare cells
 -----------
 
-Layout L9 contains 75 groups of spare cells for metal-only ECOs, 525 cells
-in all. They are added after placement by flow/spares.tcl. Each
-group holds seven LVT cells, and its tie cell drives every input of the
-group:
+Layout L10 contains 75 groups of spare cells for metal-only ECOs, 525 cells
+in all, of 62.3 um2 (area report of run O3). They are added after placement
+by flow/spares.tcl. Each group holds seven LVT cells, and its tie cell
+drives every input of the group:
 
 .. list-table::
    :header-rows: 1
@@ -1051,21 +1118,25 @@ flip-flops nor function cells in the area report.
 Count and grid
 ~~~~~~~~~~~~~~
 
-The spares are 1% of the 50,201 cells of synthesis. That is about 500 cells,
-or 72 groups of seven, before the grid rounds the number. The core
+The spares are meant to be about 1% of the cells of synthesis. For the
+50,476 cells of L10's synthesis (run S12) that is about 505 cells, or 72
+groups of seven, before the grid rounds the number. The core
 (277.3 x 183.6 um) is divided into 10 columns by 7 rows of 27.7 x 26.2 um.
-Each grid cell gets one group at the free point nearest its centre, at
-least the 2 um macro halo away from every macro. A grid cell whose centre
-lies on a macro therefore still gets a group, in the channel or strip
-beside that macro. This gives 67 groups in L9. ECOs most often touch the
-admission and scoreboard logic (``u_decide`` and ``u_scoreboard``, placed in L9
-between x = 147.2 and 223.2 um and y = 46.0 and 142.4 um). Each inner grid
-corner in that box that is free of macros gets one more group, which adds
-8 in L9 and doubles the grid's density there. Legalization moves only the spares, by 0.21 um on average and at most
-2.92 um in L9. On a trial placement with 79 groups the nearest group was
-on average 8.8 um away inside that box and 11.5 um outside it, at most
-17.8 and 33.2 um (Manhattan distance from any row site); that was not
-measured again on L9.
+Each grid cell that has a free point, at least the 2 um macro halo away from
+every macro, gets one group at the free point nearest its centre. A grid
+cell whose centre lies on a macro therefore still gets a group, in the
+channel or strip beside that macro. This gave 67 groups in L9. ECOs most
+often touch the admission and scoreboard logic (``u_decide`` and
+``u_scoreboard``, placed in L9 between x = 147.2 and 223.2 um and y = 46.0
+and 142.4 um). Each inner grid corner in that box that is free of macros
+gets one more group, which added 8 in L9 and doubles the grid's density
+there. Legalization moves only the spares, by 0.21 um on average and at most
+2.92 um in L9. L10 has the same 75 groups (run O3), but its split between
+grid and box, the box itself and the legalization distances were not
+measured on L10. On a trial placement with 79 groups the nearest group was
+on average 8.8 um away inside that box and 11.5 um outside it, at most 17.8
+and 33.2 um (Manhattan distance from any row site). That was not measured
+again on L9 or L10.
 
 Using a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
