@@ -967,7 +967,15 @@ Main reset alone
   low until firmware has rebuilt the bitmap, refilled the free list and set
   ``ENABLE``. ``fl_ready`` rises as soon as the reset ends.
 * An APB access during the main reset completes with ``apb_pslverr`` and no
-  effect.
+  effect. This holds for an access that begins before the reset and ends
+  after it, however short the reset: a write of ``ENABLE`` that spans a
+  main reset never sets it. Releases 1.0 to 1.2 could let such a write
+  take effect after a reset shorter than two ``pclk`` periods (Barwing-COW
+  design review, row R36).
+* After the main reset, an access that begins once the reset has ended
+  completes normally, with no extra ``pclk`` cycle, while ``clk`` runs well
+  above ``pclk``. With ``clk`` near or below ``pclk`` it may instead end
+  with ``apb_pslverr`` and no effect, and firmware repeats it.
 * The AXI slave must be reset with ``rst_n``, because an AXI4 burst cut off
   by a reset cannot be resumed.
 

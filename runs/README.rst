@@ -237,6 +237,27 @@ figures carry no mark either way.
      - Whole sign-off of L10 under the 1 GHz configuration, without the
        release bars, and the correlation table from it
      - speed_grade.rst
+   * - S12
+     - ``84fc3ad``
+     - Whole sign-off of L10 under the 1 GHz configuration, with
+       ``--record``
+     - speed_grade.rst
+   * - S13
+     - ``c301355``
+     - Whole sign-off of L10 under the 900 MHz configuration, with
+       ``--record``
+     - speed_grade.rst
+   * - O3, I3, H4
+     - ``84fc3ad``, with the hand-off's report path of ``c301355``
+     - ``make own-checks`` on L10, with the idle-power check (I3) and the
+       hand-off (H4) among them
+     - speed_grade.rst, doc/integration.rst
+   * - R5
+     - ``d9dd647``
+     - Release 2.0: ``make signoff`` (both configurations with
+       ``--release``) and then ``make handoff`` on a clean checkout, with an
+       empty build folder and an empty home folder
+     - this file
 
 Layout L4 by stage
 ------------------

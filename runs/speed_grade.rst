@@ -202,15 +202,185 @@ S11's verdict, from commit ``9029f2e`` on L10::
             error run: runs/signoff.csv has no row for barwing_cow_1ghz: run once with --record, and commit it
     SIGNOFF FAIL barwing_cow_1ghz (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures: setup +36.1 ps *(estimate)* and hold +10.2 ps, 50,476 cells
+Its figures: setup +36.1 ps and hold +10.2 ps *(estimate)*, 50,476 cells
 counted, wire 901.2 mm, power 54.851 mW *(estimate)*, the bench figures
 of runs/signoff.csv's release 1.2 rows unchanged (command latency 7
 cycles, ``log_drain_records_per_cycle`` 0.9609), mutant survivors 22 and
 97 as before. Every other check passed. ``record`` fails because the
-1 GHz configuration has no row yet; that row needs a run with
-``--record`` of its own, which was not made. The project's own layout
-checks (clock, area, scan shift, idle power, hand-off) were not run on L10,
-and the 900 MHz configuration was not run on it.
+1 GHz configuration had no row yet. The worst setup path runs from a port
+to a flip-flop, so its slack is no estimate; the worst hold path ends at a
+staging SRAM's write data, so that one is (the first record of S11 had
+the marks the other way round).
 
 No pipeline change was made, so no path moved to another cycle and command
 latency stays at 7 cycles.
+
+Sign-off of L10 at both grades
+------------------------------
+
+Run S12 is ``signoff run signoff/barwing_cow_1ghz.toml --record`` on L10,
+from commit ``84fc3ad`` (layout unchanged since ``9029f2e``), in 1,927 s.
+It wrote the 1 GHz row of runs/signoff.csv (commit ``49126d7``) and gave
+the same figures as S11::
+
+    PASS  bench        16 of 16 items passed, 969 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  slack        42 of 42 items passed, 660 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       35 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS barwing_cow_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run S13 is ``signoff run signoff/barwing_cow.toml --record`` on the same
+layout, with the content of commit ``c301355``, in 1,786 s. The 900 MHz
+configuration times ``clk`` at 1.111 ns. It wrote the 900 MHz row (commit
+``d9dd647``), which until then held release 1.2's layout L8::
+
+    PASS  slack        42 of 42 items passed, 639 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       35 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS barwing_cow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path is the same in both, ``axi_wready`` to
+``u_copy_engine.skid_count[1]``, at +36.1 ps at 1.000 ns and +147.1 ps at
+1.111 ns: every setup path on ``clk`` gains the 111 ps of period, since the
+port budgets are fixed in ns. Hold (+10.2 ps at FF *(estimate)*, +33.6 ps
+at SS), drop (1.21% on ``VDD``, 1.02% on ``VSS`` *(estimate)*) and the
+bench figures are the same in both. Workload power is 54.85 mW at 1 GHz
+and 53.97 mW at 900 MHz *(estimate)*, of it 46.30 and 46.03 mW in the
+SRAMs.
+
+Run O3 is ``make own-checks`` on L10, from commit ``84fc3ad`` with the
+hand-off's report path of ``c301355``: every own check and every bad case
+passed (``own checks: all passed``). I3 is its idle-power check, H4 its
+hand-off, whose plain timing came within 2.6 ps of S12 in ``func``
+(setup at SS 35.4 ps plain against 36.1 ps).
+
+The five worst setup paths at 1 GHz
+-----------------------------------
+
+From S12's setup report, ``func`` at SS, one path for each endpoint:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 10 16
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Class
+   * - ``axi_wready`` (550 ps budget)
+     - ``u_copy_engine.skid_count[1]$_SDFF_PP0_/D``
+     - +36.1
+     - AXI input into the skid counter
+   * - ``u_lookup.u_table.u_macro`` (read data)
+     - ``u_lookup.s2_write$_SDFFE_PP0P_/D``
+     - +43.4 *(estimate)*
+     - generation table read into the lookup stage
+   * - ``u_lookup.u_table.u_macro``
+     - ``u_lookup.s2_bundle[93]$_SDFFE_PP0P_/D``
+     - +51.7 *(estimate)*
+     - the same
+   * - ``u_remap_log.write_pointer[5]$_SDFFE_PP0P_``
+     - ``u_remap_log.u_memory.u_macro/addr_in[5]``
+     - +55.3 *(estimate)*
+     - remap log pointer into its memory's address
+   * - ``u_remap_log.write_pointer[5]$_SDFFE_PP0P_``
+     - ``u_remap_log.u_memory.u_macro/addr_in[6]``
+     - +56.2 *(estimate)*
+     - the same
+
+The skid counter's path spends 64.4 ps in two hold buffers
+(``HB1xp67_ASAP7_75t_R``, 29.2 and 35.0 ps) between the port buffer of
+``axi_wready`` and the OR gate that fans its value out. The tree stage's
+hold repair added the first and the route stage's the second; they are
+why the endpoint's slack fell in those two repairs (77.4 to 50.1 ps and
+55.7 to 30.4 ps in the correlation table above). ``axi_`` inputs have a
+minimum input delay of 0, counted from the mean clock arrival, so the
+registers that this input reaches later than the mean need delay for hold,
+and the repair put it on the shared stem, where it also delays the setup
+path. Nothing was changed for it, since the path meets at both grades.
+The path class of S9's worst at 900 MHz, admission to a bitmap bank's
+address, is not among the five: its worst in S12 is +65.5 ps *(estimate)*,
+from ``u_scoreboard.queue_hit[2][8]`` to bank 2's ``addr_in[4]``.
+
+Before and after
+----------------
+
+L8 and S9 are release 1.2 at 900 MHz (runs/eco.rst); L10 is release 2.0,
+judged by S12 at 1 GHz and S13 at 900 MHz, with its own checks in O3 and
+I3. Slack is in ps at SS in ``func`` unless said otherwise.
+
+.. list-table:: Layout L8 and sign-off S9 against layout L10 and sign-offs S12 and S13
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - L8, S9
+     - L10, S12 and S13
+   * - Setup WNS at 1.000 ns
+     - -58.4 *(estimate)*, derived as S9's worst less 111.1 ps; not run
+     - +36.1 (S12)
+   * - Setup WNS at 1.111 ns
+     - +52.7 *(estimate)* (S9)
+     - +147.1 (S13)
+   * - Setup WNS in ``shift``, 100 MHz
+     - +5,631.4
+     - +5,527.4
+   * - Hold WNS at FF / SS
+     - +8.8 / +27.3
+     - +10.2 *(estimate)* / +33.6
+   * - Static drop ``VDD`` / ``VSS``
+     - 1.21% / 1.02% *(estimate)*
+     - 1.21% / 1.02% *(estimate)*
+   * - Workload power, of it SRAMs (``macro_power_mw``)
+     - 53.4 / 46.0 mW at 900 MHz *(estimate)*
+     - 54.85 / 46.30 mW at 1 GHz, 53.97 / 46.03 mW at 900 MHz *(estimate)*
+   * - Idle standard cells / SRAMs / block, share of busy (I2, I3)
+     - 1.364 / 2.062 / 3.426 mW, 9.64% at 900 MHz
+     - 1.870 / 2.062 / 3.933 mW, 11.31% at 1 GHz
+   * - Flip-flop skew SS / TT / FF (clock report)
+     - 48.9 / 45.2 / 42.3
+     - 51.0 / 41.1 / 36.5
+   * - Insertion at SS, flip-flops / SRAM pins
+     - 307.0 / 287.2 to 332.3 *(estimate)*
+     - 292.5 / 273.8 to 300.4 *(estimate)*
+   * - SRAM gate enables, setup at SS / hold at FF
+     - +174.9 / +65.2 *(estimate)*
+     - +122.2 / +59.8 *(estimate)*
+   * - Hold-buffer share / SLVT share (area report)
+     - 7.77% / 0.41%
+     - 7.63% / 0.34%
+   * - Cells after synthesis / counted by sign-off
+     - 49,892 / 49,876
+     - 50,492 / 50,476
+   * - Registers / on scan chains
+     - 10,598 / 10,594
+     - 10,602 / 10,596, and 75 spare flip-flops on no chain
+   * - Spare cells
+     - none
+     - 525 in 75 groups, 62.3 um2
+   * - Standard-cell area in the layout (sign-off)
+     - 9,072.9 um2
+     - 9,150.3 um2, spares included
+   * - Wire
+     - 910.6 mm
+     - 901.2 mm
+   * - Bench figures
+     - chunk decisions 1, copy beats 1, latency 7 cycles, log drain 0.9609,
+       after a full log 0.9805 / 0.9355, slow log 0.25
+     - the same, in both configurations
+
+The idle standard-cell power rose by 0.51 mW, and the block's idle power
+now stands 67 uW inside its 4 mW target. Scaled by the clock alone, L8's
+1.364 mW would be 1.515 mW at 1 GHz. Of the other 0.355 mW, the 525
+spare cells draw 0.092 mW in I3's idle window, nearly all of it the
+internal clock power of the 75 spare flip-flops (1.26 uW each), which
+take the clock in every cycle. That figure was read from a power session
+on L10 outside the make targets, with the idle window's activity, and is
+no committed check. The remaining 0.26 mW was not broken down; L10 has a
+new tree, with 10,584 flip-flops on ``clk`` (75 of them spares) against
+10,506 in L8.
+
+What did not move: the die, the pins, the macro placement, the bench
+figures and the scan chains' count. The SRAMs are now clocked at most
+8 ps after the latest flip-flop at SS, against 25 ps in L8.
