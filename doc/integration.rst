@@ -145,7 +145,11 @@ the netlist. The ``barwing_cow.lef`` of H4 has the SHA-256 checksum
 which the hand-off manifests of releases 1.0, 1.1 and 1.2 give as well
 (runs/README.rst, runs R2, R3 and R4). The abstract of L10 is therefore
 identical to release 1.2's, and a chip that holds that ``barwing_cow.lef``
-can keep it.
+can keep it. Run R5, the release run of 2.0 from a clean checkout, wrote
+the same views again from a layout equal to H4's: every file byte for
+byte, except the clock report, which differs only in the folder names that
+it prints, and the GDS, which is equal in every shape. Its manifest, with
+the checksum of every file, is in runs/README.rst, section Release 2.0.
 
 Placing an instance
 -------------------

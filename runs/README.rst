@@ -1011,3 +1011,64 @@ release 1.1's. The hand-off manifest of R4::
     02829a7bf0b065a279e9053ccca327957109b2a035af92f783e7607624abc0d3  barwing_cow_func_fast.lib
     b596173024a5fa9dc99f5b30c0205b72ceac7f9f19c007385c2cf14e2863e6cd  barwing_cow_shift_slow.lib
     c7fac0b83007b4ea78518f9c464294d45a20b55f800bb5f29c048446df53eda0  barwing_cow_shift_fast.lib
+
+Release 2.0 (run R5)
+--------------------
+
+Run R5 is release 2.0: a clean checkout of commit ``d9dd647``, an empty
+build folder and an empty home folder, ``make signoff`` and then ``make
+handoff``, in 6,684 s in all, while CI's run of commit ``ad520a9`` (which
+changes only documents after it) went on beside it for its first 16
+minutes. ``make signoff`` built L10 from the RTL, ran the whole sign-off
+with ``--release`` under the 1 GHz configuration and then under the 900
+MHz one, and every own check. L10's database, DEF and netlist came out byte
+for byte as those of S12's layout, and its GDS equal in every shape (a
+layout comparison in KLayout; the stream's checksum differs). The flow's
+stage figures were those of L10 (runs/speed_grade.rst). Both commands
+ended with exit status 0. The verdict lines::
+
+    PASS  slack        42 of 42 items passed, 536 s
+    PASS  bench        16 of 16 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 1244 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS barwing_cow_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  bench        16 of 16 items passed, 442 s
+    PASS  slack        42 of 42 items passed, 544 s
+    PASS  mutants      2 of 2 items passed, 1099 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    bridge-clock-ratios: 12 passed, 0 failed
+    idle_power_check: PASS, idle is 11.31% of busy, at most 15.00% allowed
+    idle_power_check: OPEN, SRAM idle power is 2.062 mW, at most 2.000 mW allowed; listed as idle_power_sram_mw: ...
+    idle_power_check: PASS, block idle power is 3.933 mW, at most 4.000 mW allowed
+    own checks: all passed
+    check: views PASS
+    check: plain timing PASS
+
+Its sign-off figures equal S12's and S13's: setup +36.1 ps at 1.000 ns
+and +147.1 ps at 1.111 ns, hold +10.2 ps *(estimate)*, power 54.851 and
+53.969 mW *(estimate)*, 50,476 cells, wire 901.2 mm, 29 of 30 mutants
+caught with survivors 22 and 97. The abstract's checksum equals release
+1.2's. The hand-off manifest of R5::
+
+    Barwing-COW hand-off views
+    commit d9dd6477ed7fa8e0e14a9b19d14adf059de83047
+    layout 32ed64a6b7ce083c5b5103b3cd733bf7c920bf6b6b094b0b00941b8a3b71ad10  build/flow/7_eco.odb
+    layout a36f8e8f9b28500fed73a0bcc5285ff80c94c4214b54ce3930ad2c959275bd1f  build/flow/7_eco.def
+    layout 89c2b676fd189fc72fed550465c5a87233b151a9b2da7eb35d5361fcd35000ef  build/flow/7_eco.v
+    layout 4e25157c38259ac0b94b15dfb96ea59ad95d603e5de09bd58cc3c4e6d6ac342d  build/flow/7_eco.gds
+
+    4e25157c38259ac0b94b15dfb96ea59ad95d603e5de09bd58cc3c4e6d6ac342d  barwing_cow.gds
+    7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09  barwing_cow.lef
+    89c2b676fd189fc72fed550465c5a87233b151a9b2da7eb35d5361fcd35000ef  barwing_cow.v
+    caf6b41bcafb8e7185a0138a7d5eed4b068fe43284baa852ea501f3e697e1478  barwing_cow.spef
+    20bcbd1f93d591097bd3dbebc912093a96979cd90e64ca8ad9b413f795b51477  barwing_cow_func.sdc
+    5dd53f17d5b37c8887b574eaf6a2ab5e454724175b9808af464971e9e11b19d3  barwing_cow_shift.sdc
+    e125f2a1784d6e6daccd58d63d3293f430f7435cde31bbd4653ce448183259d1  barwing_cow_clock.rpt
+    2cee094668aa3cecd5549b8afd8f1c199dc7754603039a11b2ab7d699019e96e  barwing_cow_func_slow.lib
+    5454b321a0e09a097b94ec4f342ee416e2e6d593800cc259fd8db5d805d8c95f  barwing_cow_func_typical.lib
+    76cf51c7c0d7e92088d633916166c86bf9858477bf95b3b7e89e4e1432f6511f  barwing_cow_func_fast.lib
+    9781293502bc2b22f040a50cde77fe7647c1bdb5c653b0869f4d94c189e6523d  barwing_cow_shift_slow.lib
+    ea0340d3a610b45e453ea740ab723799067e4647e090dca7eba88ffdb2763e30  barwing_cow_shift_fast.lib
