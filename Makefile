@@ -11,6 +11,8 @@ help:
 	@echo "make sram-gate-bad  the SRAM gate assertion on a late clock enable, which must fire"
 	@echo "make bridge-clock-ratios  the main reset run at twelve main clock periods"
 	@echo "make bridge-clock-ratios-bad  the same run at 1.00 ns without the bridge's reset catch, which must fail"
+	@echo "make bench-seeds  every bench run at seeds 1 to 8 at 1.000 and 1.111 ns, and the main reset run at twelve periods (outside CI)"
+	@echo "make bench-seeds-bad  the main reset runs without the bridge's reset catch, which must fail"
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      synthesis, floorplan, power grid, placement"

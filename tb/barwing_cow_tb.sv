@@ -25,6 +25,51 @@ module barwing_cow_tb;
   bit apb_checking = 0;
   bit reset_since_edge = 0;
 
+  // The bench announces each move of rst_n and presetn before its time step. A check on a clock edge in
+  // that step waits 10 ps for the move to settle, so that it never reads outputs halfway through it.
+  longint rst_n_move_ps = -1;
+  longint presetn_move_ps = -1;
+
+  // The simulator truncates $realtime to whole ns inside a cast, so it is read into a real first.
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // announce a move after a delay, and return the delay rounded to the time precision
+  function automatic real announce_rst_n(real delay_ns);
+    longint delay_ps = longint'(delay_ns * 1000.0);
+    rst_n_move_ps = now_ps() + delay_ps;
+    return delay_ps / 1000.0;
+  endfunction
+
+  function automatic real announce_presetn(real delay_ns);
+    longint delay_ps = longint'(delay_ns * 1000.0);
+    presetn_move_ps = now_ps() + delay_ps;
+    return delay_ps / 1000.0;
+  endfunction
+
+  task automatic move_rst_n(logic value, real delay_ns);
+    #(announce_rst_n(delay_ns));
+    rst_n = value;
+  endtask
+
+  task automatic move_presetn(logic value, real delay_ns);
+    #(announce_presetn(delay_ns));
+    presetn = value;
+  endtask
+
+  // wait out a reset move in this time step
+  task automatic settle_rst_n();
+    if (now_ps() == rst_n_move_ps)
+      #0.01;
+  endtask
+
+  task automatic settle_presetn();
+    if (now_ps() == presetn_move_ps)
+      #0.01;
+  endtask
+
   // block ports
   logic cmd_valid = 0;
   logic cmd_ready;
@@ -206,6 +251,7 @@ module barwing_cow_tb;
   bit [15:0] next_tag = 0;
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (cmd_valid && cmd_ready) begin
       model.accept(cmd_data, cycle);
       accepted++;
@@ -268,6 +314,7 @@ module barwing_cow_tb;
 
   always @(posedge clk) begin
     piece_t piece;
+    settle_rst_n();
     if (be_valid && be_ready) begin
       void'(model.take_piece(be_data, cycle, piece));
       pieces_taken++;
@@ -305,6 +352,7 @@ module barwing_cow_tb;
   endfunction
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (fl_valid && fl_ready) begin
       model.push_free(fl_data);
       words_pushed++;
@@ -332,6 +380,7 @@ module barwing_cow_tb;
   logic [63:0] last_record = '0;
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (log_valid && log_ready) begin
       model.take_record(log_data, cycle);
       records_taken++;
@@ -434,6 +483,7 @@ module barwing_cow_tb;
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
+    settle_rst_n();
     if (!rst_n) begin
       read_bursts.delete();
       write_bursts.delete();
@@ -639,6 +689,7 @@ module barwing_cow_tb;
     released_cycle = cycle;
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (checking) begin
       if (!rst_n && !gated_outputs_low())
         fail("a ready or valid output is high during the main reset");
@@ -706,6 +757,7 @@ module barwing_cow_tb;
 
   // APB outputs low during the APB reset
   always @(posedge pclk) begin
+    settle_presetn();
     if (apb_checking && !presetn && (apb_pready !== 0 || apb_pslverr !== 0))
       fail("apb_pready or apb_pslverr high during the APB reset");
     if (apb_checking && presetn && $isunknown(apb_pready))
@@ -743,12 +795,16 @@ module barwing_cow_tb;
       apb_paddr <= request.address;
       apb_pwdata <= request.data;
       @(posedge pclk);
+      settle_presetn();
       apb_penable <= 1;
       @(posedge pclk);
+      settle_presetn();
       waited = 0;
       while (apb_pready !== 1 && presetn && waited < 4000) begin
         waited++;
         @(posedge pclk);
+        settle_presetn();
+      settle_presetn();
       end
       if (!presetn)
         apb_aborted = 1;
@@ -993,8 +1049,7 @@ module barwing_cow_tb;
     checking = 1;
     apb_checking = 1;
     wait_cycles(8);
-    #(period_ns * 0.3);
-    rst_n = 1;
+    move_rst_n(1, period_ns * 0.3);
     @(negedge pclk);
     presetn = 1;
     wait_cycles(4);
@@ -1191,9 +1246,11 @@ module barwing_cow_tb;
 
   int log_valid_cycles = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    settle_rst_n();
     if (log_valid === 1)
       log_valid_cycles++;
+  end
 
   // wait until every queued command has been taken and has left on be_
   task automatic wait_stream(int limit = 100000);
@@ -1399,9 +1456,11 @@ module barwing_cow_tb;
   longint unrelated_chunk = 20000;
   int unsigned commands_refused = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    settle_rst_n();
     if (cmd_valid && !cmd_ready)
       commands_refused++;
+  end
 
   function automatic void unrelated_read();
     send_read(7, unrelated_chunk++, 0, 8);
@@ -2049,6 +2108,7 @@ module barwing_cow_tb;
   longint cmd_ready_rise = 0;
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (cmd_ready_seen === 1 && cmd_ready === 0)
       cmd_ready_fall = cycle;
     if (cmd_ready_seen === 0 && cmd_ready === 1)
@@ -2510,14 +2570,13 @@ module barwing_cow_tb;
             across_done = 1;
           end
         join_none
-        #(offset * 1.0);
+        #(announce_rst_n(offset * 1.0));
         finished_early = across_done;
         rst_n = 0;
         #0.02;
         control_changing = 1;
         wait_cycles(16);
-        #(period_ns * 0.3);
-        rst_n = 1;
+        move_rst_n(1, period_ns * 0.3);
         for (int i = 0; i < 4000 && !(across_done && i >= 40); i++) begin
           @(posedge clk);
           if (cmd_ready)
@@ -2537,8 +2596,7 @@ module barwing_cow_tb;
         fail("case not reached: no APB write was cut by the main reset");
     end
     @(posedge clk);
-    #(period_ns * 0.4);
-    rst_n = 0;
+    move_rst_n(0, period_ns * 0.4);
     wait_cycles(3);
     apb_start();
     apb_access(1, REG_CTRL, 32'h1, data, error);
@@ -2549,7 +2607,7 @@ module barwing_cow_tb;
     if (!error)
       fail("APB read during the main reset completed without pslverr");
     wait_cycles(10);
-    #(period_ns * 0.3);
+    #(announce_rst_n(period_ns * 0.3));
     pushed = words_pushed;
     rst_n = 1;
     wait_cycles(5);
@@ -2754,12 +2812,10 @@ module barwing_cow_tb;
         end
       join_none
       @(posedge pclk);
-      #(1.0 + 1.7 * (round / 3));
-      presetn = 0;
+      move_presetn(0, 1.0 + 1.7 * (round / 3));
       repeat (2 + round % 2)
         @(posedge pclk);
-      #3.0;
-      presetn = 1;
+      move_presetn(1, 3.0);
       pattern = model.rand32();
       apb_access(1, REG_GT_DATA_HI, pattern, data, error);
       if (error)
@@ -2908,6 +2964,7 @@ module barwing_cow_tb;
   longint order_cycle[$];
 
   always @(posedge clk) begin
+    settle_rst_n();
     if (fl_valid && fl_ready)
       word_serial[fl_data[28:0]] = words_seen++;
     if (cmd_valid && cmd_ready)
@@ -2933,7 +2990,8 @@ module barwing_cow_tb;
   int free_low = 0;
   int live_peak = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    settle_rst_n();
     if (log_trace) begin
       if (log_valid && log_ready)
         record_edges.push_back(cycle);
@@ -2946,6 +3004,7 @@ module barwing_cow_tb;
       if (model.live.size() > live_peak)
         live_peak = model.live.size();
     end
+  end
 
   function automatic int edges_between(longint edges[$], longint first, longint last);
     int count = 0;

@@ -144,3 +144,38 @@ bridge-clock-ratios-bad:
 	grep -m 1 "ERROR.*cmd_ready rose after an ENABLE write" $(BRIDGE_BAD_DIR)/1.00.log > /dev/null \
 		|| { echo "bridge-clock-ratios-bad: the run failed, but not on cmd_ready"; exit 1; }; \
 	echo "bridge-clock-ratios-bad: the ENABLE write that spanned a short main reset was caught"
+
+# Seed regression: every bench run of the design at seeds 1 to 8 at both grades' periods, and the main reset
+# run at every period of bridge-clock-ratios and every seed. Outside CI.
+SEEDS := 1 2 3 4 5 6 7 8
+SEED_PERIODS := 1.000 1.111
+SEED_TESTS := $(shell python3 -c "import json; print(' '.join(dict.fromkeys(r.split()[0].split('=')[1] for r in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs'])))")
+SEED_RUNS := $(foreach test,$(SEED_TESTS),$(foreach period,$(SEED_PERIODS),$(foreach seed,$(SEEDS),$(test):$(seed):$(period)))) \
+	$(foreach period,$(BRIDGE_PERIODS),$(foreach seed,$(SEEDS),main_reset:$(seed):$(period)))
+SEED_JOBS := 8
+SEED_TIMEOUT_S := 120
+SEED_DIR := $(BENCH_DIR)/seeds
+SEED_BAD_DIR := $(BENCH_DIR)/seeds_bad
+SEED_BAD_RTL := $(patsubst rtl/%,$(SEED_BAD_DIR)/rtl/%,$(RTL_FILES))
+SEED_BAD_RUNS := $(foreach period,$(BRIDGE_PERIODS),$(foreach seed,$(SEEDS),main_reset:$(seed):$(period)))
+
+.PHONY: bench-seeds bench-seeds-bad
+bench-seeds: $(BENCH_DIR)/obj/bench
+	@scripts/bench_seeds.sh $(BENCH_DIR)/obj/bench $(SEED_DIR)/runs $(SEED_JOBS) $(SEED_TIMEOUT_S) $(SEED_RUNS)
+
+# The regression must fail on the bridge without its catch of short main resets.
+$(SEED_BAD_DIR)/obj/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) tests/cases/bridge_reset_unfixed.patch
+	@rm -rf $(SEED_BAD_DIR)/rtl
+	@mkdir -p $(SEED_BAD_DIR)
+	@cp -r rtl $(SEED_BAD_DIR)/rtl
+	@patch -s -d $(SEED_BAD_DIR) -p1 < tests/cases/bridge_reset_unfixed.patch
+	$(call bench_build,$(SEED_BAD_DIR),$(SEED_BAD_RTL))
+
+bench-seeds-bad: $(SEED_BAD_DIR)/obj/bench
+	@if scripts/bench_seeds.sh $(SEED_BAD_DIR)/obj/bench $(SEED_BAD_DIR)/runs $(SEED_JOBS) $(SEED_TIMEOUT_S) $(SEED_BAD_RUNS) \
+		> $(SEED_BAD_DIR)/seeds.log 2>&1; then \
+		tail -1 $(SEED_BAD_DIR)/seeds.log; echo "bench-seeds-bad: every run passed without the catch"; exit 1; fi
+	@tail -1 $(SEED_BAD_DIR)/seeds.log
+	@grep -q "failed test=main_reset.*cmd_ready rose after an ENABLE write" $(SEED_BAD_DIR)/seeds.log \
+		|| { echo "bench-seeds-bad: the regression failed, but on no cmd_ready check"; exit 1; }
+	@echo "bench-seeds-bad: $$(grep -c 'cmd_ready rose after an ENABLE write' $(SEED_BAD_DIR)/seeds.log) runs caught the ENABLE write across a short main reset"
