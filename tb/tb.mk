@@ -178,4 +178,4 @@ bench-seeds-bad: $(SEED_BAD_DIR)/obj/bench
 	@tail -1 $(SEED_BAD_DIR)/seeds.log
 	@grep -q "failed test=main_reset.*cmd_ready rose after an ENABLE write" $(SEED_BAD_DIR)/seeds.log \
 		|| { echo "bench-seeds-bad: the regression failed, but on no cmd_ready check"; exit 1; }
-	@echo "bench-seeds-bad: $$(grep -c 'cmd_ready rose after an ENABLE write' $(SEED_BAD_DIR)/seeds.log) runs caught the ENABLE write across a short main reset"
+	@echo "bench-seeds-bad: $$(grep -c "failed test=main_reset.*cmd_ready rose after an ENABLE write" $(SEED_BAD_DIR)/seeds.log) runs caught the ENABLE write across a short main reset"
