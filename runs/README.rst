@@ -89,7 +89,7 @@ figures carry no mark either way.
    * - V1
      - ``01e84ae``
      - ``make mutant-lockstep``: the two surviving mutants beside the RTL
-     - README.rst, section Open items
+     - doc/releases.rst, section Open items
    * - M1
      - ``ea3f636``
      - ``make model`` and ``make model-faults`` with the arrival-order rule
@@ -116,7 +116,7 @@ figures carry no mark either way.
    * - V2
      - ``0938bc0``
      - ``make mutant-lockstep`` on the RTL of L5
-     - README.rst, section Open items
+     - doc/releases.rst, section Open items
    * - H1
      - ``8fd3ee6``
      - ``make handoff`` and ``make handoff-bad`` on L5
