@@ -33,7 +33,7 @@ ci:
 # check runs even when one before it fails, and the target fails if any of them did.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
 	scan-shift scan-shift-bad idle-power idle-power-bad bench-fourstate bench-fourstate-bad sram-gate-bad \
-	bridge-clock-ratios bridge-clock-ratios-bad handoff handoff-bad
+	bridge-clock-ratios bridge-clock-ratios-bad bench-seeds bench-seeds-bad handoff handoff-bad
 
 # The whole run holds the release bars, so nothing may stand open.
 # Both configurations judge the one layout: the 1 GHz grade, then 900 MHz.

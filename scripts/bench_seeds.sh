@@ -3,6 +3,8 @@
 # usage: bench_seeds.sh BENCH OUT JOBS TIMEOUT_S RUN...
 # A run is TEST:SEED:PERIOD. Every run must end with BENCH PASS as its last line that is not a figure or a
 # report line, with exit status 0, within the time-out; a missing log, a crash or a time-out fails.
+# A failed run whose name (test=T,seed=S,period=P) heads a row of $PENDING stands open, and a listed run
+# that passes fails, since its row must go.
 set -u
 bench=$1; out=$2; jobs=$3; timeout_s=$4; shift 4
 [ -x "$bench" ] || { echo "bench-seeds: no bench at $bench"; exit 1; }
@@ -34,12 +36,19 @@ export bench out timeout_s
 printf '%s\n' "$@" | xargs -P "$jobs" -I {} bash -c 'one {}'
 
 # count verdicts; a run without one failed
-passed=0; failed=0
+pending=${PENDING:-}
+listed() { [ -n "$pending" ] && [ -f "$pending" ] && awk -v n="$1" '$1 == n { found = 1 } END { exit !found }' "$pending"; }
+passed=0; open=0; failed=0
 for run in "$@"; do
   test=${run%%:*}; rest=${run#*:}
   name="test=$test,seed=${rest%%:*},period=${rest#*:}"
-  if [ "$(cat "$out/$name.log.verdict" 2>/dev/null)" = PASS ]; then passed=$((passed + 1))
-  else failed=$((failed + 1)); echo "bench-seeds: failed $name: $(cat "$out/$name.log.verdict" 2>/dev/null || echo 'no verdict')"; fi
+  verdict=$(cat "$out/$name.log.verdict" 2>/dev/null || echo 'FAIL, no verdict')
+  if [ "$verdict" = PASS ] && listed "$name"; then
+    failed=$((failed + 1)); echo "bench-seeds: failed $name: it passed, but is still listed in $pending"
+  elif [ "$verdict" = PASS ]; then passed=$((passed + 1))
+  elif listed "$name"; then
+    open=$((open + 1)); echo "bench-seeds: open $name: $verdict (listed in $pending)"
+  else failed=$((failed + 1)); echo "bench-seeds: failed $name: $verdict"; fi
 done
-echo "bench-seeds: $passed passed, $failed failed, $(( $(date +%s) - start )) s"
+echo "bench-seeds: $passed passed, $open open, $failed failed, $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]

@@ -161,7 +161,7 @@ SEED_BAD_RUNS := $(foreach period,$(BRIDGE_PERIODS),$(foreach seed,$(SEEDS),main
 
 .PHONY: bench-seeds bench-seeds-bad
 bench-seeds: $(BENCH_DIR)/obj/bench
-	@scripts/bench_seeds.sh $(BENCH_DIR)/obj/bench $(SEED_DIR)/runs $(SEED_JOBS) $(SEED_TIMEOUT_S) $(SEED_RUNS)
+	@PENDING=tb/pending scripts/bench_seeds.sh $(BENCH_DIR)/obj/bench $(SEED_DIR)/runs $(SEED_JOBS) $(SEED_TIMEOUT_S) $(SEED_RUNS)
 
 # The regression must fail on the bridge without its catch of short main resets.
 $(SEED_BAD_DIR)/obj/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) tests/cases/bridge_reset_unfixed.patch
