@@ -589,6 +589,14 @@ duplicated or reordered. The log cannot overflow, because every record
 belongs to a live scoreboard entry, so it holds at most
 ``SCOREBOARD_DEPTH`` records (29) of its 128 words.
 
+A drain depends on the log alone. A copy that stops with an error during a
+drain neither ends the drain early nor keeps it up, and redirects to other
+chunks are admitted again as soon as it ends. The stopped entry posts its
+record only after ``COPY_ERR_CMD`` (see Copy errors). An APB reset leaves a
+drain running, because the log is in the ``clk`` domain. A main reset ends
+a drain with the rest of the log, so the first redirect after the reset
+waits for none.
+
 The testbench run ``+test=log_drain +seed=1`` measures this with a
 whole-chunk redirect offered in every cycle, to chunks in changing banks,
 with the free list refilled as words are taken, so that it never runs
@@ -960,12 +968,20 @@ Main reset alone
   in the same moment as ``rst_n``, without waiting for a clock edge, and
   stays low until the reset synchronizer releases. No port takes or offers a
   transfer during the reset.
+* A fall of ``rst_n`` exactly at a rising edge of ``clk`` counts as before
+  that edge, so no port takes or offers a transfer at it. A port partner
+  whose flip-flops sample at that edge may see the outputs before they
+  fall, and a transfer that it counts there is lost with the rest of the
+  traffic in flight.
 * Every pipeline, the wait queue, the scoreboard, the copy contexts, the free
   list and the log are cleared. Commands, copies and records in flight are
   lost. Every register resets to its reset value, so ``ENABLE`` is 0.
 * The SRAM contents are kept but are no longer trusted. ``cmd_ready`` stays
   low until firmware has rebuilt the bitmap, refilled the free list and set
-  ``ENABLE``. ``fl_ready`` rises as soon as the reset ends.
+  ``ENABLE``. ``fl_ready`` rises as soon as the reset ends, so a word
+  offered in the first cycle after the reset is taken at the third rising
+  edge of ``clk`` after ``rst_n`` rises. ``log_valid`` stays low until a
+  redirect decided after the reset has left on ``be_``.
 * An APB access during the main reset completes with ``apb_pslverr`` and no
   effect. This holds for an access that begins before the reset and ends
   after it, however short the reset: a write of ``ENABLE`` that spans a
