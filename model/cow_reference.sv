@@ -634,10 +634,16 @@ package cow_reference;
       return outstanding == 0 && live.size() == 0;
     endfunction
 
+    // bits of redirects whose records the last main reset lost
+    int reverted[$];
+
     // main reset: every piece, entry, copy and free-list word in flight is lost
     function void reset();
-      foreach (unconfirmed[index])
+      reverted.delete();
+      foreach (unconfirmed[index]) begin
         bitmap[index] = 0;
+        reverted.push_back(index);
+      end
       unconfirmed.delete();
       by_tag.delete();
       order.delete();

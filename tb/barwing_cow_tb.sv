@@ -195,6 +195,15 @@ module barwing_cow_tb;
     end
   end
 
+  // times of the last two rising edges of clk
+  longint rise_ps = 0;
+  longint rise_before_ps = 0;
+
+  always @(posedge clk) begin
+    rise_before_ps = rise_ps;
+    rise_ps = now_ps();
+  end
+
   // APB clock, 100 MHz at an unrelated phase
   initial begin
     #3.7;
@@ -399,6 +408,21 @@ module barwing_cow_tb;
       log_ready <= log_ready_percent >= 100 || model.chance(log_ready_percent);
   end
 
+  // the record of one volume and chunk, while a case watches for it
+  longint unsigned record_watch_key = 0;
+  bit record_watched = 0;
+  logic [63:0] watched_record = '0;
+
+  always @(posedge clk) begin
+    settle_rst_n();
+    if (record_watch_key != 0 && log_valid && log_ready
+        && cow_model::chunk_key(log_data[REC_VOLUME_MSB:REC_VOLUME_LSB], {21'd0, log_data[REC_CHUNK_MSB:REC_CHUNK_LSB]})
+           == record_watch_key) begin
+      watched_record = log_data;
+      record_watched = 1;
+    end
+  end
+
   // AXI4 slave memory, reset with rst_n
 
   typedef struct {
@@ -449,6 +473,12 @@ module barwing_cow_tb;
   bit [1:0] inject_write_response = 2;
   longint read_error_cycle = 0;
   longint write_error_cycle = 0;
+
+  // An error placed at a chosen edge: the first read beat of the armed chunk taken at or after
+  // inject_read_edge, or the next write response of the armed new chunk, held until hold_b_edge.
+  longint inject_read_edge = 0;
+  longint hold_b_chunk = -1;
+  longint hold_b_edge = 0;
 
   // copy rate window
   bit copy_window_open = 0;
@@ -612,7 +642,12 @@ module barwing_cow_tb;
           automatic read_burst_t burst = read_bursts[0];
           axi_rvalid <= 1;
           axi_rdata <= model.volume_read(burst.volume, burst.chunk, burst.block * BLOCK_BEATS + read_beat);
-          axi_rresp <= read_beat == burst.error_beat ? burst.error_response : (exokay && model.chance(20) ? 2'd1 : 2'd0);
+          if (inject_read_edge > 0 && cycle + 1 >= inject_read_edge
+              && cow_model::chunk_key(burst.volume, {21'd0, burst.chunk}) == inject_read_key) begin
+            axi_rresp <= inject_read_response;
+            inject_read_edge = 0;
+          end else
+            axi_rresp <= read_beat == burst.error_beat ? burst.error_response : (exokay && model.chance(20) ? 2'd1 : 2'd0);
           axi_rlast <= scramble_ids ? model.chance(50) : read_beat == BLOCK_BEATS - 1;
           axi_rid <= scramble_ids ? model.rand32() : 0;
         end else
@@ -621,9 +656,16 @@ module barwing_cow_tb;
 
       // next write response
       if (!(axi_bvalid && !axi_bready)) begin
-        if (write_responses.size() > 0 && cycle + 1 >= write_responses[0].due) begin
+        if (write_responses.size() > 0 && hold_b_chunk == write_responses[0].new_chunk
+            && (hold_b_edge == 0 || cycle + 1 < hold_b_edge))
+          axi_bvalid <= 0;
+        else if (write_responses.size() > 0 && cycle + 1 >= write_responses[0].due) begin
           axi_bvalid <= 1;
           axi_bresp <= write_responses[0].response;
+          if (hold_b_chunk == write_responses[0].new_chunk) begin
+            axi_bresp <= inject_write_response;
+            hold_b_chunk = -1;
+          end
           axi_bid <= scramble_ids ? model.rand32() : 0;
         end else
           axi_bvalid <= 0;
@@ -840,6 +882,25 @@ module barwing_cow_tb;
   // start an access on the next edge of pclk
   task automatic apb_start();
     @(posedge pclk);
+  endtask
+
+  // pclk edge of the setup phase of the latest access
+  longint apb_setup_edge = 0;
+
+  always @(posedge pclk) begin
+    settle_presetn();
+    if (apb_psel === 1 && apb_penable === 0)
+      apb_setup_edge = pclk_cycle;
+  end
+
+  // an access from the next pclk edge, and its length in pclk cycles from its setup phase
+  // An access that follows another within three pclk cycles can wait for the acknowledge to be seen low, so
+  // a reference length is taken after five idle pclk cycles.
+  task automatic timed_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit error, output int cycles);
+    apb_start();
+    apb_access(write, address, write_data, read_data, error);
+    cycles = int'(pclk_cycle - apb_setup_edge);
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
@@ -2451,6 +2512,87 @@ module barwing_cow_tb;
       fail($sformatf("%s is %0.4f, below 0.98", name, beats));
   endtask
 
+  // A copy of 16 blocks runs while a stream of whole-chunk redirects drains the log after a stall of 16 cycles. Its
+  // read beat or write response, which the slave holds back, is taken with SLVERR 12 edges into the drain. The drain
+  // must end when the memory is empty and redirects must then leave, while the copy stays stopped. Firmware then
+  // restarts or releases the copy.
+  task automatic copy_error_in_drain(bit on_write, bit released);
+    string response = on_write ? "a write response" : "a read beat";
+    string command = released ? "RELEASE" : "RESTART";
+    string why = $sformatf("SLVERR on %s in a log drain, then %s", response, command);
+    int unsigned base_records = records_taken;
+    int unsigned base_redirects = model.redirects;
+    int stall = 16;
+    longint chunk = fresh_shared(model.range(0, 7));
+    longint unsigned key = cow_model::chunk_key(2, chunk);
+    longint release_edge;
+    longint error_edge;
+    longint stop_edge;
+
+    phase(why);
+    record_watch_key = key;
+    record_watched = 0;
+    send_write(2, chunk, 0, 512 - 4 * 16);
+    wait_live(2, chunk);
+    if (on_write) begin
+      inject_write_chunk = model.live[key].new_chunk;
+      inject_write_response = 2;
+      write_error_cycle = 0;
+      hold_b_chunk = model.live[key].new_chunk;
+      hold_b_edge = 0;
+      for (int i = 0; i < 2000 && !(write_responses.size() > 0 && write_responses[0].due <= cycle); i++)
+        @(posedge clk);
+      if (!(write_responses.size() > 0 && write_responses[0].due <= cycle))
+        fail($sformatf("%s: case not reached: no write response of the copy held back", why));
+    end else begin
+      inject_read_key = key;
+      inject_read_response = 2;
+      read_error_cycle = 0;
+    end
+
+    // stall, then the error inside the drain
+    start_redirect_stream(800);
+    arm_log_pattern(1, ~64'd0 << stall);
+    wait_cycles(stall + 2);
+    release_edge = log_low_edges[$] + 1;
+    error_edge = release_edge + 2 + 12;
+    if (on_write)
+      hold_b_edge = error_edge;
+    else
+      inject_read_edge = error_edge;
+    while (cycle < release_edge + log_window)
+      @(posedge clk);
+    if (command_queue.size() == 0)
+      fail($sformatf("%s: redirects ran out before the end of the window", why));
+    check_drain(stall, release_edge, why);
+    stop_edge = on_write ? write_error_cycle : read_error_cycle;
+    $display("test %s: %s: SLVERR taken at cycle %0d", test, why, stop_edge);
+    if (stop_edge < release_edge + 2 || drain_end_seen < 0 || stop_edge >= drain_end_seen - HEAD_RECORDS)
+      fail($sformatf("%s: case not reached: SLVERR taken at cycle %0d, outside the drain from cycle %0d to %0d", why,
+                     stop_edge, release_edge + 2, drain_end_seen - HEAD_RECORDS));
+    else if (edges_between(piece_edges, drain_end_seen, drain_end_seen + 31) == 0)
+      fail($sformatf("%s: no piece taken on be_ in the 32 cycles after the drain ended at cycle %0d, with the copy stopped",
+                     why, drain_end_seen));
+
+    // firmware's answer
+    expect_copy_error(2, chunk, 2, on_write);
+    if (released)
+      release_copy(2, chunk);
+    else
+      restart_copy(2, chunk);
+    wait_idle();
+    log_trace = 0;
+    if (records_taken - base_records != model.redirects - base_redirects)
+      fail($sformatf("%s: %0d records for %0d redirects", why, records_taken - base_records, model.redirects - base_redirects));
+    if (!record_watched)
+      fail($sformatf("%s: no record for volume 2 chunk %0d", why, chunk));
+    else if (watched_record[REC_ERROR] !== released)
+      fail($sformatf("%s: record %h has the error flag %b", why, watched_record, watched_record[REC_ERROR]));
+    record_watch_key = 0;
+    inject_read_key = 0;
+    inject_write_chunk = -1;
+  endtask
+
   task automatic run_copy_errors();
     longint chunk;
     longint other;
@@ -2541,6 +2683,11 @@ module barwing_cow_tb;
       wait_cycles(20);
     end
     wait_idle();
+
+    copy_error_in_drain(0, 0);
+    copy_error_in_drain(1, 1);
+    copy_error_in_drain(0, 1);
+    copy_error_in_drain(1, 0);
     finish_test();
   endtask
 
@@ -2640,6 +2787,214 @@ module barwing_cow_tb;
       fail("the waiting command was not taken after ENABLE");
   endtask
 
+  function automatic string outputs_high();
+    string names = "";
+    if (cmd_ready !== 0)
+      names = {names, " cmd_ready"};
+    if (be_valid !== 0)
+      names = {names, " be_valid"};
+    if (fl_ready !== 0)
+      names = {names, " fl_ready"};
+    if (log_valid !== 0)
+      names = {names, " log_valid"};
+    if (axi_arvalid !== 0)
+      names = {names, " axi_arvalid"};
+    if (axi_awvalid !== 0)
+      names = {names, " axi_awvalid"};
+    if (axi_wvalid !== 0)
+      names = {names, " axi_wvalid"};
+    if (axi_rready !== 0)
+      names = {names, " axi_rready"};
+    if (axi_bready !== 0)
+      names = {names, " axi_bready"};
+    return names;
+  endfunction
+
+  // Firmware's short rebuild after a main reset takes volume 2, where the bench's redirects land, as a new snapshot
+  // with one fill. That also clears the bits of the redirects whose records the reset lost, and a lost bit
+  // elsewhere gets a fill of its own. The SRAMs keep the rest of the bitmap, as the model holds it. Used chunks
+  // stay used, so the commands still queued find their chunks shared.
+  task automatic rebuild_lost_bits();
+    int first = volume_base[2];
+    int outside = 0;
+    fill(first, shared_limit, 0);
+    foreach (model.reverted[i])
+      if (model.reverted[i] < first || model.reverted[i] >= first + shared_limit) begin
+        fill(model.reverted[i], 1, 0);
+        outside++;
+      end
+    $display("test %s: %0d bits of redirects lost in the main reset, %0d outside volume 2", test, model.reverted.size(),
+             outside);
+  endtask
+
+  // first transfers after a main reset, while a case watches them
+  bit first_watch = 0;
+  bit enable_begun = 0;
+  longint first_accept_edge = -1;
+  longint first_piece_edge = -1;
+
+  task automatic watch_first_transfers(string why);
+    bit early_ready = 0;
+    bit stale_record = 0;
+    first_accept_edge = -1;
+    first_piece_edge = -1;
+    while (first_watch) begin
+      @(posedge clk);
+      settle_rst_n();
+      if (cmd_ready && !enable_begun && !early_ready) begin
+        fail($sformatf("%s: cmd_ready high at cycle %0d after the main reset, before ENABLE was written", why, cycle));
+        early_ready = 1;
+      end
+      if (log_valid && first_piece_edge < 0 && !stale_record) begin
+        fail($sformatf("%s: record %h offered on log_ at cycle %0d after the main reset, before any piece left on be_", why,
+                       log_data, cycle));
+        stale_record = 1;
+      end
+      if (cmd_valid && cmd_ready && first_accept_edge < 0)
+        first_accept_edge = cycle;
+      if (be_valid && be_ready && first_piece_edge < 0)
+        first_piece_edge = cycle;
+    end
+  endtask
+
+  // After rst_n has fallen: an APB write and read during the reset, then its end with a command, a free-list word
+  // and log_ready waiting, and an APB access from the first pclk edge after the synchronizer releases. Firmware
+  // then clears the lost bits, refills the free list and sets ENABLE, and the first command must leave on be_
+  // within the command latency. apb_cycles is the length of the same access before the reset.
+  task automatic after_main_reset(string why, int apb_cycles);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    longint rise_edge;
+
+    stalls_seen = 0;
+    enable_begun = 0;
+    first_watch = 1;
+    fork
+      watch_first_transfers(why);
+    join_none
+
+    // access during the reset
+    wait_cycles(3);
+    apb_start();
+    apb_access(1, REG_CTRL, 32'h1, data, error);
+    if (!error)
+      fail($sformatf("%s: APB write during the main reset completed without pslverr", why));
+    apb_start();
+    apb_access(0, REG_ID, 0, data, error);
+    if (!error)
+      fail($sformatf("%s: APB read during the main reset completed without pslverr", why));
+    wait_cycles(10);
+    if (!cmd_valid || !fl_valid || !log_ready)
+      fail($sformatf("%s: case not reached: cmd_valid %b, fl_valid %b and log_ready %b at the end of the main reset", why,
+                     cmd_valid, fl_valid, log_ready));
+
+    // release, and the synchronizer's two edges
+    @(posedge clk);
+    move_rst_n(1, period_ns * 0.3);
+    rise_edge = cycle;
+    for (int i = 1; i <= 2; i++) begin
+      @(posedge clk);
+      if (!gated_outputs_low())
+        fail($sformatf("%s:%s high at clk edge %0d after rst_n rose, before the reset synchronizer released", why,
+                       outputs_high(), i));
+    end
+
+    // first cycle after the reset: a free-list word on clk, and an access on pclk
+    fork
+      begin
+        real released = $realtime;
+        timed_access(0, REG_LOG_LEVEL, 0, data, error, cycles);
+        $display("test %s: %s: first APB access after the main reset, with psel high %0.1f ns after the release, took %0d pclk cycles, %0d before it",
+                 test, why, 3.7 + 10.0 * (apb_setup_edge - 2) - released, cycles, apb_cycles);
+        if (error || data[8:0] !== 0)
+          fail($sformatf("%s: first APB read after the main reset gave LOG_LEVEL %h, pslverr %b", why, data, error));
+        if (cycles != apb_cycles)
+          fail($sformatf("%s: first APB read after the main reset took %0d pclk cycles, against %0d before it", why, cycles,
+                         apb_cycles));
+      end
+      begin
+        @(posedge clk);
+        if (!(fl_valid && fl_ready))
+          fail($sformatf("%s: no free-list word taken at cycle %0d, the first cycle after the main reset (fl_valid %b, fl_ready %b)",
+                         why, cycle, fl_valid, fl_ready));
+      end
+    join
+
+    phase($sformatf("%s, registers and rebuild", why));
+    reg_expect(REG_CTRL, 0);
+    reg_expect(REG_STATUS, 0, 32'h5D);
+    reg_expect(REG_SB_LEVEL, 0);
+    reg_expect(REG_COPY_STATE, 0);
+    reg_expect(REG_COPY_ERR, 0);
+    reg_expect(REG_CNT_STALLS, 0);
+    rebuild_lost_bits();
+    for (int i = 0; i < 5000 && model.free_level() < free_target; i++)
+      @(posedge clk);
+
+    // enable, and the first command after the reset
+    enable_begun = 1;
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 200 && first_piece_edge < 0; i++)
+      @(posedge clk);
+    first_watch = 0;
+    if (first_accept_edge < 0 || first_piece_edge < 0)
+      fail($sformatf("%s: the first command after the main reset %s", why,
+                     first_accept_edge < 0 ? "was not taken within 200 cycles of ENABLE" :
+                     $sformatf("was taken at cycle %0d and did not leave on be_ within 200 cycles", first_accept_edge)));
+    else if (first_piece_edge - first_accept_edge > 8)
+      fail($sformatf("%s: the first command after the main reset was taken at cycle %0d and left on be_ %0d cycles later", why,
+                     first_accept_edge, first_piece_edge - first_accept_edge));
+    else
+      $display("test %s: %s: first command taken at cycle %0d and left on be_ at cycle %0d", test, why, first_accept_edge,
+               first_piece_edge);
+  endtask
+
+  // rst_n falls exactly at the next rising edge of clk, or 0.7 of a period after it, with every handshake output of
+  // the main domain high in the cycle before
+  task automatic reset_at_instant(bit on_edge);
+    string why = on_edge ? "rst_n falls on a clk edge" : "rst_n falls between clk edges";
+    longint period_ps;
+    longint target_ps;
+    logic [31:0] data;
+    bit error;
+    int apb_cycles;
+    string high;
+
+    phase(why);
+    repeat (5)
+      @(posedge pclk);
+    timed_access(0, REG_LOG_LEVEL, 0, data, error, apb_cycles);
+    free_target = 400;
+    log_ready_percent = 50;
+    send_write(2, fresh_shared(0), 0, 512 - 4 * 32);
+    mixed_stream(300, 40, 20);
+    for (int i = 0; i < 4000 && !(cmd_ready && be_valid && log_valid && fl_ready && axi_rready && axi_bready); i++)
+      @(negedge clk);
+    if (!(cmd_ready && be_valid && log_valid && fl_ready && axi_rready && axi_bready))
+      fail($sformatf("%s: case not reached: no cycle with every handshake output high", why));
+
+    // time the fall from the last two rising edges
+    period_ps = rise_ps - rise_before_ps;
+    target_ps = rise_ps + period_ps + (on_edge ? 0 : longint'(0.7 * period_ps));
+    #(announce_rst_n((target_ps - now_ps()) / 1000.0));
+    rst_n = 0;
+    log_ready_percent = 100;
+    free_target = 512;
+    #0.01;
+    high = outputs_high();
+    $display("test %s: %s at %0d ps, period %0d ps, last rising edge at %0d ps", test, why, target_ps, period_ps, rise_ps);
+    if (on_edge && rise_ps != target_ps)
+      fail($sformatf("%s: case not reached: rst_n fell at %0d ps, the last rising edge of clk was at %0d ps", why, target_ps,
+                     rise_ps));
+    if (high != "")
+      fail($sformatf("%s at %0d ps:%s still high 10 ps later", why, target_ps, high));
+    send_write(2, fresh_shared(1), 0, 512);
+    after_main_reset(why, apb_cycles);
+    wait_idle();
+    expect_stalls(0);
+  endtask
+
   task automatic run_main_reset();
     longint chunk;
 
@@ -2702,6 +3057,9 @@ module barwing_cow_tb;
     wait_idle();
     send_write(2, fresh_shared(7), 0, 512 - 4 * 16);
     wait_idle();
+
+    reset_at_instant(1);
+    reset_at_instant(0);
     finish_test();
   endtask
 
@@ -2828,7 +3186,70 @@ module barwing_cow_tb;
     end
     traffic_on = 0;
     wait_idle();
+
+    apb_reset_in_drain();
     finish_test();
+  endtask
+
+  // presetn falls as a drain starts after a stall of 16 cycles, cutting an access, and stays low for five pclk
+  // periods, longer than the drain. The drain and the command path must go on as without it.
+  task automatic apb_reset_in_drain();
+    string why = "APB reset alone in a log drain";
+    int unsigned base_records = records_taken;
+    int unsigned base_redirects = model.redirects;
+    int stall = 16;
+    longint release_edge;
+    longint presetn_rise;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit error;
+    bit cut;
+    int records;
+
+    phase(why);
+    command_gap_percent = 0;
+    start_redirect_stream(800);
+    arm_log_pattern(1, ~64'd0 << stall);
+    fork
+      begin
+        apb_start();
+        apb_access(0, REG_LOG_LEVEL, 0, data, error);
+      end
+    join_none
+    wait_cycles(stall + 2);
+    release_edge = log_low_edges[$] + 1;
+    move_presetn(0, period_ns * 1.4);
+    #0.01;
+    cut = apb_psel === 1;
+    repeat (5)
+      @(posedge pclk);
+    move_presetn(1, 3.0);
+    presetn_rise = cycle;
+    if (!cut)
+      fail($sformatf("%s: case not reached: no APB access in progress when presetn fell", why));
+
+    // first access after the APB reset
+    pattern = model.rand32();
+    apb_access(1, REG_GT_DATA_HI, pattern, data, error);
+    if (error)
+      fail($sformatf("%s: first APB write after the APB reset ended with pslverr", why));
+    reg_expect(REG_GT_DATA_HI, pattern);
+
+    while (cycle < release_edge + log_window)
+      @(posedge clk);
+    check_drain(stall, release_edge, why);
+    records = edges_between(record_edges, release_edge, release_edge + log_window - 1);
+    $display("test %s: %s: presetn low from cycle %0d to %0d, %0d records in %0d cycles", test, why, release_edge + 2,
+             presetn_rise, records, log_window);
+    if (drain_end_seen < 0 || drain_end_seen >= presetn_rise)
+      fail($sformatf("%s: case not reached: the drain did not end before presetn rose at cycle %0d", why, presetn_rise));
+    else if (edges_between(piece_edges, drain_end_seen, presetn_rise) == 0)
+      fail($sformatf("%s: no piece taken on be_ from the end of the drain at cycle %0d to the end of the APB reset at cycle %0d",
+                     why, drain_end_seen, presetn_rise));
+    if (per_edge(records, log_window) < drain_records_min)
+      fail($sformatf("%s: %0.4f records per cycle in the window, below %0.4f", why, per_edge(records, log_window),
+                     drain_records_min));
+    end_redirect_stream(base_records, base_redirects);
   endtask
 
   // R13: random traffic with back-pressure on every port
@@ -3036,7 +3457,11 @@ module barwing_cow_tb;
   localparam int HEAD_RECORDS = 3;
   real drain_records_min = 0.95;
 
-  task automatic check_drain(int stall, longint release_edge);
+  // first edge without a record after the drain's run, as the last check_drain found it
+  longint drain_end_seen = -1;
+
+  task automatic check_drain(int stall, longint release_edge, string label = "");
+    string what = label == "" ? $sformatf("stall %0d cycles", stall) : label;
     longint last = release_edge + log_window - 1;
     longint drain_start = release_edge + 2;
     longint gap_start;
@@ -3049,25 +3474,25 @@ module barwing_cow_tb;
     gap_start = first_edge(record_edges, release_edge, last, 0);
     resume = gap_start < 0 ? -1 : first_edge(record_edges, gap_start, last, 1);
     drain_end = resume < 0 ? -1 : first_edge(record_edges, resume, last, 0);
+    drain_end_seen = drain_end;
     if (drain_end < 0) begin
-      fail($sformatf("stall %0d cycles: no drain found in the %0d cycles from cycle %0d", stall, log_window,
-                     release_edge));
+      fail($sformatf("%s: no drain found in the %0d cycles from cycle %0d", what, log_window, release_edge));
       return;
     end
-    $display("test %s: stall %0d cycles: drain from cycle %0d, records at every edge from cycle %0d to %0d",
-             test, stall, drain_start, resume, drain_end - 1);
+    $display("test %s: %s: drain from cycle %0d, records at every edge from cycle %0d to %0d",
+             test, what, drain_start, resume, drain_end - 1);
 
     // check that admission is held while the memory drains
     late_pieces = edges_between(piece_edges, drain_start + ADMITTED_CYCLES, drain_end - HEAD_RECORDS);
     if (late_pieces > 0)
-      fail($sformatf("stall %0d cycles: %0d pieces taken on be_ from cycle %0d to %0d, after the drain started at cycle %0d and before the log memory was empty",
-                     stall, late_pieces, drain_start + ADMITTED_CYCLES, drain_end - HEAD_RECORDS, drain_start));
+      fail($sformatf("%s: %0d pieces taken on be_ from cycle %0d to %0d, after the drain started at cycle %0d and before the log memory was empty",
+                     what, late_pieces, drain_start + ADMITTED_CYCLES, drain_end - HEAD_RECORDS, drain_start));
 
     // check that the records leave at every edge until the log is empty
     owed = edges_between(piece_edges, 0, drain_end - 1) - edges_between(record_edges, 0, drain_end - 1);
     if (owed != 0)
-      fail($sformatf("stall %0d cycles: no record taken at cycle %0d with log_ready high, while %0d records were owed",
-                     stall, drain_end, owed));
+      fail($sformatf("%s: no record taken at cycle %0d with log_ready high, while %0d records were owed",
+                     what, drain_end, owed));
   endtask
 
   // Queue whole-chunk redirects to fresh chunks in changing banks, and wait until a record has left at each of
@@ -3295,6 +3720,41 @@ module barwing_cow_tb;
       fail("case not reached: no redirect waited in any alignment");
   endtask
 
+  // A main reset falls between edges in the middle of a drain after a stall of 16 cycles, while the memory is
+  // read at every edge. A command, a free-list word, log_ready and an APB access wait for the first cycle after it.
+  task automatic main_reset_in_drain();
+    string why = "main reset in a log drain";
+    int stall = 16;
+    longint release_edge;
+    longint drain_start;
+    int owed;
+    logic [31:0] data;
+    bit error;
+    int apb_cycles;
+
+    phase(why);
+    repeat (5)
+      @(posedge pclk);
+    timed_access(0, REG_LOG_LEVEL, 0, data, error, apb_cycles);
+    start_redirect_stream(800);
+    arm_log_pattern(1, ~64'd0 << stall);
+    wait_cycles(stall + 2);
+    release_edge = log_low_edges[$] + 1;
+    drain_start = release_edge + 2;
+    while (cycle < drain_start + 15)
+      @(posedge clk);
+    owed = edges_between(piece_edges, 0, cycle - 1) - edges_between(record_edges, 0, cycle - 1);
+    $display("test %s: %s: drain from cycle %0d, rst_n falls after edge %0d with %0d records owed", test, why, drain_start,
+             cycle, owed);
+    if (edges_between(record_edges, release_edge, release_edge + 1) != 2 || owed < HEAD_RECORDS + 4)
+      fail($sformatf("%s: case not reached: %0d records owed in cycle %0d, the log memory may be empty", why, owed, cycle));
+    log_trace = 0;
+    move_rst_n(0, period_ns * 0.3);
+    after_main_reset(why, apb_cycles);
+    wait_idle();
+    expect_stalls(0);
+  endtask
+
   // R29: drain after log_ready stalls, a log that fills and slow log consumers
   task automatic run_log_drain();
     int stalls[4] = '{2, 4, 8, 16};
@@ -3332,6 +3792,7 @@ module barwing_cow_tb;
                        consumer_periods[c], records_rate, 0.9 / consumer_periods[c], 1.0 / consumer_periods[c]));
     end
 
+    main_reset_in_drain();
     run_passing_cases();
     finish_test();
   endtask
