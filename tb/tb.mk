@@ -179,3 +179,53 @@ bench-seeds-bad: $(SEED_BAD_DIR)/obj/bench
 	@grep -q "failed test=main_reset.*cmd_ready rose after an ENABLE write" $(SEED_BAD_DIR)/seeds.log \
 		|| { echo "bench-seeds-bad: the regression failed, but on no cmd_ready check"; exit 1; }
 	@echo "bench-seeds-bad: $$(grep -c 'cmd_ready rose after an ENABLE write' $(SEED_BAD_DIR)/seeds.log) runs caught the ENABLE write across a short main reset"
+
+# Bench phases against copies of the RTL patched to break the rule that each checks. A check passes only when
+# its run fails on the phase's own message; a run that passes, or fails only elsewhere, fails the check.
+PHASE_BAD_DIR := $(BENCH_DIR)/phase_bad
+PHASE_BAD_CHECKS := drain-main-reset-bad drain-copy-error-early-bad drain-copy-error-held-bad drain-apb-reset-bad \
+	reset-edge-bad
+
+drain-main-reset-bad: PHASE_PATCH := drain_hold_kept_in_reset
+drain-main-reset-bad: PHASE_RUN := +test=log_drain +seed=1
+drain-main-reset-bad: PHASE_MESSAGE := ERROR.*main reset in a log drain: the first command after the main reset
+
+drain-copy-error-early-bad: PHASE_PATCH := copy_error_ends_drain
+drain-copy-error-early-bad: PHASE_RUN := +test=copy_errors +seed=1
+drain-copy-error-early-bad: PHASE_MESSAGE := ERROR.*in a log drain, then [A-Z]*: ([0-9]* pieces taken on be_ from|no record taken at)
+
+drain-copy-error-held-bad: PHASE_PATCH := copy_error_holds_drain
+drain-copy-error-held-bad: PHASE_RUN := +test=copy_errors +seed=1
+drain-copy-error-held-bad: PHASE_MESSAGE := ERROR.*in a log drain, then [A-Z]*: no piece taken on be_ in the 32 cycles after the drain ended
+
+drain-apb-reset-bad: PHASE_PATCH := apb_reset_stops_drain
+drain-apb-reset-bad: PHASE_RUN := +test=apb_reset +seed=1
+drain-apb-reset-bad: PHASE_MESSAGE := ERROR.*APB reset alone in a log drain: ([0-9]* pieces taken on be_ from|no record taken at)
+
+reset-edge-bad: PHASE_PATCH := reset_gate_latched
+reset-edge-bad: PHASE_RUN := +test=main_reset +seed=1
+reset-edge-bad: PHASE_MESSAGE := ERROR.*rst_n falls on a clk edge at [0-9]* ps:.* still high 10 ps later
+
+.PHONY: bench-phases-bad $(PHASE_BAD_CHECKS)
+bench-phases-bad: $(PHASE_BAD_CHECKS)
+
+$(PHASE_BAD_DIR)/%/obj/bench: tests/cases/%.patch $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
+	@rm -rf $(PHASE_BAD_DIR)/$*/rtl
+	@mkdir -p $(PHASE_BAD_DIR)/$*
+	@cp -r rtl $(PHASE_BAD_DIR)/$*/rtl
+	@patch -s -d $(PHASE_BAD_DIR)/$* -p1 < tests/cases/$*.patch
+	$(call bench_build,$(PHASE_BAD_DIR)/$*,$(patsubst rtl/%,$(PHASE_BAD_DIR)/$*/rtl/%,$(RTL_FILES)))
+
+drain-main-reset-bad: $(PHASE_BAD_DIR)/drain_hold_kept_in_reset/obj/bench
+drain-copy-error-early-bad: $(PHASE_BAD_DIR)/copy_error_ends_drain/obj/bench
+drain-copy-error-held-bad: $(PHASE_BAD_DIR)/copy_error_holds_drain/obj/bench
+drain-apb-reset-bad: $(PHASE_BAD_DIR)/apb_reset_stops_drain/obj/bench
+reset-edge-bad: $(PHASE_BAD_DIR)/reset_gate_latched/obj/bench
+$(PHASE_BAD_CHECKS):
+	@log=$(PHASE_BAD_DIR)/$(PHASE_PATCH)/run.log; \
+	echo "$@: $(PHASE_RUN) at $(BENCH_PERIOD_NS) ns with tests/cases/$(PHASE_PATCH).patch"; \
+	$(PHASE_BAD_DIR)/$(PHASE_PATCH)/obj/bench +verilator+seed+1 $(PHASE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q "^BENCH PASS" $$log; then echo "$@: the run passed on the patched RTL"; exit 1; fi; \
+	grep -m 1 -E "$(PHASE_MESSAGE)" $$log || { echo "$@: the run failed, but not on its phase's check:"; \
+		grep -m 3 ERROR $$log; exit 1; }; \
+	echo "$@: caught"
