@@ -1,11 +1,6 @@
-# Barwing-COW sign-off: what the 1 GHz and the 900 MHz configurations share. Both judge the one
-# layout; they differ in the limits they include, the design description (the bench's clock) and
+# Barwing-COW sign-off: what every configuration shares. The 1 GHz and the 900 MHz configurations
+# of a layout differ in the limits they include, the design description (the bench's clock) and
 # the main clock's period in the functional mode.
-
-[files]
-synth = "build/synth/barwing_cow.v"
-def = "build/flow/7_eco.def"
-gds = "build/flow/7_eco.gds"
 
 # SRAM power on the workload with every SRAM clock gated by its access: the macros' share of
 # sign-off's power, 2.5 mW an SRAM added by the limits included

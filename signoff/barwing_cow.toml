@@ -2,6 +2,12 @@
 include = ["signoff/barwing_cow.limits.toml", "signoff/barwing_cow.common.toml"]
 design = "design_900mhz.json"
 
+# Release 2.0: layout L10
+[files]
+synth = "build/synth/barwing_cow.v"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barwing_cow_func.sdc"]
