@@ -567,8 +567,12 @@ A redirect's record is pushed into the log when its redirected piece has
 been taken on ``be_`` and its copy, if it has one, has completed. Records
 leave on ``log_`` in the order in which they were pushed, one per cycle
 while ``log_ready`` is high and the log memory is empty. Three records
-wait in flip-flops ahead of the memory, so a ``log_ready`` stall of one
-cycle costs nothing.
+wait in flip-flops ahead of the memory (the head). Under a push in every
+cycle one of them holds the record on ``log_``, and a push takes the last
+place also in a cycle in which a record leaves, so stalls of two cycles in
+all within one unbroken run of records cost nothing. In release 2.0 a push
+into a full head went to the memory even while a record left, so two
+stalls of one cycle in such a run started a drain (review row R38).
 
 After a longer stall under a push in every cycle, the head flip-flops fill
 and later pushes go into the memory, which has a single port and is read
@@ -607,13 +611,15 @@ and redirects must still be offered at the end of the window. The run
 checks every record against the reference model and that each redirect
 gave exactly one record. The drain starts two cycles after ``log_ready``
 rises at the end of a stall, in the cycle after two records were taken in a
-row. In each stall window the run requires that no piece is taken on
-``be_`` from eight cycles after the drain starts until the memory is empty,
-that records then leave in every cycle until none is owed, and at least
-0.95 records per cycle. Sign-off holds the three drain figures to at least
-0.90. Run B2 gave:
+row. After a stall of two cycles the run requires a record and a piece at
+every edge of the window. After a longer stall it requires that no piece is
+taken on ``be_`` from eight cycles after the drain starts until the memory
+is empty, and that records then leave in every cycle until none is owed.
+Every window must give at least 0.95 records per cycle. Sign-off holds the three drain figures to at least
+0.90. Run B3 of release 2.1 gave the figures below, and run B2 of release
+2.0 the same but after a stall of two cycles, as noted:
 
-.. list-table:: Remap log under ``log_ready`` stalls, run B2
+.. list-table:: Remap log under ``log_ready`` stalls, run B3
    :header-rows: 1
    :widths: 30 50 20
 
@@ -624,10 +630,11 @@ that records then leave in every cycle until none is owed, and at least
      - Records taken on ``log_`` in the 512 cycles from the first cycle
        with ``log_ready`` high after a stall of 2, 4, 8 or 16 cycles. The
        figure is the lowest of the four.
-     - 0.9609 after 2, 4 and 8 cycles, 0.9629 after 16
+     - 1.0000 after 2 cycles (B2: 0.9609), 0.9609 after 4 and 8, 0.9629
+       after 16
    * - Decisions after a stall, printed in the run's log
      - Pieces taken on ``be_`` in the same windows
-     - 0.9570, 0.9531, 0.9453, 0.9316
+     - 1.0000 (B2: 0.9570), 0.9531, 0.9453, 0.9316
    * - ``log_full_decisions_per_cycle``
      - Pieces taken on ``be_`` in the last 256 of 320 cycles with
        ``log_ready`` held low, while ``LOG_LEVEL`` and ``SB_LEVEL`` read 29

@@ -1447,3 +1447,22 @@ The 1 GHz layout also carries 525 spare cells in 75 groups for metal-only
 ECOs (integration notes, section Spare cells). They are outside the
 function: their inputs are tied low, their outputs are open, and the spare
 flip-flops are clocked but on no scan chain.
+
+A sixth change followed the seed regression of release 2.1, in which
+``+test=streams`` at seeds 2, 6 and 8 measured 0.9590 to 0.9792 decisions
+per cycle against 0.98 in its stream of whole-chunk redirects with
+``log_ready`` low one cycle in twelve (review row R38). In a steady stream
+one head place of the remap log always holds the record on ``log_``, and a
+push into a full head went to the log memory even in a cycle in which the
+head gave up a record, so two stalls in one unbroken run of records started
+a drain. A push now takes the last head place also in the cycle in which a
+record leaves (``to_head``), and the write pointer moves only for a push
+that stays in the memory (``memory_push``). ``log_ready`` arrives too late
+for the memory's own pins, which sit behind the SRAM's hold buffers, so the
+memory port keeps the old choice (``to_memory``) and is written in that
+cycle too, but the pointer does not move and the word is never read. This
+change is release 2.1, made as a functional ECO on the routed layout L10 of
+release 2.0, with the change kept as patches that the build applies to a
+copy of the project. Synthesis of the new RTL gives 49,943 cells, 10,602 of
+them registers. The layout keeps L10's cells and places and adds 15 cells
+(runs, Release 2.1: functional ECO on layout L10).

@@ -27,8 +27,11 @@ step() {
 # check the installed tools
 step tools make -s tools-check
 
-# run the sign-off function checks on the sources, once: both configurations read the same RTL and bench
-step signoff-function signoff run signoff/barwing_cow_1ghz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# copy the project with the release's RTL and bench patches applied
+step eco-source make -s eco-source
+
+# run the sign-off function checks on the release's sources, once: both configurations read the same RTL and bench
+step signoff-function signoff run signoff/barwing_cow_eco_1ghz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # run the flow through placement
 step place make -s place

@@ -1,0 +1,24 @@
+# Barwing-COW sign-off of release 2.1 at the 1 GHz grade: the functional ECO on layout L10
+include = ["signoff/barwing_cow_1ghz.limits.toml", "signoff/barwing_cow.common.toml"]
+design = "eco/design.json"
+
+# The RTL and bench of eco/ applied to a copy of the project, and layout L11
+[files]
+synth = "build/eco/src/build/synth/barwing_cow.v"
+def = "build/flow/8_function.def"
+gds = "build/flow/8_function.gds"
+
+# The change needs a mux in front of each write-pointer bit, beside the pointer, and the spare
+# cells are one AO22 a group, 25 to 75 um away, so it adds 15 cells and keeps every start cell.
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "log_ready must reach the write pointer in one gate, which no spare near the pointer gives"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/barwing_cow_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/barwing_cow_shift.sdc"]
