@@ -23,7 +23,8 @@ MODEL_FAULTS := \
   reads-not-matched:pipeline:MATCH_READS=false:pieces_of_one_chunk_leave_out_of_order \
   queue-out-of-order:pipeline:QUEUE_IN_ORDER=false:pieces_of_one_chunk_leave_out_of_order \
   no-wait-credit:pipeline:WAIT_CREDIT=false,WAIT_PLACES=2:pieces_never_leave_the_lookup \
-  no-log-drain-hold:pipeline:LOG_DRAIN_HOLD=false:redirect_takes_a_slot_and_a_word_while_the_log_drains
+  no-log-drain-hold:pipeline:LOG_DRAIN_HOLD=false:redirect_takes_a_slot_and_a_word_while_the_log_drains \
+  drain-kept-when-empty:pipeline:DRAIN_ENDS_WHEN_EMPTY=false:log_drain_never_ends
 
 # Each check runs as: generate, compile, run under the time limit, match
 # the verdict. A time-out or a missing verdict counts as a failure.

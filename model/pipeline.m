@@ -29,6 +29,9 @@ const
   -- memory drains
   LOG_DRAIN_HOLD: true;
 
+  -- the drain is kept only while the log memory holds records
+  DRAIN_ENDS_WHEN_EMPTY: true;
+
   -- off only to see what follows a redirect that passes a waiting one
   CHECK_REDIRECT_ORDER: true;
 
@@ -41,6 +44,7 @@ const
   WAIT_PLACES: 3;
   FREE_WORDS: 2;
   DRAIN_CYCLES: 24;
+  LOG_DRAIN_CYCLES: 3;
 
 type
   piece_id: 0..PIECES-1;
@@ -56,6 +60,14 @@ type
   place_count: 0..WAIT_PLACES;
   word_count: 0..FREE_WORDS;
   stage_t: 1..4;
+  log_count: 0..SLOTS;
+
+  -- the log head and consumer in one cycle
+  -- 0: room for a read, 1: room and a record taken in this cycle and the
+  -- one before, 2: no room, 3: head full and no record taken. With the
+  -- memory empty, 0 lets a push pass the memory and 2 sends it in.
+  log_event_t: 0..3;
+
   op_t: enum { READ, WRITE };
   word_t: array [bit_t] of boolean;
 
@@ -99,11 +111,6 @@ type
     bank: bank_t;
   end;
 
-  left_t: record
-    valid: boolean;
-    id: piece_id;
-  end;
-
 var
   stage: array [stage_t] of holder_t;
   edge5_full: boolean;
@@ -116,7 +123,8 @@ var
   slot_retired: boolean;
   next_id: piece_count;
   owned: array [chunk_t] of boolean;
-  last_left: array [chunk_t] of left_t;
+  log_stored: log_count;
+  log_draining: boolean;
 
 -- bitmap index mapping
 -- Chunks 0 and 2 share a word, chunk 3 is in the same bank as 0 on the
@@ -190,24 +198,15 @@ end;
 
 -- slot and word free beyond the reservations
 function spare_resources(): boolean;
+var held: slot_count;
 begin
-  return free_words > reservations()
-         & SLOTS > slots_taken() + reservations();
+  held := reservations();
+  return free_words > held & SLOTS > slots_taken() + held;
 end;
 
 function redirect_waiting(): boolean;
 begin
   return exists w: place_t do wait[w].valid & wait[w].p.redirect_wait end;
-end;
-
--- a redirect at edge 5 or in the wait queue could take a slot and a word
--- The log drain changes nothing in any other cycle, so the model offers it
--- only in these.
-function could_take(): boolean;
-begin
-  return spare_resources()
-         & (redirect_waiting()
-            | (stage[4].valid & stage[4].p.op = WRITE & !stage[4].p.reserved));
 end;
 
 function waiting(): place_count;
@@ -230,6 +229,17 @@ begin
   end;
 end;
 
+-- an older piece of the chunk still before its decision
+function older_undecided(c: chunk_t; id: piece_id): boolean;
+begin
+  return exists k: stage_t do
+           k <= 3 & stage[k].valid & stage[k].p.chunk = c & stage[k].p.id < id
+         end
+         | exists w: place_t do
+           wait[w].valid & wait[w].p.chunk = c & wait[w].p.id < id
+         end;
+end;
+
 -- a waiting piece with nothing ahead of it on its chunk
 function place_clear(w: place_t; retiring: boolean; rs: slot_t): boolean;
 begin
@@ -247,6 +257,14 @@ function bank_held(b: bank_t): boolean;
 begin
   return (SAME_BANK_HOLD & last_read.valid & last_read.bank = b)
          | (WRITE_BACK_FIRST & buffer[b].valid);
+end;
+
+-- a write that may still redirect
+function write_to_come(): boolean;
+begin
+  return next_id < PIECES
+         | exists k: stage_t do stage[k].valid & stage[k].p.op = WRITE end
+         | exists w: place_t do wait[w].valid & wait[w].p.op = WRITE end;
 end;
 
 -- strip fields that only the lookup stages use
@@ -309,7 +327,7 @@ end;
 -- one rising edge of clk
 procedure edge(arrive: boolean; c: chunk_t; o: op_t; refill: boolean;
                retiring: boolean; rs: slot_t; out_ready: boolean;
-               log_draining: boolean);
+               log_event: log_event_t);
 var
   incoming: piece_t;
   have_incoming: boolean;
@@ -338,6 +356,10 @@ var
   read_bank: bank_t;
   word: word_t;
   found: boolean;
+  head_room: boolean;
+  drain_next: boolean;
+  written: boolean;
+  kept: boolean;
 begin
   queued := waiting();
   spare := spare_resources();
@@ -443,10 +465,8 @@ begin
 
     if decided then
       assert !live_entry_on(p.chunk) "piece passes a live redirect of its chunk";
-      assert !last_left[p.chunk].valid | last_left[p.chunk].id < p.id
+      assert !older_undecided(p.chunk, p.id)
         "pieces of one chunk leave out of order";
-      last_left[p.chunk].valid := true;
-      last_left[p.chunk].id := p.id;
       if p.op = WRITE & outcome = 0 then
         assert owned[p.chunk] "in-place write to a chunk that is not owned";
       endif;
@@ -618,8 +638,10 @@ begin
   endif;
 
   -- write-back buffers drain in a cycle without a read
+  written := load;
   for b: bank_t do
     if buffer[b].valid & !(read_valid & read_bank = b) then
+      written := true;
       sram[b][buffer[b].row] := buffer[b].word;
       buffer[b].valid := false;
       undefine buffer[b].row;
@@ -632,6 +654,15 @@ begin
     buffer[load_bank].word := load_word;
   endif;
 
+  -- check the bits only in a cycle that changes them
+  if written then
+    for k: chunk_t do
+      kept := effective_bit(k);
+      assert kept | !owned[k] "ownership bit lost";
+      assert !kept | owned[k] "ownership bit set without a redirect";
+    end;
+  endif;
+
   -- retire and refill
   slot_retired := retiring;
   if retiring then
@@ -641,6 +672,36 @@ begin
   if refill then
     free_words := free_words + 1;
   endif;
+
+  -- Count the list empty once no write is left to take a word, so that
+  -- states differ only in a count that still matters.
+  if !write_to_come() then
+    free_words := 0;
+  endif;
+
+  -- register the drain from the memory as it stood in this cycle
+  head_room := log_event <= 1;
+  if DRAIN_ENDS_WHEN_EMPTY then
+    drain_next := log_stored > 0
+                  & ((log_draining & log_event != 3)
+                     | (head_room & log_event = 1));
+  else
+    drain_next := (log_draining & log_event != 3)
+                  | (log_stored > 0 & head_room & log_event = 1);
+  endif;
+
+  -- push the record of a redirect, or read the memory in a cycle without one
+  -- A record belongs to a live entry, so the memory never holds more records
+  -- than there are live entries.
+  if load then
+    if log_stored > 0 | log_event >= 2 then
+      assert log_stored < SLOTS "log memory overrun";
+      log_stored := log_stored + 1;
+    endif;
+  elsif log_stored > 0 & head_room then
+    log_stored := log_stored - 1;
+  endif;
+  log_draining := drain_next;
 end;
 
 ruleset owned_at_start: boolean do
@@ -675,47 +736,79 @@ ruleset owned_at_start: boolean do
     end;
     for k: chunk_t do
       sram[bank_of(k)][row_of(k)][bit_of(k)] := owned[k];
-      last_left[k].valid := false;
-      undefine last_left[k].id;
     end;
     last_read.valid := false;
     undefine last_read.bank;
+    log_stored := 0;
+    log_draining := false;
     free_words := 0;
     slot_retired := false;
     next_id := 0;
   end;
 end;
 
-ruleset arrive: boolean; c: chunk_t; o: op_t; refill: boolean;
-        retiring: boolean; rs: slot_t; out_ready: boolean;
-        log_draining: boolean do
+-- a redirect could be decided and push its record in this cycle
+function could_push(out_ready: boolean): boolean;
+begin
+  return stage[4].valid & stage[4].p.op = WRITE & (out_ready | !edge5_full);
+end;
+
+-- new piece: 0 for none, then reads of chunks 0 to 3, then writes
+function arrival_chunk(arrival: 0..2*CHUNKS): chunk_t;
+begin
+  if arrival = 0 then
+    return 0;
+  endif;
+  return (arrival - 1) % CHUNKS;
+end;
+
+function arrival_op(arrival: 0..2*CHUNKS): op_t;
+begin
+  if arrival > CHUNKS then
+    return WRITE;
+  endif;
+  return READ;
+end;
+
+-- retired slot: 0 for none
+function retire_slot(retire: 0..SLOTS): slot_t;
+begin
+  if retire = 0 then
+    return 0;
+  endif;
+  return retire - 1;
+end;
+
+-- An entry retires only once its record has left the memory. An empty
+-- memory offers a choice only for a push, and a push goes into it only
+-- behind the record of an older live entry, which stands for the head that
+-- must be full first. A drain has no use for a start and no drain for a
+-- stall.
+ruleset arrival: 0..2*CHUNKS; refill: boolean; retire: 0..SLOTS;
+        out_ready: boolean; log_event: log_event_t do
   rule "clock"
-    (arrive | (c = 0 & o = READ))
-    & (!arrive | next_id < PIECES)
-    & (!refill | free_words < FREE_WORDS)
-    & (retiring -> entry[rs].valid) & (!retiring -> rs = 0)
-    & (out_ready | edge5_full)
-    & (!log_draining | could_take())
+    (out_ready | edge5_full)
+    & (arrival = 0 | next_id < PIECES)
+    & (!refill | (free_words < FREE_WORDS & write_to_come()))
+    & (retire = 0
+       | (entry[retire_slot(retire)].valid & live_entries() > log_stored))
+    & (log_stored = 0
+       -> (log_event = 0
+           | (log_event = 2 & could_push(out_ready) & live_entries() > 0)))
+    & (log_draining -> log_event != 1)
+    & (!log_draining -> log_event != 3)
   ==>
   begin
-    edge(arrive, c, o, refill, retiring, rs, out_ready, log_draining);
+    edge(arrival > 0, arrival_chunk(arrival), arrival_op(arrival), refill,
+         retire > 0, retire_slot(retire), out_ready, log_event);
   end;
 end;
 
-function bits_kept(): boolean;
-begin
-  return forall k: chunk_t do owned[k] -> effective_bit(k) end;
-end;
-
-function bits_justified(): boolean;
-begin
-  return forall k: chunk_t do effective_bit(k) -> owned[k] end;
-end;
-
 function reservations_covered(): boolean;
+var held: slot_count;
 begin
-  return reservations() <= free_words
-         & slots_taken() + reservations() <= SLOTS;
+  held := reservations();
+  return held <= free_words & slots_taken() + held <= SLOTS;
 end;
 
 function drained(): boolean;
@@ -724,9 +817,10 @@ begin
          & !stage[4].valid & waiting() = 0;
 end;
 
--- from every state, a willing environment lets every piece leave
+-- from every state, a willing environment lets every piece leave and ends
+-- every log drain
 rule "drain check"
-  !drained()
+  !drained() | log_stored > 0 | log_draining
 ==>
 var
   saved_stage: array [stage_t] of holder_t;
@@ -740,8 +834,10 @@ var
   saved_slot_retired: boolean;
   saved_next_id: piece_count;
   saved_owned: array [chunk_t] of boolean;
-  saved_last_left: array [chunk_t] of left_t;
+  saved_log_stored: log_count;
+  saved_log_draining: boolean;
   cycles: 0..DRAIN_CYCLES;
+  drain_run: 0..LOG_DRAIN_CYCLES;
   oldest: slot_t;
 begin
   saved_stage := stage;
@@ -755,25 +851,33 @@ begin
   saved_slot_retired := slot_retired;
   saved_next_id := next_id;
   saved_owned := owned;
-  saved_last_left := last_left;
+  saved_log_stored := log_stored;
+  saved_log_draining := log_draining;
 
-  -- run with no new pieces, be_ ready, a refill and a retire every cycle,
-  -- and the log memory not draining
+  -- run with no new pieces, be_ ready, a refill every cycle, the oldest
+  -- entry retired as soon as its record has left the memory, and the log
+  -- consumer taking a record every cycle
   cycles := 0;
-  while !drained() & cycles < DRAIN_CYCLES do
+  drain_run := 0;
+  while (!drained() | log_stored > 0 | log_draining) & cycles < DRAIN_CYCLES do
+    if log_draining then
+      assert drain_run < LOG_DRAIN_CYCLES "log drain never ends";
+      drain_run := drain_run + 1;
+    else
+      drain_run := 0;
+    endif;
     oldest := 0;
     if !entry[0].valid then
       oldest := SLOTS - 1;
     endif;
-    edge(false, 0, READ, free_words < FREE_WORDS, entry[oldest].valid, oldest,
-         true, false);
+    edge(false, 0, READ, free_words < FREE_WORDS,
+         entry[oldest].valid & live_entries() > log_stored, oldest, true, 1);
     cycles := cycles + 1;
 
-    -- hold the invariants on every drained cycle too
-    assert bits_kept() "ownership bit lost";
-    assert bits_justified() "ownership bit set without a redirect";
+    -- hold the invariant on every drained cycle too
     assert reservations_covered() "redirect without a free slot or word";
   end;
+  assert !log_draining "log drain never ends";
   assert drained() "pieces never leave the lookup";
 
   stage := saved_stage;
@@ -787,14 +891,9 @@ begin
   slot_retired := saved_slot_retired;
   next_id := saved_next_id;
   owned := saved_owned;
-  last_left := saved_last_left;
+  log_stored := saved_log_stored;
+  log_draining := saved_log_draining;
 end;
-
-invariant "ownership bit lost"
-  bits_kept();
-
-invariant "ownership bit set without a redirect"
-  bits_justified();
 
 invariant "redirect without a free slot or word"
   reservations_covered();
