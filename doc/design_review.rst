@@ -15,7 +15,8 @@ given inputs outside its normal stream, and row R32 from the power reports
 of the signed-off layout. Rows R33 to R35 come from the change of release
 1.2, which fixes R29, and from a review of that change by a reviewer who
 had no part in it and got the requirements, the specification and the
-change. Row R36 comes from a testbench run at the 1 GHz grade. Their fixes
+change. Row R36 comes from a testbench run at the 1 GHz grade, and rows
+R37 and R38 from the seed regression of release 2.1. Their fixes
 are described in the Barwing-COW specification, sections Pipeline, Wait
 queue, Free list and remap log, Protocol models, Clock gating, and Clocks,
 resets and modes.
@@ -445,3 +446,45 @@ sign-off.
        ``make bridge-clock-ratios``, the same run at twelve periods from
        0.95 to 1.25 ns, with ``make bridge-clock-ratios-bad``, in which the
        run at 1.00 ns fails on ``cmd_ready`` without the catch.
+   * - R37
+     - minor (testbench)
+     - ``+test=main_reset +seed=2`` at 1.08 ns:
+       ``ERROR at 33455.7 ns: a ready or valid output is high during the
+       main reset``. The bench drives ``rst_n`` low at whole nanoseconds
+       after a ``pclk`` edge, and at 1.08 ns that instant is a ``clk`` edge.
+       The check on that edge read ``rst_n`` already low and ``cmd_ready``,
+       ``fl_ready``, ``axi_rready`` and ``axi_bready`` not yet cleared in
+       the same time step. At the end of the step every one of them is low,
+       as the interface specification, section Resets, requires. Seeds 4, 5
+       and 8 at 1.08 ns and seeds 2, 6 and 7 at 0.98 ns failed the same
+       way. The block was right and the bench was wrong.
+     - The bench announces each move of ``rst_n`` and ``presetn`` one time
+       step ahead. Every check on a clock edge in the step of a move waits
+       10 ps for the move to settle, as the check on the falling edge of
+       ``rst_n`` already did. No check was dropped or loosened.
+     - ``make bench-seeds``: every run at seeds 1 to 8 at 1.000 and
+       1.111 ns and ``+test=main_reset`` at twelve periods and eight seeds,
+       with ``make bench-seeds-bad``.
+   * - R38
+     - moderate
+     - ``+test=streams`` at seeds 2, 6 and 8 (1.000 ns) and 6 and 8
+       (1.111 ns): ``stalled_log_decisions_per_cycle`` is 0.9590 to 0.9792
+       against 0.98 in the stream of whole-chunk redirects with
+       ``log_ready`` low one cycle in twelve. In a steady stream of records
+       one head place always holds the record on ``log_``, and a push into
+       a full head goes to the log memory even in a cycle in which the head
+       gives up a record. Two stalls in one unbroken run of records (14
+       redirects at seed 8, cycles 7357 to 7370) therefore send a record to
+       the memory, and the drain that it starts holds redirect admission
+       for 12 to 14 cycles. Seed 1 has no such run, so sign-off passed.
+     - Release 2.1: a push takes the last head place also in the cycle in
+       which a record leaves, and the write pointer moves only for a push
+       that stays in the memory. ``log_ready`` comes too late for the
+       memory's pins, so the memory port keeps the old choice and is written
+       in that cycle too, and the pointer does not move. A stall of two
+       cycles then starts no drain, and ``+test=log_drain`` requires a
+       record and a piece at every edge after it. Made as an ECO on L10 with
+       15 new cells, because the pointer needs a mux in front of each bit
+       and the spare cells near it are too few and too far.
+     - ``make bench-seeds`` on the release 2.1 copy, all 256 runs, with the
+       five runs that failed on release 2.0.

@@ -458,7 +458,9 @@ other failing target:
   reasoned through in the review but is driven by no bench phase, and the
   pipeline model takes the drain as a free input and does not check that
   it ends. The one-in-three consumer phase passes on the first form of the
-  rule too, within its 10%.
+  rule too, within its 10%. Release 2.1 adds bench phases for these cases
+  and the drain's end to the pipeline model (runs, Verification of release
+  2.1).
 * Each SRAM gate's enable is the chip enable itself, so the wrappers'
   assertion that the gate is open at every access can fail only if a later
   change feeds the gate another signal. It is checked in simulation, on

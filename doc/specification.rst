@@ -1065,13 +1065,16 @@ counterexample appears.
      - 2 entries
    * - Copy contexts
      - 1
-     - None. An entry may retire in any cycle after its insert.
+     - None. An entry may retire in any cycle after its insert while more
+       entries are live than the log memory holds records.
    * - Wait queue
      - 2 places
      - 3 places, 2 for the wait-credit case
    * - Output buffer and log
      - 2 places each
-     - Reduced to whether edge 5 may move
+     - Edge 5 reduced to whether it may move; the log memory as a count of
+       0 to 2 records with its drain register, the head as an event chosen
+       each cycle
    * - Free list
      - 2 words, 3 fresh chunks pushed in all
      - 2 words
@@ -1080,12 +1083,24 @@ counterexample appears.
      - None
    * - States
      - 1,677,158
-     - 4,046,104
+     - 2,783,526
    * - Run time with four threads
-     - 23 s, and about 5 s to generate and compile
-     - 154 s, and about 5 s to generate and compile
+     - 42 s, and about 5 s to generate and compile
+     - 193 s, and about 5 s to generate and compile
 
-The states and run times are those of run M1, at commit ``ea3f636``.
+The states and run times are those of run M3 of release 2.1, on a machine
+loaded to an average of about 5. Run M1 (commit ``ea3f636``) gave the
+messages model 23 s, and the pipeline model, then without the drain,
+4,046,104 states in 154 s.
+
+The pipeline model derives ``draining`` from the log memory's count by the
+RTL's rule, and its bound check also requires that ``draining`` is never
+high for more than three cycles in a row once the consumer is ready. The
+bound is the model's own, because the model pushes a record at its
+decision, where the RTL pushes it after the piece is taken and the copy is
+done, so it shows that a drain ends, not how long it lasts in the RTL. The
+head's records, ``read_pending`` and ``pop_taken`` are not state, and the
+head's room is an event of the environment.
 
 The models leave out the splitter, commands of more than one chunk, error
 pieces, the generation table and the generation in the record. A copy is
@@ -1101,9 +1116,10 @@ cannot fill a wait queue of three places and still hold edge 5, so the
 deadlock is shown with two places. In the pipeline model deadlock is checked
 as a bound instead of a liveness property, which cannot be proved at this
 size within the time limit. From every state, an environment that keeps
-``be_`` ready, pushes a word and retires the oldest entry in every cycle
-must let every piece leave within 24 cycles, and the other checks must hold
-in each of those cycles.
+``be_`` ready, pushes a word, keeps the log consumer ready and retires the
+oldest entry once its record has left the memory, in every cycle, must let
+every piece leave within 24 cycles and every drain end, and the other
+checks must hold in each of those cycles.
 
 The pipeline model counts a retired slot as free in the second cycle after
 the retire, as the scoreboard does. It leaves out two parts of how the RTL
