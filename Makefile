@@ -77,6 +77,7 @@ LAYOUT_STAGE := 8_function
 override HANDOFF_STAGE := $(LAYOUT_STAGE)
 override POWER_STAGE := $(LAYOUT_STAGE)
 override SCAN_NETLIST := $(BUILD)/flow/$(LAYOUT_STAGE).v
+override HANDOFF_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_eco_1ghz/report.json
 
 include tools/tools.mk
 include tb/tb.mk
