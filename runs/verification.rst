@@ -5,7 +5,8 @@ Release 2.0 was signed off with every bench run at seed 1. This record
 covers the runs that took the bench to eight seeds at both grades, the
 reset race that they first showed, the design fault that they found, the
 new bench phases for resets and copy errors during a log drain, and the
-pipeline model's drain. The runs were made on 2026-12-23 with the thread
+pipeline model's drain. The fix of the fault is recorded in Release 2.1:
+functional ECO on layout L10. The runs were made on 2026-12-23 with the thread
 counts that the Makefile pins.
 
 Reset race at a ``clk`` edge (run Q1)
@@ -130,18 +131,64 @@ record frees, passed the stream at all eight seeds at both periods
 
     ERROR at 5173.5 ns: stall 2 cycles: no drain found in the 512 cycles from cycle 4662
 
-because a stall of two cycles then fits in the head and starts no drain,
-so the fix also needs that check and its part of the specification to
-change. In L10's netlist the ``bypass`` term is the AND4 ``_058066_``
-(x 167.7, y 159.0 um), whose input B is ``head_valid[2]``'s QN. One spare
-AO22, ``spare_g67_ao22`` 17.1 um away, can give that input
-``!head_valid[2] | (head_valid[0] & log_ready)``, from ``_018713_``
-(``head_valid[0]``), ``port_net_802`` (``log_ready`` after its port buffer)
-and ``_010424_``, as a metal-only ECO. It puts ``log_ready`` on the path
-to the log memory's write enable, chip enable and clock gate, which no
-path of L10 has today.
+because a stall of two cycles then fits in the head and starts no drain.
+``log_ready`` on the memory's pins fails timing, so release 2.1 gives the
+new choice to the head and the write pointer alone (runs, Release 2.1:
+functional ECO on layout L10). Its bench patch requires a record and a
+piece at every edge after a stall of two cycles. On the RTL of release 2.0
+that check fails as it should::
 
-No ECO was made in release 2.1. The RTL change, the bench change for the
-two-cycle stall, the ECO stage and its sign-off at both grades did not fit
-in the work of this release. The five runs stand open in tb/pending and the
-README, and L10 is signed off again with the new bench.
+    ERROR at 5173.5 ns: stall 2 cycles: 492 records and 490 pieces in the 512 cycles from cycle 4662, expected one of each at every edge
+
+Seed regression of release 2.1 (run Q4)
+---------------------------------------
+
+``make bench-seeds`` in the copy of the project that carries release 2.1's
+RTL and bench (build/eco/src, made by ``make eco-source`` from commit
+``8602cdc``), whose tb/pending no longer lists the five stream runs::
+
+    bench-seeds: 256 passed, 0 open, 0 failed, 170 s
+
+Every run passes at seeds 1 to 8 at 1.000 and 1.111 ns, and
+``+test=main_reset`` at the twelve periods from 0.95 to 1.25 ns at every
+seed. The five runs of release 2.0 that stand open in main's tb/pending
+are those of L10's RTL, which main keeps so that make rebuilds L10.
+
+Pipeline model with the drain (run M3)
+--------------------------------------
+
+Until release 2.0 the pipeline model took the log's drain as a free input
+of each cycle, so it did not check that a drain ends. It now keeps the log
+memory as a count of 0 to 2 records with the drain register, and computes
+``draining`` by the RTL's rule in rtl/cow_remap_log.sv. The head and the
+consumer are an event chosen in each cycle: room, room with a record taken
+in this cycle and the one before, no room, or a stall. The bound check runs
+with the consumer ready and retires the oldest entry once its record has
+left the memory, and besides requiring every piece to leave within 24
+cycles it requires ``draining`` to fall within three cycles. A bound of two
+fails with "log drain never ends", so three is tight for the model, whose
+records are pushed at the decision. To fit the five-minute limit the order
+check compares a deciding piece with the older pieces of its chunk still in
+the lookup or the queue, in place of a record of the last piece that left,
+which halved the states. Run M3 (commit ``a3a0de1``, four threads, on a
+machine loaded to an average of about 5)::
+
+    model messages: PASS, 1677158 states, 5012640 rules fired, 42 s
+    model pipeline: PASS, 2783526 states, 26835198 rules fired, 193 s
+    2 passed, 0 failed
+
+``make model-faults`` passed all 13 fault runs, among them the new
+``drain-kept-when-empty`` (a keep term that ignores an empty memory), which
+reports "log drain never ends". A first version with the log took 8,032,888
+states and 886 s. The same pipeline run took 185 to 231 s at load averages
+of 5 to 18, so its margin to the limit is only 1.3 to 1.6 times.
+
+The model leaves out the log memory's contents and order, the head's
+records, ``read_pending`` and ``pop_taken`` (so a drain may start one cycle
+earlier than in the RTL), pushes made during a drain by redirects decided
+before it, the push into a head place that a leaving record frees (the
+model's environment chooses freely between head and memory, which covers
+both the RTL of release 2.0 and that of 2.1), and, as before, the
+plentiful-admission path, resets, copy errors, the APB bridge and
+throughput. The stall term of the drain rule affects only throughput: a run
+with it removed passed unchanged.
