@@ -183,25 +183,22 @@ module barwing_cow_tb;
     .scan_out(scan_out)
   );
 
+  // times of the last two rising edges of clk
+  longint rise_ps = 0;
+  longint rise_before_ps = 0;
+
   // main clock, period from the command line
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       cycle++;
+      rise_before_ps = rise_ps;
+      rise_ps = now_ps();
       clk = 1;
       #(period_ns / 2.0);
       clk = 0;
     end
-  end
-
-  // times of the last two rising edges of clk
-  longint rise_ps = 0;
-  longint rise_before_ps = 0;
-
-  always @(posedge clk) begin
-    rise_before_ps = rise_ps;
-    rise_ps = now_ps();
   end
 
   // APB clock, 100 MHz at an unrelated phase
@@ -388,6 +385,11 @@ module barwing_cow_tb;
   longint last_record_cycle = 0;
   logic [63:0] last_record = '0;
 
+  // the record of one volume and chunk, while a case watches for it
+  longint unsigned record_watch_key = 0;
+  bit record_watched = 0;
+  logic [63:0] watched_record = '0;
+
   always @(posedge clk) begin
     settle_rst_n();
     if (log_valid && log_ready) begin
@@ -395,6 +397,12 @@ module barwing_cow_tb;
       records_taken++;
       last_record_cycle = cycle;
       last_record = log_data;
+      if (record_watch_key != 0
+          && cow_model::chunk_key(log_data[REC_VOLUME_MSB:REC_VOLUME_LSB], {21'd0, log_data[REC_CHUNK_MSB:REC_CHUNK_LSB]})
+             == record_watch_key) begin
+        watched_record = log_data;
+        record_watched = 1;
+      end
     end
     if (log_pattern_start >= 0 && cycle >= log_pattern_start && cycle < log_pattern_start + 64)
       log_ready <= log_pattern[cycle - log_pattern_start];
@@ -406,21 +414,6 @@ module barwing_cow_tb;
       log_ready <= (cycle % log_ready_period) == 0;
     else
       log_ready <= log_ready_percent >= 100 || model.chance(log_ready_percent);
-  end
-
-  // the record of one volume and chunk, while a case watches for it
-  longint unsigned record_watch_key = 0;
-  bit record_watched = 0;
-  logic [63:0] watched_record = '0;
-
-  always @(posedge clk) begin
-    settle_rst_n();
-    if (record_watch_key != 0 && log_valid && log_ready
-        && cow_model::chunk_key(log_data[REC_VOLUME_MSB:REC_VOLUME_LSB], {21'd0, log_data[REC_CHUNK_MSB:REC_CHUNK_LSB]})
-           == record_watch_key) begin
-      watched_record = log_data;
-      record_watched = 1;
-    end
   end
 
   // AXI4 slave memory, reset with rst_n
@@ -797,6 +790,9 @@ module barwing_cow_tb;
     reset_since_edge = 0;
   end
 
+  // pclk edge of the setup phase of the latest access
+  longint apb_setup_edge = 0;
+
   // APB outputs low during the APB reset
   always @(posedge pclk) begin
     settle_presetn();
@@ -804,6 +800,8 @@ module barwing_cow_tb;
       fail("apb_pready or apb_pslverr high during the APB reset");
     if (apb_checking && presetn && $isunknown(apb_pready))
       fail("apb_pready unknown");
+    if (apb_psel === 1 && apb_penable === 0)
+      apb_setup_edge = pclk_cycle;
   end
 
   // firmware: APB3 master
@@ -883,15 +881,6 @@ module barwing_cow_tb;
   task automatic apb_start();
     @(posedge pclk);
   endtask
-
-  // pclk edge of the setup phase of the latest access
-  longint apb_setup_edge = 0;
-
-  always @(posedge pclk) begin
-    settle_presetn();
-    if (apb_psel === 1 && apb_penable === 0)
-      apb_setup_edge = pclk_cycle;
-  end
 
   // an access from the next pclk edge, and its length in pclk cycles from its setup phase
   // An access that follows another within three pclk cycles can wait for the acknowledge to be seen low, so
@@ -2684,10 +2673,10 @@ module barwing_cow_tb;
     end
     wait_idle();
 
-    copy_error_in_drain(0, 0);
-    copy_error_in_drain(1, 1);
-    copy_error_in_drain(0, 1);
-    copy_error_in_drain(1, 0);
+    // The cases are called from one place, because the simulator copies a task's event controls into every
+    // call site and each copy costs time at every edge.
+    for (int i = 0; i < 4; i++)
+      copy_error_in_drain(i % 2, i % 3 != 0);
     finish_test();
   endtask
 
@@ -2862,6 +2851,7 @@ module barwing_cow_tb;
   // then clears the lost bits, refills the free list and sets ENABLE, and the first command must leave on be_
   // within the command latency. apb_cycles is the length of the same access before the reset.
   task automatic after_main_reset(string why, int apb_cycles);
+    logic [11:0] cleared[6] = '{REG_CTRL, REG_STATUS, REG_SB_LEVEL, REG_COPY_STATE, REG_COPY_ERR, REG_CNT_STALLS};
     logic [31:0] data;
     bit error;
     int cycles;
@@ -2874,16 +2864,15 @@ module barwing_cow_tb;
       watch_first_transfers(why);
     join_none
 
-    // access during the reset
+    // a write and a read during the reset
     wait_cycles(3);
-    apb_start();
-    apb_access(1, REG_CTRL, 32'h1, data, error);
-    if (!error)
-      fail($sformatf("%s: APB write during the main reset completed without pslverr", why));
-    apb_start();
-    apb_access(0, REG_ID, 0, data, error);
-    if (!error)
-      fail($sformatf("%s: APB read during the main reset completed without pslverr", why));
+    for (int write = 1; write >= 0; write--) begin
+      string kind = write ? "write" : "read";
+      apb_start();
+      apb_access(write, write ? REG_CTRL : REG_ID, 32'h1, data, error);
+      if (!error)
+        fail($sformatf("%s: APB %s during the main reset completed without pslverr", why, kind));
+    end
     wait_cycles(10);
     if (!cmd_valid || !fl_valid || !log_ready)
       fail($sformatf("%s: case not reached: cmd_valid %b, fl_valid %b and log_ready %b at the end of the main reset", why,
@@ -2922,12 +2911,8 @@ module barwing_cow_tb;
     join
 
     phase($sformatf("%s, registers and rebuild", why));
-    reg_expect(REG_CTRL, 0);
-    reg_expect(REG_STATUS, 0, 32'h5D);
-    reg_expect(REG_SB_LEVEL, 0);
-    reg_expect(REG_COPY_STATE, 0);
-    reg_expect(REG_COPY_ERR, 0);
-    reg_expect(REG_CNT_STALLS, 0);
+    foreach (cleared[i])
+      reg_expect(cleared[i], 0, i == 1 ? 32'h5D : 32'hFFFF_FFFF);
     rebuild_lost_bits();
     for (int i = 0; i < 5000 && model.free_level() < free_target; i++)
       @(posedge clk);
@@ -3058,8 +3043,8 @@ module barwing_cow_tb;
     send_write(2, fresh_shared(7), 0, 512 - 4 * 16);
     wait_idle();
 
-    reset_at_instant(1);
-    reset_at_instant(0);
+    for (int on_edge = 1; on_edge >= 0; on_edge--)
+      reset_at_instant(on_edge);
     finish_test();
   endtask
 
