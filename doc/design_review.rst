@@ -445,3 +445,79 @@ sign-off.
        ``make bridge-clock-ratios``, the same run at twelve periods from
        0.95 to 1.25 ns, with ``make bridge-clock-ratios-bad``, in which the
        run at 1.00 ns fails on ``cmd_ready`` without the catch.
+   * - R39
+     - minor
+     - A copy stops with SLVERR 12 edges into a log drain. The
+       specification gave the drain's end from the log memory and the
+       stopped entry's outcome from the copy error, but not whether the
+       error ends or holds the drain. A hold that the error abandons lets
+       redirects push into the memory while it still holds records (5
+       pieces taken on ``be_`` inside the drain, 14 records owed where the
+       run of records broke). A hold that the error keeps up until
+       ``COPY_ERR_CMD`` admits no redirect once the memory is empty.
+     - The Barwing-COW interface specification states that a drain depends
+       on the log alone, section Remap log. The RTL already behaves so and
+       is unchanged.
+     - ``+test=copy_errors``, its four drain phases (SLVERR on a read beat
+       and on a write response, each answered once with ``RESTART`` and
+       once with ``RELEASE``), which check the drain, the redirects after
+       it and the entry's record; ``make drain-copy-error-early-bad`` and
+       ``make drain-copy-error-held-bad``.
+   * - R40
+     - minor
+     - A main reset falls 15 cycles into a drain, with 19 records owed. The
+       specification cleared the log but did not name the drain hold. A
+       hold that the reset keeps holds every redirect after ``ENABLE``: the
+       first command after the reset, a redirect, never leaves on ``be_``.
+     - The specification states that a main reset ends a drain, section
+       Remap log. The RTL clears the hold with the memory and is unchanged.
+     - ``+test=log_drain``, its main reset phase, which also checks the
+       first command, free-list word, log transfer and APB access after the
+       reset; ``make drain-main-reset-bad``.
+   * - R41
+     - minor
+     - ``presetn`` falls as a drain starts and stays low for five ``pclk``
+       periods. A drain hold taken only while the APB domain is out of reset
+       drops for the whole drain, and 5 pieces are taken on ``be_`` while the
+       memory still holds records.
+     - The specification states that an APB reset leaves a drain running,
+       section Remap log. The RTL is unchanged.
+     - ``+test=apb_reset``, its drain phase, which also requires pieces on
+       ``be_`` after the drain and before ``presetn`` rises, and a correct
+       first access after the APB reset; ``make drain-apb-reset-bad``.
+   * - R42
+     - minor
+     - ``rst_n`` falls exactly at a rising edge of ``clk``. The
+       specification had the outputs fall in the same moment as ``rst_n``
+       but did not say whether that edge takes a transfer. Output gates
+       behind a latch that is open while ``clk`` is low leave ``be_valid``,
+       ``fl_ready``, ``axi_arvalid``, ``axi_rready`` and ``axi_bready`` high
+       for half a period after such a fall, while a fall in the low phase
+       gates them at once.
+     - The specification states that such a fall counts as before the edge,
+       and that a transfer a port partner counts at it is lost with the rest
+       of the traffic in flight, section Resets. The RTL gates at once and
+       is unchanged.
+     - ``+test=main_reset``, its phases that time the fall from the last two
+       rising edges to land on the next one and 0.7 of a period after it, at
+       1.000 and 1.111 ns in sign-off and at twelve periods in
+       ``make bench-seeds``; ``make reset-edge-bad``.
+   * - R43
+     - minor
+     - The first cycle after a main reset. The specification had
+       ``fl_ready`` rise as soon as the reset ends without naming the edge,
+       and said nothing of ``log_valid``.
+     - The specification states that a word offered then is taken at the
+       third rising edge of ``clk`` after ``rst_n`` rises, and that
+       ``log_valid`` stays low until a redirect decided after the reset has
+       left on ``be_``, section Resets.
+     - The main reset phases of ``+test=log_drain`` and ``+test=main_reset``.
+   * - R44
+     - minor
+     - At ``+period_ns=1.111`` the testbench's clock runs at 1.112 ns,
+       because each half period of 0.5555 ns is rounded to 556 ps. The reset
+       phases of ``+test=main_reset`` print the period that they measure.
+     - None. The error is 0.09%, within the 1% that sign-off allows for a
+       clock, and a clock built from whole periods would move every timed
+       figure of the 900 MHz runs.
+     - ``+test=main_reset`` at 1.111 ns, which reports ``period 1112 ps``.
