@@ -882,9 +882,9 @@ module barwing_cow_tb;
     @(posedge pclk);
   endtask
 
-  // an access from the next pclk edge, and its length in pclk cycles from its setup phase
-  // An access that follows another within three pclk cycles can wait for the acknowledge to be seen low, so
-  // a reference length is taken after five idle pclk cycles.
+  // An access from the next pclk edge, and its length in pclk cycles from its setup phase. An access that follows
+  // another within three pclk cycles can wait for the acknowledge to be seen low, so callers take a reference
+  // length after five idle pclk cycles.
   task automatic timed_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data,
                               output bit error, output int cycles);
     apb_start();
@@ -2855,7 +2855,6 @@ module barwing_cow_tb;
     logic [31:0] data;
     bit error;
     int cycles;
-    longint rise_edge;
 
     stalls_seen = 0;
     enable_begun = 0;
@@ -2881,7 +2880,6 @@ module barwing_cow_tb;
     // release, and the synchronizer's two edges
     @(posedge clk);
     move_rst_n(1, period_ns * 0.3);
-    rise_edge = cycle;
     for (int i = 1; i <= 2; i++) begin
       @(posedge clk);
       if (!gated_outputs_low())
@@ -2935,8 +2933,8 @@ module barwing_cow_tb;
                first_piece_edge);
   endtask
 
-  // rst_n falls exactly at the next rising edge of clk, or 0.7 of a period after it, with every handshake output of
-  // the main domain high in the cycle before
+  // rst_n falls exactly at the next rising edge of clk, or 0.7 of a period after it, with cmd_ready, be_valid,
+  // fl_ready, log_valid, axi_rready and axi_bready high in the half cycle before
   task automatic reset_at_instant(bit on_edge);
     string why = on_edge ? "rst_n falls on a clk edge" : "rst_n falls between clk edges";
     longint period_ps;
