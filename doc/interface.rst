@@ -589,14 +589,6 @@ duplicated or reordered. The log cannot overflow, because every record
 belongs to a live scoreboard entry, so it holds at most
 ``SCOREBOARD_DEPTH`` records (29) of its 128 words.
 
-A drain depends on the log alone. A copy that stops with an error during a
-drain neither ends the drain early nor keeps it up, and redirects to other
-chunks are admitted again as soon as it ends. The stopped entry posts its
-record only after ``COPY_ERR_CMD`` (see Copy errors). An APB reset leaves a
-drain running, because the log is in the ``clk`` domain. A main reset ends
-a drain with the rest of the log, so the first redirect after the reset
-waits for none.
-
 The testbench run ``+test=log_drain +seed=1`` measures this with a
 whole-chunk redirect offered in every cycle, to chunks in changing banks,
 with the free list refilled as words are taken, so that it never runs
@@ -660,6 +652,14 @@ rate of a redirect stream once the scoreboard is full. Before release 1.2 the lo
 every push after a stall of two cycles or more, and records and decisions
 ran at about one every two cycles until the stream paused (run B1, 0.4766
 records per cycle after a stall of two cycles).
+
+A drain depends on the log alone. A copy that stops with an error during a
+drain neither ends the drain early nor keeps it up, and redirects to other
+chunks are admitted again as soon as it ends. The stopped entry posts its
+record only after ``COPY_ERR_CMD`` (see Copy errors). An APB reset leaves a
+drain running, because the log is in the ``clk`` domain. A main reset ends
+a drain with the rest of the log, so the first redirect after the reset
+does not wait for one.
 
 A scoreboard entry retires in the cycle after its record is taken on
 ``log_``. Until then, every piece to its volume and chunk waits.
