@@ -6,7 +6,7 @@ a copy of the project.
 
 --- a/tb/barwing_cow_tb.sv
 +++ b/tb/barwing_cow_tb.sv
-@@ -3460,6 +3460,14 @@
+@@ -3443,6 +3443,14 @@
    // first edge without a record after the drain's run, as the last check_drain found it
    longint drain_end_seen = -1;
  
@@ -21,7 +21,7 @@ a copy of the project.
    task automatic check_drain(int stall, longint release_edge, string label = "");
      string what = label == "" ? $sformatf("stall %0d cycles", stall) : label;
      longint last = release_edge + log_window - 1;
-@@ -3553,7 +3561,10 @@
+@@ -3536,7 +3544,10 @@
      decisions_rate = per_edge(pieces, log_window);
      $display("test %s: stall %0d cycles: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
               test, stall, records, pieces, log_window, release_edge, live_peak);
