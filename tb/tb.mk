@@ -150,8 +150,10 @@ bridge-clock-ratios-bad:
 SEEDS := 1 2 3 4 5 6 7 8
 SEED_PERIODS := 1.000 1.111
 SEED_TESTS := $(shell python3 -c "import json; print(' '.join(dict.fromkeys(r.split()[0].split('=')[1] for r in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs'])))")
+# periods of the bridge run that the runs above do not cover already (1.00 is 1.000)
+SEED_MAIN_RESET_PERIODS := $(filter-out 1.00 $(SEED_PERIODS),$(BRIDGE_PERIODS))
 SEED_RUNS := $(foreach test,$(SEED_TESTS),$(foreach period,$(SEED_PERIODS),$(foreach seed,$(SEEDS),$(test):$(seed):$(period)))) \
-	$(foreach period,$(BRIDGE_PERIODS),$(foreach seed,$(SEEDS),main_reset:$(seed):$(period)))
+	$(foreach period,$(SEED_MAIN_RESET_PERIODS),$(foreach seed,$(SEEDS),main_reset:$(seed):$(period)))
 SEED_JOBS := 8
 SEED_TIMEOUT_S := 120
 SEED_DIR := $(BENCH_DIR)/seeds
