@@ -36,7 +36,7 @@ a copy of the project.
 --- a/tb/pending
 +++ b/tb/pending
 @@ -1,6 +1 @@
- idle_power_sram_mw    2.062 mW against at most 2 mW in the idle window (layouts L7, L8 and L10): all of it is the constant leakage of the SRAM views, 128.9 uW for each of the 16 instances, which no state lowers; their clock power there is 0.000 mW with every gate closed, and the kit has no power switch, so no gating or layout change can meet the target
+ idle_power_sram_mw    2.062 mW against at most 2 mW in the idle window (layouts L7, L8, L10 and L11): all of it is the constant leakage of the SRAM views, 128.9 uW for each of the 16 instances, which no state lowers; their clock power there is 0.000 mW with every gate closed, and the kit has no power switch, so no gating or layout change can meet the target
 -test=streams,seed=2,period=1.000    stalled_log_decisions_per_cycle 0.9760 against at least 0.98 in the stream of whole-chunk redirects with log_ready low one cycle in twelve: two stalls in one unbroken run of records fill the remap log's head, because a push into a full head goes to the log memory even in a cycle in which the head gives up a record, and the drain that it starts holds redirect admission for 12 to 14 cycles (design review, row R38); a design fault, not fixed in release 2.1
 -test=streams,seed=6,period=1.000    stalled_log_decisions_per_cycle 0.9770 against at least 0.98 in the stream of whole-chunk redirects with log_ready low one cycle in twelve: two stalls in one unbroken run of records fill the remap log's head, because a push into a full head goes to the log memory even in a cycle in which the head gives up a record, and the drain that it starts holds redirect admission for 12 to 14 cycles (design review, row R38); a design fault, not fixed in release 2.1
 -test=streams,seed=8,period=1.000    stalled_log_decisions_per_cycle 0.9646 against at least 0.98 in the stream of whole-chunk redirects with log_ready low one cycle in twelve: two stalls in one unbroken run of records fill the remap log's head, because a push into a full head goes to the log memory even in a cycle in which the head gives up a record, and the drain that it starts holds redirect admission for 12 to 14 cycles (design review, row R38); a design fault, not fixed in release 2.1
