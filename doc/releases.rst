@@ -5,7 +5,42 @@ Every release of Barwing-COW is one tagged commit, signed off by a single
 run of ``make signoff`` and then ``make handoff`` on a clean checkout with
 an empty build folder and an empty home folder. The README's release table
 names each release's tag, commit, layout and sign-off runs, and the README
-gives the targets and results of the current release, 2.0.
+gives the targets and results of the current release, 2.1.
+
+Release 2.1, the bench at every seed and a functional ECO
+---------------------------------------------------------
+
+Release 2.1 keeps layout L10 and its RTL, constraints and flow, so that
+make rebuilds it byte for byte, and adds layout L11, a functional ECO on
+L10's routed database (runs/eco_l11.rst).
+
+* The bench announces each move of ``rst_n`` and ``presetn`` one time step
+  ahead, and every check on a clock edge in that step waits 10 ps for it,
+  because a check on an edge at which ``rst_n`` fell had read the outputs
+  before they settled (review row R37). No check was dropped or loosened.
+* ``make bench-seeds`` runs every bench run at seeds 1 to 8 at 1.000 and
+  1.111 ns, and ``main_reset`` at the other bridge periods, and fails on
+  any failed, missing or timed-out run not listed in tb/pending.
+  ``make bench-seeds-bad`` shows it failing without the bridge's catch.
+  Sign-off and CI run design.json's runs at seed 1 only.
+* New bench phases drive a main reset in a log drain, SLVERR on a read and
+  a write response in a drain with ``RESTART`` and ``RELEASE``, an APB
+  reset across a drain, and ``rst_n`` falling on a ``clk`` edge and between
+  edges (review rows R39 to R44). Each fails on an RTL patched to break its
+  rule (tests/cases/, ``make drain-main-reset-bad`` and four more).
+* The pipeline model derives the drain from a log memory by the RTL's rule
+  and checks that every drain ends (run M3).
+* The regression found one design fault: two ``log_ready`` stalls in one
+  run of records started a drain (review row R38, five ``streams`` runs of
+  the seed regression at 0.9590 to 0.9792 against 0.98). It is fixed at
+  its cause as the sixth RTL change after freeze, in eco/rtl.patch, with
+  eco/bench.patch for the one check that only the new RTL passes. No form
+  that used the spare cells met timing (runs E11 to E13), so the ECO adds
+  15 cells, and the 525 spares stay unused.
+* The README was cut to two pages, and this document took the history.
+
+The verdict lines of sign-offs S14 and S15 and of release run R6 are in
+runs/README.rst, section Release 2.1.
 
 Release 2.0, the 1 GHz grade
 ----------------------------
@@ -69,6 +104,50 @@ The README gives release 2.0's targets and results. In that table
 *(estimate)* marks the figures that rest on the SRAM views: slack on a path
 that touches an SRAM, the SRAM insertion delays and gating slacks, the
 static drop and every power figure that counts the SRAMs.
+
+Targets and results of release 2.0
+----------------------------------
+
+Release 2.0 is signed off at both grades. The figures are from layout L10
+(commit ``9029f2e``), its sign-offs S12 (1 GHz) and S13 (900 MHz) and the
+own checks O3, I3 and H4 on it, and R5 repeated them (runs/speed_grade.rst). *(estimate)* marks figures that rest on
+the SRAM views, which are characterized at the typical corner only and
+derated by 10%.
+
+.. csv-table::
+   :header: Target, Required, At 1 GHz, Run, At 900 MHz (S13)
+
+   Standard cells, "about 50,000", "50,492 after synthesis, 50,476 at sign-off, 525 spares", "S12, O3", same layout
+   "``clk`` setup at SS (0.63 V, 100 C)", "1 GHz (900 MHz in S13), 35 ps uncertainty", "WNS +36.1 ps, TNS 0 in ``func``; +5.53 ns in ``shift`` at 100 MHz", S12, "met, +147.1 ps"
+   Hold at FF and SS, 8 ps uncertainty, "+10.2 ps *(estimate)* FF, +33.6 ps SS, both modes", S12, "met, the same"
+   Chunk decisions per cycle (``chunk_decisions_per_cycle``), "1, at least 0.98", 1.0000, S12 ``workload``, "met, 1.0000"
+   Copy beats per cycle (``copy_beats_per_cycle``), "1, at least 0.98", 1.0000, S12 ``workload``, "met, 1.0000"
+   Accepted to redirected command issued, at most 8 cycles, 7 cycles, S12 ``ordering``, "met, 7 cycles"
+   "Log drain after a ``log_ready`` stall, and after a full log (1.2's own)", at least 0.90 each, "0.9609 records; 0.9805 records and 0.9355 decisions per cycle", S12 goals, "met, the same"
+   Slow log consumers (1.2's own check), "0.25 at one cycle in four; 90% of the consumer's rate at one in two and one in three", "0.2500; 0.4746 and 0.3340", S12, "met, the same"
+   "Port budgets (commands, AXI4, free list, log, APB)", "as the locked limits give, in ns", met in both modes, S12, met
+   Outline, "at most 52,971 um2, 281.87 to 281.89 um wide, 187.91 to 187.93 um high", "281.88 x 187.92 um, 52,970.9 um2, 51.8% used at the start, 56.2% at the end", "S12 goals, O3", met
+   Clock port, middle of the south edge, x = 140.94 um of 281.88, O3 floorplan check, same layout
+   Routing layers, "M1 to M7, M8 and M9 for power", "signals on M2 to M7, 0 router violations, DRC clean", S12, met
+   Static IR drop, at most 3% per rail, "1.21% ``VDD``, 1.02% ``VSS`` *(estimate)*", S12, "met, the same"
+   "Workload power, typical corner", stated, "54.85 mW, 46.30 mW of it in the SRAMs *(estimate)*", S12, 53.97 mW
+   SRAM workload power (``macro_power_mw``), at most 60 mW, 46.30 mW *(estimate)*, S12 goals, "met, 46.03 mW"
+   Skew across all flip-flops, at most 80 ps, "51.0 ps SS, 41.1 ps TT, 36.5 ps FF", O3 clock report, same tree
+   Insertion to every flip-flop and SRAM clock pin, at most 350 ps, "292.5 ps flip-flops, 300.4 ps *(estimate)* SRAMs, at SS", O3 clock report, same tree
+   SRAM clock gates, every SRAM clock gated by its access, "16, each on its SRAM's chip enable; enables at least +122.2 ps setup at SS, +59.8 ps hold at FF *(estimate)*", O3 clock report, "setup not measured, hold the same"
+   Hold buffers, under 10% of standard-cell area, 7.63%, O3 area report, same layout
+   SLVT cells, at most 25% of cells, 0.34%, O3 area report, same layout
+   Idle standard-cell power, at most 15% of full load, "11.31% (1.870 of 16.536 mW)", I3, not measured
+   Idle SRAM power, at most 2 mW, "**missed**: 2.062 mW *(estimate)*, the views' leakage, in tb/pending", I3, "missed, the same"
+   "Idle block power, cells and SRAMs", at most 4 mW, 3.933 mW *(estimate)*, I3, not measured
+   Scan, "full scan, 16 chains", "10,596 flip-flops, all shift, 15 chains on ``clk``, one on ``pclk``; the 75 spare flip-flops and six reset synchronizer stages on none", O3 scan shift check, same netlist
+   Coverage by the bench, 90% of lines and branches, "99.7% of lines, 98.9% of branches", S12, the same
+   Mutants caught, at least 85%, "96.7% (29 of 30), control draw 95% (19 of 20)", S12, the same
+
+At 900 MHz the layout passes (S13, SIGNOFF PASS), and every figure that
+does not depend on the period holds unchanged. The idle-power check runs
+at 1 GHz only. Its figures would not rise at 900 MHz, where the
+clock-driven share of idle power is lower, but that was not run.
 
 Earlier releases
 ----------------
@@ -408,7 +487,7 @@ One target is open, listed in tb/pending and reported as OPEN by the
 idle-power check:
 
 * SRAM power in the idle window, at most 2 mW: 2.062 mW *(estimate)* on
-  layouts L7 (run I1), L8 (run I2) and L10 (run I3). With every SRAM gate closed, the SRAMs' clock power
+  layouts L7 (run I1), L8 (run I2), L10 (run I3) and L11 (run I4). With every SRAM gate closed, the SRAMs' clock power
   there is 0.000 mW, and all 2.062 mW is the leakage that their views state,
   128.9 uW for each of the 16 instances, with no condition that lowers it.
   No gating, sizing or placement reaches below it, and the kit has no power
@@ -421,7 +500,7 @@ idle-power check:
   choice) can change a constant leakage. The block's idle power, 3.933 mW
   on L10 (3.42 mW on L8), meets its own 4 mW target.
 
-signoff/pending is empty, so it is not in the repository.
+No sign-off item stands open, so there is no signoff/pending.
 
 Weaknesses found by the runs, the checks and by reading the design, with no
 other failing target:
@@ -538,6 +617,39 @@ other failing target:
   hold, the free list's level and the APB bridge) touch neither mutant's
   logic.
 
+Weaknesses found in release 2.1:
+
+* Mutant 96 of the older draw is mutant 97 in the current draw; the
+  argument above covers both survivors. No stimulus that the interface
+  specification allows makes either differ at the ports: mutant 22 acts
+  only at the first ``clk`` edge inside a main reset with RVALID high,
+  which a slave reset with ``rst_n`` never gives, and the phase with
+  ``rst_n`` falling on an edge shows that edge as a normal one for both.
+* Each new bench phase drives one case: one main reset 15 cycles into a
+  drain, SLVERR only (no DECERR) at one edge of a drain, and an APB reset
+  that spans the whole drain and never rises inside it. After a main reset
+  the phases refill the bitmap for volume 2 only and rely on the memories
+  keeping the rest. The new case of ``rst_n`` falling 0.7 of a period
+  after an edge has no bad case that fails it alone.
+* The new phases make every bench run 5 to 7% slower (sum of the twelve
+  runs 28.7 s at 1.000 ns, against 26.0 s), because the simulator checks
+  every copy of a task's waits at every edge.
+* The bench's clock runs at 1.112 ns when 1.111 ns is asked for, because
+  each half period is rounded to 1 ps (review row R44).
+* The race fix relies on every move of a reset being announced from an
+  earlier time step; a later phase that moves a reset without
+  ``move_rst_n`` or ``move_presetn`` is not protected.
+* The pipeline model's run took 185 to 231 s on a loaded machine against
+  its 300 s limit, and its drain bound of three cycles is its own (records
+  are pushed at the decision in the model).
+* The release 2.1 ECO could not use the spare cells (runs E11 to E13), so
+  it is a base-layer ECO with 15 new cells; the spares are still unused.
+  Its extra loads on ``bypass`` made the log memory's address the worst
+  path at 1 GHz, +32.1 ps in S14 against +36.1 ps in S12. In the cycle in
+  which a push takes a leaving record's place, the log memory is written a
+  word that is never read, which costs an SRAM access.
+
+
 Own checks
 ----------
 
@@ -594,6 +706,20 @@ input.
      - ``bridge-clock-ratios-bad``: the bridge without its main-reset catch
        (tests/cases/bridge_reset_unfixed.patch, applied to a copy of the
        RTL), whose run at 1.00 ns must fail on ``cmd_ready``
+   * - ``make bench-seeds``
+     - Every bench run of design.json at seeds 1 to 8 at 1.000 and 1.111
+       ns, and ``main_reset`` at the other periods of
+       ``bridge-clock-ratios``: 240 runs; a failed, missing or timed-out run
+       fails unless tb/pending lists it, and a listed run that passes fails
+     - ``bench-seeds-bad``: the bridge without its main-reset catch, whose
+       ``main_reset`` runs must fail on ``cmd_ready``
+   * - ``make drain-main-reset-bad``, ``drain-copy-error-early-bad``,
+       ``drain-copy-error-held-bad``, ``drain-apb-reset-bad``,
+       ``reset-edge-bad``
+     - The bench phases of release 2.1, each on a copy of the RTL patched to
+       break its rule
+     - Each is the bad input itself (the patches in tests/cases/), and passes only
+       when its run fails on its own phase's message
    * - ``make handoff``
      - The hand-off views against the netlist's ports, the die and the
        corners. The generated constraints against the flow's, port by port
@@ -604,5 +730,6 @@ input.
        moved by 0.2 ps
 
 ``make own-checks`` runs them all, and ``make signoff`` runs them after the
-whole sign-off. The layout checks read the layout of ``make layout``
-(7_eco), and every check runs on the RTL and bench of the checkout.
+whole sign-off. In release 2.1 the layout checks read L11 (8_function)
+with the release's bench for power, and the checks of the RTL and bench
+run in the copy that carries release 2.1's patches (build/eco/src).
