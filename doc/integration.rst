@@ -8,6 +8,17 @@ you need to place, clock, power, time and connect an instance. Each port,
 register and field is specified in the Barwing-COW interface specification,
 and the design behind them in the Barwing-COW specification.
 
+Release 2.1 is layout L11, a functional ECO on L10 that lets the remap log
+take a push into a head place that a leaving record frees (review row R38,
+runs/eco_l11.rst). It adds 15 cells beside the remap log and keeps every
+cell of L10 in place, with the same ports, pins, outline and clock tree, so
+the abstract, the pin table and the clock figures below hold for L11. Its
+sign-offs are S14 at 1 GHz (setup +32.1 ps, now into the log memory's
+address; hold +10.2 ps *(estimate)* at FF; 54.85 mW) and S15 at 900 MHz,
+its own checks O4 and I4 gave L10's clock, area and idle figures, and the
+hand-off of release 2.1 is written from L11 (run R6). The figures below are
+L10's unless they name one of these runs.
+
 Every figure below names the run that made it. Release 2.0 is layout L10, a
 new layout from the RTL of commit ``9029f2e`` for the 1 GHz grade. The RTL
 is that of release 1.2, from which release 2.0 started. From release 1.2 the
@@ -1165,3 +1176,9 @@ moved, and the base layers stay as they are.
    whose pins changed, between ``global_route -start_incremental`` and
    ``global_route -end_incremental``, and route them with
    ``detailed_route``.
+
+The ECO of release 2.1 used no spare. It needs ``log_ready`` one gate from
+each of the eight write-pointer bits, and each group holds one AO22, so the
+eight groups nearest the pointer lie 25 to 75 um from it. The forms built
+from spares missed setup by 202 to 496 ps (runs E11 to E13), and the ECO
+adds 15 cells instead. All 525 spares are still free in L11.
