@@ -258,6 +258,45 @@ figures carry no mark either way.
        ``--release``) and then ``make handoff`` on a clean checkout, with an
        empty build folder and an empty home folder
      - this file
+   * - L10 again
+     - ``ee81e44``
+     - ``make layout`` into an empty build folder: 7_eco's database, DEF and
+       netlist byte for byte as R5's manifest gives them (the GDS stream's
+       checksum differs, as in R5)
+     - this file
+   * - Q1
+     - ``ee81e44``
+     - ``main_reset`` at 1.08 ns at seeds 1 to 8, with a trace of the
+       failing instant
+     - verification.rst
+   * - Q2, Q3
+     - ``ff85b68``
+     - The seed regression of L10's RTL, and the probe of the stalled-log
+       stream
+     - verification.rst
+   * - E11 to E14, L11
+     - ``8602cdc``
+     - The ECO stage on L10: three forms with spare cells, and the
+       base-layer patch that gives L11
+     - eco_l11.rst
+   * - M3
+     - ``a3a0de1``
+     - ``make model`` and ``make model-faults`` with the pipeline model's
+       drain
+     - verification.rst
+   * - Q4
+     - ``8602cdc``
+     - The seed regression in the copy with release 2.1's patches
+     - verification.rst
+   * - S14, S15
+     - ``6231449``, ``4c34bc2``
+     - Whole sign-off of L11 at 1 GHz and at 900 MHz, each with
+       ``--record``
+     - this file, eco_l11.rst
+   * - O4, I4
+     - ``6231449``
+     - Clock report, area report, scan shift and idle power on L11
+     - this file
 
 Layout L4 by stage
 ------------------
