@@ -142,3 +142,95 @@ outputs), ``_018712_``, ``_018713_``, ``_018740_``, ``_018741_``
 (``bypass``), ``_026477_`` to ``_026496_`` (the chains' outputs),
 ``net1552``, ``net3918`` and ``port_net_802`` (``log_ready``). The router
 left no violation, and the stage found no DRC marker and no wiring fault.
+
+Sign-off of L11
+---------------
+
+Run S14 is the whole sign-off of L11 at 1 GHz with ``--record``
+(signoff/barwing_cow_eco_1ghz.toml, commit ``6231449``), and run S15 the
+same at 900 MHz (signoff/barwing_cow_eco.toml, commit ``4c34bc2``, which
+changes only documents after it). Both configurations include the locked
+limits of their grade unchanged, and their ``[frozen]`` table holds L11 to
+L10's DEF with ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``clock_tree`` kept. ``base_layers`` is not kept, because
+the cells are new. ``equiv`` and ``rtl`` compare L11's netlist with the
+synthesis of the patched RTL and with the patched RTL itself. The verdict
+lines::
+
+    PASS  equiv        6 of 6 items passed, 475 s
+    PASS  frozen       6 of 6 items passed, 483 s
+    PASS  rtl          6 of 6 items passed, 997 s
+    PASS  slack        42 of 42 items passed, 1012 s
+    PASS  bench        16 of 16 items passed, 1473 s
+    PASS  mutants      2 of 2 items passed, 2077 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS barwing_cow_eco_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 621 s
+    PASS  equiv        6 of 6 items passed, 850 s
+    PASS  bench        16 of 16 items passed, 900 s
+    PASS  slack        42 of 42 items passed, 1271 s
+    PASS  rtl          6 of 6 items passed, 1713 s
+    PASS  mutants      2 of 2 items passed, 2542 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS barwing_cow_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+S15 gives +143.1 ps of setup at 1.111 ns (S13: +147.1 ps), the same hold,
+53.97 mW of workload power with 46.03 mW in the SRAMs *(estimate)*, and
+1.21% of static drop. The record check is not applicable in a run with
+``--record``, which wrote 35 figures of each configuration to
+runs/signoff.csv.
+
+``frozen`` gives ``cells_added`` 15, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` 0, and ``nets_rerouted`` 39, which is the whole
+difference between the netlists of L10 and L11 besides the connections
+that eco/function.tcl prints. The worst setup path at 1 GHz is now
+``write_pointer[5]`` through the memory-side logic of ``bypass`` into the
+log memory's ``addr_in[4]`` (+32.1 ps *(estimate)*), because ``bypass``
+gained two loads. The next is ``axi_wready`` into the copy engine's skid
+counter, +36.1 ps as in S12.
+
+.. list-table:: Before and after (L10 with S12 and S13, L11 with S14 and S15)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - L10
+     - L11
+   * - Setup WNS at SS, 1.000 ns / 1.111 ns
+     - +36.1 / +147.1 ps
+     - +32.1 / +143.1 ps
+   * - Hold WNS at FF / SS
+     - +10.2 *(estimate)* / +33.6 ps
+     - +10.2 *(estimate)* / +33.6 ps
+   * - Static drop, ``VDD``
+     - 1.21% *(estimate)*
+     - 1.21% *(estimate)*
+   * - Workload power at 1 GHz / 900 MHz, SRAMs' share at 1 GHz
+     - 54.85 / 53.97 mW, 46.30 mW *(estimate)*
+     - 54.85 / 53.97 mW, 46.30 mW *(estimate)*
+   * - Skew SS / TT / FF, insertion at SS (O3, O4)
+     - 51.0 / 41.1 / 36.5 ps, 292.5 ps
+     - the same
+   * - SRAM gate enables, setup SS / hold FF (O3, O4)
+     - +122.2 / +59.8 ps
+     - the same
+   * - Hold buffers, SLVT (O3, O4)
+     - 7.63%, 0.34%
+     - 7.63%, 0.34%
+   * - Idle cells / SRAMs / block (I3, I4)
+     - 11.31%, 2.062 mW, 3.933 mW
+     - the same
+   * - Cells of synthesis / at sign-off
+     - 50,492 / 50,476
+     - 49,943 / 49,927 (the synthesis of the patched RTL)
+   * - Placed instances, wire
+     - 68,162, 901.2 mm
+     - 68,177, 901.4 mm
+   * - Bench figures of sign-off
+     - ``stalled_log_decisions_per_cycle`` 1.0000 at seed 1, every other
+       figure as in S14
+     - the same 22 figures; after a stall of two cycles 1.0000 records per
+       cycle in the log_drain run (0.9609 before)
+   * - Coverage, mutants
+     - 99.7% / 98.9%, 29 of 30 and 19 of 20
+     - 99.7% / 98.9%, 29 of 30 and 19 of 20, survivors 22 and 97
