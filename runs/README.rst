@@ -1111,3 +1111,29 @@ caught with survivors 22 and 97. The abstract's checksum equals release
     76cf51c7c0d7e92088d633916166c86bf9858477bf95b3b7e89e4e1432f6511f  barwing_cow_func_fast.lib
     9781293502bc2b22f040a50cde77fe7647c1bdb5c653b0869f4d94c189e6523d  barwing_cow_shift_slow.lib
     ea0340d3a610b45e453ea740ab723799067e4647e090dca7eba88ffdb2763e30  barwing_cow_shift_fast.lib
+
+Release 2.1 (run R6, not complete)
+----------------------------------
+
+Run R6 checked commit ``5a07107`` out clean into an empty build folder,
+with an empty home folder, and ran ``make signoff``, to be followed by
+``make handoff``. It started at 02:24 and rebuilt L10 and L11 in about 9
+minutes. Both whole sign-offs under the release bars passed::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS barwing_cow_eco_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS barwing_cow_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its own checks had passed check-floorplan, clock-report, area-report,
+scan-shift, idle-power (11.31%, SRAM 2.062 mW OPEN as listed, block
+3.933 mW) and their bad cases, and were at ``handoff``, when the session
+that ran it ended at 04:45. The checks of the RTL copy (bench-fourstate,
+sram-gate-bad, bridge-clock-ratios, bench-seeds and the five phase checks)
+and ``make handoff`` had not run in R6, so R6 is not a passing release run
+and release 2.1 is not tagged. A second ``make own-checks`` in the same
+checkout, started beside R6's 900 MHz sign-off, was also at ``handoff``
+then. The seed regression and the phase checks passed outside R6 (runs Q4
+and the phase checks' own runs, runs/verification.rst).
