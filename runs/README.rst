@@ -1135,5 +1135,6 @@ sram-gate-bad, bridge-clock-ratios, bench-seeds and the five phase checks)
 and ``make handoff`` had not run in R6, so R6 is not a passing release run
 and release 2.1 is not tagged. A second ``make own-checks`` in the same
 checkout, started beside R6's 900 MHz sign-off, was also at ``handoff``
-then. The seed regression and the phase checks passed outside R6 (runs Q4
-and the phase checks' own runs, runs/verification.rst).
+then. The seed regression passed on the copy outside R6 (run Q4), and the five
+phase checks were seen to catch their patches on L10's RTL only; on the
+release 2.1 copy they have not been run.
