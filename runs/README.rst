@@ -288,6 +288,19 @@ figures carry no mark either way.
      - ``8602cdc``
      - The seed regression in the copy with release 2.1's patches
      - verification.rst
+   * - Q5
+     - ``7775368``
+     - The RTL checks of the release 2.1 copy, run one by one before the
+       release run: the five phase bad cases, four-state, SRAM gate, and
+       the seed regression with its bad case
+     - verification.rst
+   * - ci3
+     - ``e9d4567``
+     - ``.ci/run`` on a clean checkout with an empty home, alone on the
+       machine: 8 passed, 0 failed in 984 s (16.4 min); the function lane
+       took 983 s, and placement, equivalence, the floorplan check and the
+       two early sign-offs 116, 241, 12 and 289 s
+     - this file
    * - S14, S15
      - ``6231449``, ``4c34bc2``
      - Whole sign-off of L11 at 1 GHz and at 900 MHz, each with

@@ -154,6 +154,41 @@ Every run passes at seeds 1 to 8 at 1.000 and 1.111 ns, and
 seed. The five runs of release 2.0 that stand open in main's tb/pending
 are those of L10's RTL, which main keeps so that make rebuilds L10.
 
+RTL checks of the release 2.1 copy (run Q5)
+-------------------------------------------
+
+Before the release run, the RTL checks that ``make own-checks`` runs in the
+copy were run there one after another (``make -C build/eco/src CHECK``,
+copy made by ``make eco-source`` from commit ``7775368``, on an otherwise
+idle machine, 2026-12-24 05:18 to 05:34), since release run R6 had not
+reached them. Each patch of tests/cases/ applied to the fixed
+cow_remap_log.sv, and each phase failed on its own message::
+
+    drain-main-reset-bad        exit 0  115 s
+      ERROR ...: main reset in a log drain: the first command after the main reset was taken at cycle 14470 and did not leave on be_ within 200 cycles
+    drain-copy-error-early-bad  exit 0  110 s
+      ERROR ...: SLVERR on a read beat in a log drain, then RESTART: 5 pieces taken on be_ from cycle 20884 to 20898, after the drain started at cycle 20876 and before the log memory was empty
+    drain-copy-error-held-bad   exit 0   99 s
+      ERROR ...: SLVERR on a read beat in a log drain, then RESTART: no piece taken on be_ in the 32 cycles after the drain ended at cycle 20908, with the copy stopped
+    drain-apb-reset-bad         exit 0  110 s
+      ERROR ...: APB reset alone in a log drain: 5 pieces taken on be_ from cycle 14528 to 14547, after the drain started at cycle 14520 and before the log memory was empty
+    reset-edge-bad              exit 0  115 s
+      ERROR ...: rst_n falls on a clk edge at 51040500 ps: be_valid fl_ready axi_arvalid axi_rready axi_bready still high 10 ps later
+    bench-fourstate             exit 0    3 s
+      control_known: PASS, 21416 main and 2141 APB samples, no control output unknown
+    sram-gate-bad               exit 0  108 s
+      sram-gate-bad: the late clock enable was caught
+    bench-seeds-bad             exit 0  154 s
+      bench-seeds: 64 passed, 0 open, 32 failed, 53 s
+    bench-seeds                 exit 0  212 s
+      bench-seeds: 240 passed, 0 open, 0 failed, 118 s
+
+This is the first run of the regression in its final form of 240 runs;
+Q4's 256 included duplicate ``main_reset`` periods. bench-fourstate's one
+run in the four-state simulator took 3 s. ``bench-fourstate-bad``,
+``bridge-clock-ratios`` and its bad case were not run here; they run in
+the release run.
+
 Pipeline model with the drain (run M3)
 --------------------------------------
 
