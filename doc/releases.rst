@@ -650,12 +650,11 @@ Weaknesses found in release 2.1:
   word that is never read, which costs an SRAM access.
 * CI grew to 34.9 minutes in release 2.1's first form (run ci2, with two
   sign-offs beside it) and took 2,057 s in CI's own run of ``7775368``,
-  because sign-off's
-  function checks on the copy (about 16 minutes, most of it building and
-  mutating the bench) ran before the flow. It now runs them beside the
-  flow, and took 16.4 minutes on an idle machine (run ci3): 3.6 minutes
-  under the limit of 20, all of them in the function lane, which nothing
-  in CI can shorten short of leaving the mutants out.
+  because sign-off's function checks on the copy (about 16 minutes, most of
+  it building and mutating the bench) ran before the flow. It now runs them
+  beside the flow, and took 16.4 minutes on an idle machine (run ci3): 3.6
+  minutes under the limit of 20, all of them in the function lane, which
+  nothing in CI can shorten short of leaving the mutants out.
 
 
 Own checks
