@@ -16,8 +16,8 @@ of the signed-off layout. Rows R33 to R35 come from the change of release
 1.2, which fixes R29, and from a review of that change by a reviewer who
 had no part in it and got the requirements, the specification and the
 change. Row R36 comes from a testbench run at the 1 GHz grade, and rows
-R37 and R38 from the seed regression of release 2.1, and rows R39 to R44
-from its new bench phases. Their fixes
+R37 and R38 from the seed regression of release 2.1, rows R39 to R44
+from its new bench phases, and row R45 from its release run. Their fixes
 are described in the Barwing-COW specification, sections Pipeline, Wait
 queue, Free list and remap log, Protocol models, Clock gating, and Clocks,
 resets and modes.
@@ -565,3 +565,20 @@ sign-off.
        clock, and a clock built from whole periods would move every timed
        figure of the 900 MHz runs.
      - ``+test=main_reset`` at 1.111 ns, which reports ``period 1112 ps``.
+   * - R45
+     - minor
+     - Release run R7 failed ``make bridge-clock-ratios`` at all twelve
+       periods with "no verdict", though each run ended with BENCH PASS and
+       exit status 0. The new phases of release 2.1 read eight of the
+       testbench's variables (``log_low_edges``, ``log_window``,
+       ``HEAD_RECORDS``, ``drain_end_seen``, ``piece_edges``, ``log_trace``,
+       ``record_edges``, ``drain_records_min``) ahead of their declarations,
+       which the language does not allow. Verilator accepts that; the
+       four-state simulator warns 26 times, and its summary of the warnings
+       comes after BENCH PASS, so the check rightly took the run as
+       unfinished.
+     - The declarations moved ahead of the first phase that reads them,
+       with eco/bench.patch made again for the new line numbers. No check,
+       figure or stimulus changed.
+     - ``make bridge-clock-ratios`` on L10's RTL and in the release 2.1 copy,
+       12 of 12 each after the move (run Q6).

@@ -6,9 +6,9 @@ a copy of the project.
 
 --- a/tb/barwing_cow_tb.sv
 +++ b/tb/barwing_cow_tb.sv
-@@ -3443,6 +3443,14 @@
-   // first edge without a record after the drain's run, as the last check_drain found it
-   longint drain_end_seen = -1;
+@@ -3445,6 +3445,14 @@
+     return -1;
+   endfunction
  
 +  // A stall shorter than the head starts no drain, because the record on log_ leaves a place for each stalled
 +  // cycle: a record and a piece are taken at every edge of the window.
@@ -21,7 +21,7 @@ a copy of the project.
    task automatic check_drain(int stall, longint release_edge, string label = "");
      string what = label == "" ? $sformatf("stall %0d cycles", stall) : label;
      longint last = release_edge + log_window - 1;
-@@ -3536,7 +3544,10 @@
+@@ -3538,7 +3546,10 @@
      decisions_rate = per_edge(pieces, log_window);
      $display("test %s: stall %0d cycles: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
               test, stall, records, pieces, log_window, release_edge, live_peak);

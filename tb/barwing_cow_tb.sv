@@ -2501,6 +2501,29 @@ module barwing_cow_tb;
       fail($sformatf("%s is %0.4f, below 0.98", name, beats));
   endtask
 
+  // Traces and bounds of the log drain, declared ahead of the copy-error and APB-reset phases that read them
+
+  // edges with a record taken, a piece taken and log_ready low, while a case traces them
+  bit log_trace = 0;
+  longint record_edges[$];
+  longint piece_edges[$];
+  longint log_low_edges[$];
+  int free_low = 0;
+  int live_peak = 0;
+
+  int log_window = 512;
+
+  // The drain starts two edges after log_ready rises, from the records taken at the first two. Redirects admitted
+  // before it leave on be_ within the command latency of eight cycles and push their records, the memory is then
+  // read at every edge, and no redirect is admitted until it is empty. The memory is empty at the latest three
+  // records before the log, which holds three records in its head.
+  localparam int ADMITTED_CYCLES = 8;
+  localparam int HEAD_RECORDS = 3;
+  real drain_records_min = 0.95;
+
+  // first edge without a record after the drain's run, as the last check_drain found it
+  longint drain_end_seen = -1;
+
   // A copy of 16 blocks runs while a stream of whole-chunk redirects drains the log after a stall of 16 cycles. Its
   // read beat or write response, which the slave holds back, is taken with SLVERR 12 edges into the drain. The drain
   // must end when the memory is empty and redirects must then leave, while the copy stays stopped. Firmware then
@@ -3386,14 +3409,6 @@ module barwing_cow_tb;
 
   // log drain and fill
 
-  // edges with a record taken, a piece taken and log_ready low, while a case traces them
-  bit log_trace = 0;
-  longint record_edges[$];
-  longint piece_edges[$];
-  longint log_low_edges[$];
-  int free_low = 0;
-  int live_peak = 0;
-
   always @(posedge clk) begin
     settle_rst_n();
     if (log_trace) begin
@@ -3422,8 +3437,6 @@ module barwing_cow_tb;
     return real'(count) / real'(edges);
   endfunction
 
-  int log_window = 512;
-
   // first edge from first up to last at which a transfer is taken (taken = 1) or not taken (taken = 0), or -1
   function automatic longint first_edge(longint edges[$], longint first, longint last, bit taken);
     for (longint edge_cycle = first; edge_cycle <= last; edge_cycle++)
@@ -3431,17 +3444,6 @@ module barwing_cow_tb;
         return edge_cycle;
     return -1;
   endfunction
-
-  // The drain starts two edges after log_ready rises, from the records taken at the first two. Redirects admitted
-  // before it leave on be_ within the command latency of eight cycles and push their records, the memory is then
-  // read at every edge, and no redirect is admitted until it is empty. The memory is empty at the latest three
-  // records before the log, which holds three records in its head.
-  localparam int ADMITTED_CYCLES = 8;
-  localparam int HEAD_RECORDS = 3;
-  real drain_records_min = 0.95;
-
-  // first edge without a record after the drain's run, as the last check_drain found it
-  longint drain_end_seen = -1;
 
   task automatic check_drain(int stall, longint release_edge, string label = "");
     string what = label == "" ? $sformatf("stall %0d cycles", stall) : label;
