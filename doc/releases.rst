@@ -39,8 +39,13 @@ L10's routed database (runs/eco_l11.rst).
   15 cells, and the 525 spares stay unused.
 * The README was cut to two pages, and this document took the history.
 
-The verdict lines of sign-offs S14 and S15 and of release run R6 are in
-runs/README.rst, section Release 2.1.
+The verdict lines of sign-offs S14 and S15 and of release runs R6 and R7
+are in runs/README.rst, sections Release 2.1. Neither release run passed:
+R6 was cut off before its RTL checks and the hand-off, and R7 passed both
+sign-offs, the hand-off and every own check but ``bridge-clock-ratios``,
+which failed on testbench variables read ahead of their declarations
+(review row R45, fixed in ``142b4e8``). Release 2.1 is therefore not
+tagged, and its release run is to be repeated on the fixed commit.
 
 Release 2.0, the 1 GHz grade
 ----------------------------
@@ -648,6 +653,11 @@ Weaknesses found in release 2.1:
   path at 1 GHz, +32.1 ps in S14 against +36.1 ps in S12. In the cycle in
   which a push takes a leaving record's place, the log memory is written a
   word that is never read, which costs an SRAM access.
+* The bench phases of release 2.1 were merged after the phase checks and
+  the seed regression passed, but without ``make bridge-clock-ratios``,
+  whose simulator then warned of variables read ahead of their
+  declarations and whose verdict failed all twelve periods in release run
+  R7 (review row R45). Only the release run runs every own check.
 * CI grew to 34.9 minutes in release 2.1's first form (run ci2, with two
   sign-offs beside it) and took 2,057 s in CI's own run of ``7775368``,
   because sign-off's function checks on the copy (about 16 minutes, most of
