@@ -189,6 +189,35 @@ run in the four-state simulator took 3 s. ``bench-fourstate-bad``,
 ``bridge-clock-ratios`` and its bad case were not run here; they run in
 the release run.
 
+RTL checks after the bench's declarations moved (run Q6)
+--------------------------------------------------------
+
+Release run R7 failed ``bridge-clock-ratios`` at all twelve periods on
+testbench variables read ahead of their declarations (review row R45).
+After commit ``142b4e8`` moved them, ``make bridge-clock-ratios`` passed
+12 of 12 on L10's RTL in the working checkout, and every RTL check of
+``make own-checks`` was run again one by one in the release 2.1 copy
+(made by ``make eco-source`` from ``142b4e8``, 2026-12-24 10:03 to 10:19,
+the machine otherwise idle); each ended with exit status 0::
+
+    bench-fourstate             control_known: PASS, 21416 main and 2141 APB samples, no control output unknown
+    bench-fourstate-bad         the undriven apb_pslverr was caught
+    sram-gate-bad               the late clock enable was caught
+    bridge-clock-ratios         12 passed, 0 failed
+    bridge-clock-ratios-bad     the ENABLE write that spanned a short main reset was caught
+    bench-seeds                 240 passed, 0 open, 0 failed, 85 s
+    bench-seeds-bad             32 runs caught the ENABLE write across a short main reset
+    drain-main-reset-bad        caught
+    drain-copy-error-early-bad  caught
+    drain-copy-error-held-bad   caught
+    drain-apb-reset-bad         caught
+    reset-edge-bad              caught
+
+The four-state runs reused the simulator's cached builds of the fixed
+bench, so some took only seconds. The layout checks and the sign-offs
+were not run again after the move; CI run ci4 ran sign-off's bench,
+coverage and mutants on ``142b4e8`` with every bench figure unchanged.
+
 Pipeline model with the drain (run M3)
 --------------------------------------
 
