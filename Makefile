@@ -28,9 +28,6 @@ help:
 	@echo "make idle-power idle against busy standard-cell power of the ECO netlist"
 	@echo "make mutant-lockstep  surviving mutants beside the RTL (outside CI)"
 	@echo "make ci         what CI runs"
-	@echo "make eco-source the project copied with the RTL and bench patches of release 2.1"
-	@echo "make eco-synth  synthesis of the release 2.1 RTL"
-	@echo "make eco-layout the functional ECO on layout L10 and its GDS"
 	@echo "make signoff    everything to GDS, the whole sign-off run and the own checks"
 
 # the checks that CI runs
@@ -40,44 +37,31 @@ ci:
 # Sign-off
 # The whole sign-off run, then the project's own checks of what it does not measure. Every
 # check runs even when one before it fails, and the target fails if any of them did. The layout
-# checks read the released layout, with the release 2.1 bench for its power, and the RTL checks
-# run in the copy of the project that carries the release 2.1 RTL and bench.
+# checks read the layout and the RTL checks the RTL and bench.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report area-report backend-checks-bad \
 	scan-shift scan-shift-bad idle-power idle-power-bad handoff handoff-bad
 RTL_CHECKS := bench-fourstate bench-fourstate-bad sram-gate-bad bridge-clock-ratios bridge-clock-ratios-bad \
 	bench-seeds bench-seeds-bad drain-main-reset-bad drain-copy-error-early-bad drain-copy-error-held-bad drain-apb-reset-bad \
 	reset-edge-bad
-ECO_BENCH_FILES = $(addprefix $(ECO_SOURCE)/,model/cow_reference.sv tb/barwing_cow_tb.sv)
 
 # The whole run holds the release bars, so nothing may stand open.
-# Both configurations judge the released layout: the 1 GHz grade, then 900 MHz.
-SIGNOFF_CONFIGS := signoff/$(TOP)_eco_1ghz.toml signoff/$(TOP)_eco.toml
-signoff: layout eco-synth eco-layout
+# Both configurations judge the same layout: the 1 GHz grade, then 900 MHz.
+SIGNOFF_CONFIGS := signoff/$(TOP)_1ghz.toml signoff/$(TOP).toml
+signoff: layout
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config --release || status=1; \
 	done; \
 	$(MAKE) -s own-checks || status=1; \
 	exit $$status
 
-own-checks: eco-source
-	@failed=""; for check in $(OWN_CHECKS); do \
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS) $(RTL_CHECKS); do \
 	  echo "=== own check: $$check"; \
-	  $(MAKE) -s $$check CHECK_STAGE=$(LAYOUT_STAGE) BENCH_FILES="$(ECO_BENCH_FILES)" || failed="$$failed $$check"; \
-	done; \
-	for check in $(RTL_CHECKS); do \
-	  echo "=== own check: $$check, on the release 2.1 RTL"; \
-	  $(MAKE) -s -C $(ECO_SOURCE) $$check || failed="$$failed $$check"; \
+	  $(MAKE) -s $$check CHECK_STAGE=7_eco || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# The released layout is the functional ECO of release 2.1 on layout L10, and the hand-off, power
-# and scan checks read it.
-LAYOUT_STAGE := 8_function
-override HANDOFF_STAGE := $(LAYOUT_STAGE)
-override POWER_STAGE := $(LAYOUT_STAGE)
-override SCAN_NETLIST := $(BUILD)/flow/$(LAYOUT_STAGE).v
-override HANDOFF_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_eco_1ghz/report.json
 
 include tools/tools.mk
 include tb/tb.mk
@@ -88,4 +72,3 @@ include tb/scan.mk
 include flow/handoff.mk
 include power/power.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk

@@ -1,9 +1,12 @@
-# Release 2.1: metal-only functional ECO on layout L10
+# Release 2.1: base-layer functional ECO on layout L10
 #
+# It runs at commit 68c2880, where the Makefile includes this file; the build no longer reads it,
+# since rtl/ and tb/ now carry the change and the layout is made from them.
 # The RTL, bench and flow of release 2.0 stay as they are, so that make rebuilds layout L10 from
 # them. The change to the RTL and the bench is a patch, applied here to a copy of the project,
-# which synthesizes the new RTL for the equivalence proof. The ECO stage connects spare cells of
-# L10's routed database and routes the changed nets.
+# which synthesizes the new RTL for the equivalence proof. The ECO stage adds 15 cells to L10's
+# routed database, moves no cell already placed, uses none of its spare cells, and routes the
+# changed nets.
 
 ECO_SOURCE := $(BUILD)/eco/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch

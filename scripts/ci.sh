@@ -36,13 +36,10 @@ step() {
 # check the installed tools
 step tools make -s tools-check
 
-# copy the project with the release's RTL and bench patches applied
-step eco-source make -s eco-source
-
-# lane 1: the sign-off function checks on the release's sources, once, since both
+# lane 1: the sign-off function checks on the sources, once, since both
 # configurations read the same RTL and bench
 function_lane() {
-  step signoff-function signoff run signoff/barwing_cow_eco_1ghz.toml \
+  step signoff-function signoff run signoff/barwing_cow_1ghz.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
@@ -67,7 +64,7 @@ wait
 passed=0
 failed=0
 echo
-for name in tools eco-source signoff-function place equiv floorplan signoff-early-1ghz signoff-early-900mhz; do
+for name in tools signoff-function place equiv floorplan signoff-early-1ghz signoff-early-900mhz; do
   status=$(cat "$LOGS/$name.rc" 2>/dev/null || echo missing)
   if [ "$status" = 0 ]; then
     passed=$((passed + 1))

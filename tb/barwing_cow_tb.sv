@@ -3445,6 +3445,14 @@ module barwing_cow_tb;
     return -1;
   endfunction
 
+  // A stall shorter than the head starts no drain, because the record on log_ leaves a place for each stalled
+  // cycle: a record and a piece are taken at every edge of the window.
+  task automatic check_no_drain(int stall, longint release_edge, int records, int pieces);
+    if (records != log_window || pieces != log_window)
+      fail($sformatf("stall %0d cycles: %0d records and %0d pieces in the %0d cycles from cycle %0d, expected one of each at every edge",
+                     stall, records, pieces, log_window, release_edge));
+  endtask
+
   task automatic check_drain(int stall, longint release_edge, string label = "");
     string what = label == "" ? $sformatf("stall %0d cycles", stall) : label;
     longint last = release_edge + log_window - 1;
@@ -3538,7 +3546,10 @@ module barwing_cow_tb;
     decisions_rate = per_edge(pieces, log_window);
     $display("test %s: stall %0d cycles: %0d records and %0d decisions in %0d cycles from cycle %0d, up to %0d live entries",
              test, stall, records, pieces, log_window, release_edge, live_peak);
-    check_drain(stall, release_edge);
+    if (stall < HEAD_RECORDS)
+      check_no_drain(stall, release_edge, records, pieces);
+    else
+      check_drain(stall, release_edge);
     if (records_rate < drain_records_min)
       fail($sformatf("stall %0d cycles: %0.4f records per cycle in the window, below %0.4f", stall, records_rate,
                      drain_records_min));

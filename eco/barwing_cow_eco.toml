@@ -1,6 +1,7 @@
-# Barwing-COW sign-off of release 2.1 at the 1 GHz grade: the functional ECO on layout L10
-include = ["signoff/barwing_cow_1ghz.limits.toml", "signoff/barwing_cow.common.toml"]
-design = "eco/design.json"
+# Barwing-COW sign-off of release 2.1 at 900 MHz: the functional ECO on layout L10, timed at 1.111 ns
+# It runs at commit 68c2880, where eco/eco.mk is part of the build; the build no longer reads it.
+include = ["signoff/barwing_cow.limits.toml", "signoff/barwing_cow.common.toml"]
+design = "eco/design_900mhz.json"
 
 # The RTL and bench of eco/ applied to a copy of the project, and layout L11
 [files]
@@ -18,6 +19,7 @@ reason = "log_ready must reach the write pointer in one gate, which no spare nea
 [[mode]]
 name = "func"
 sdc = ["constraints/barwing_cow_func.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
