@@ -949,7 +949,10 @@ Log consumer (``log_``)
    Three records wait in flip-flops ahead of the log's memory, so a stall of
    one cycle costs nothing. After a longer stall under a stream of
    redirects, later records go into the memory. The block drains it at one
-   record per cycle once you take records again. Releases before 1.2 let
+   record per cycle once you take records again. A consumer that takes
+   records in two cycles in a row but not in every cycle starts a drain
+   whenever the head fills, and can then get fewer records per cycle than
+   one that takes a record every other cycle. Releases before 1.2 let
    records leave at about one in two cycles (0.4766 records per cycle after
    a stall of two cycles, run B1). While the memory drains, the block admits
    no new redirect. A write that needs one waits in the wait queue and is
@@ -1023,7 +1026,9 @@ Barwing-COW interface specification, section Bitmap fill and indirect
 access.
 
 1. Set ``CTRL.HOLD`` and wait for ``STATUS.DRAINED``. Then confirm with the
-   back-end that every write it has taken is complete.
+   back-end that every write it has taken is complete. A piece that waits
+   on a copy stopped by an error keeps ``DRAINED`` low until
+   ``COPY_ERR_CMD``, so answer ``COPY_ERR`` while you wait.
 2. Write the volume's new generation through ``GT_CMD``.
 3. Clear the volume's ownership bits with ``FILL_CMD``, wait until
    ``STATUS.FILL_BUSY`` is clear, and clear ``CTRL.HOLD``.

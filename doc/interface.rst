@@ -301,7 +301,8 @@ Command format
      - First sector, relative to the volume
    * - 63:48
      - ``length``
-     - Sectors, 1 to 65,535; 0 is an error
+     - Sectors, 1 to 65,535; 0 is an error. ``lba`` + ``length`` must not
+       exceed 2\*\*48, which the block does not check.
    * - 79:64
      - ``tag``
      - Returned unchanged in every piece
@@ -383,7 +384,8 @@ command's own ``lba`` and ``length``.
      - Write to a volume that is not writable
 
 A piece with an error leaves in place with ``redirect`` 0, touches no
-ownership bit, and is counted in ``CNT_ERRORS``. It is ordered like a read.
+ownership bit, and is counted in ``CNT_ERRORS``. It is ordered like a read
+of the chunk of its ``lba``.
 
 Decisions
 ---------
@@ -587,7 +589,11 @@ places are taken. The redirects already admitted push their last records,
 the memory is read in every cycle and records leave at one per cycle until
 it is empty, and admission resumes in the cycle after. A consumer that
 takes a record at most every other cycle starts no drain, and a stall ends
-one. During a stall the memory therefore fills until every scoreboard
+one. A consumer that takes records in two cycles in a row but not in every
+cycle starts a drain whenever the head fills, and the drain's stop and
+start then set the record rate, which can be below that of a consumer at
+one in two: 0.41 at two cycles in three, 0.45 at three in four, 0.61 at
+seven in eight (run B5). During a stall the memory therefore fills until every scoreboard
 entry holds a record and new redirects wait for entries. No record is lost,
 duplicated or reordered. The log cannot overflow, because every record
 belongs to a live scoreboard entry, so it holds at most
@@ -607,8 +613,12 @@ row. After a stall of two cycles the run requires a record and a piece at
 every edge of the window. After a longer stall it requires that no piece is
 taken on ``be_`` from eight cycles after the drain starts until the memory
 is empty, and that records then leave in every cycle until none is owed.
-Every window must give at least 0.95 records per cycle. Sign-off holds the three drain figures to at least
-0.90. Run B3 of release 2.1 gave the figures below, and run B2 of release
+Every window must give at least 0.95 records per cycle. Sign-off holds the
+three drain figures to at least 0.90 at ``SCOREBOARD_DEPTH`` 29.
+``log_full_release_decisions_per_cycle`` falls with the depth, to 0.8984 at
+48 (run B4), because the drain holds admission while every entry's record
+leaves.
+Run B3 of release 2.1 gave the figures below, and run B2 of release
 2.0 the same but after a stall of two cycles, as noted:
 
 .. list-table:: Remap log under ``log_ready`` stalls, run B3
@@ -739,7 +749,9 @@ piece one cycle after the one before. The requirement is at most eight.
      - Both happen in the same cycle. The word waits at most one cycle in a
        push buffer, and ``fl_ready`` stays high.
    * - Several records ready
-     - Pushed one per cycle in the order their conditions were met.
+     - Pushed one per cycle in the order their conditions were met. A
+       record whose piece was taken on ``be_`` and one whose copy completed
+       within two cycles of each other may be pushed in either order.
    * - Several copy jobs waiting for a context
      - The oldest starts first.
    * - Fill or indirect bitmap access against commands
@@ -763,7 +775,9 @@ in two steps.
 1. Set ``CTRL.HOLD``. ``cmd_ready`` falls in the next cycle. Wait for
    ``STATUS.DRAINED``, which means that the input buffer, the splitter, the
    wait queue, the lookup and the east output buffer are empty. Then confirm
-   with the back-end that every write it has taken is complete.
+   with the back-end that every write it has taken is complete. A piece
+   that waits on a copy stopped by an error keeps ``DRAINED`` low until
+   ``COPY_ERR_CMD``, so answer ``COPY_ERR`` while you wait.
 2. Write ``FILL_CMD`` with ``GO`` and ``VALUE``. ``STATUS.FILL_BUSY`` is set
    until the fill is done. Then clear ``CTRL.HOLD``.
 
@@ -785,10 +799,13 @@ Registers
 ---------
 
 The registers are in the ``clk`` domain, behind the APB bridge. An access
-takes a few ``pclk`` cycles while the request and acknowledge cross. An
+takes a few ``pclk`` cycles while the request and acknowledge cross. A
+write acts in one ``clk`` cycle between the start and the completion of its
+access, and which cycle is not fixed. An
 address that no register decodes returns ``apb_pslverr`` with read data 0
 and no effect. A write to a read-only register has no effect and no error.
-Fields not listed read as 0.
+Fields not listed read as 0. A read of a WO register returns 0 without an
+error.
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +836,8 @@ Fields not listed read as 0.
      - ``STATUS``
      - RO
      -
-     - 0 ``OPEN`` (``cmd_ready`` may be high), 1 ``DRAINED``, 2
+     - 0 ``OPEN`` (``ENABLE`` set, ``HOLD`` clear and no fill or bitmap
+       access holding ``cmd_ready``), 1 ``DRAINED``, 2
        ``FILL_BUSY``, 3 ``BM_BUSY``, 4 ``COPY_ERROR``, 5 ``FL_EMPTY``, 6
        ``SB_FULL``
    * - 0x010
@@ -841,8 +859,8 @@ Fields not listed read as 0.
      - ``COPY_STATE``
      - RO
      - 0
-     - 3:0 number of busy contexts (0 to 4), 15:8 jobs waiting for a
-       context
+     - 3:0 number of busy contexts (0 to 4), a context that holds a
+       stopped copy among them, 15:8 jobs waiting for a context
    * - 0x020
      - ``CNT_DECISIONS``
      - RW
@@ -867,8 +885,10 @@ Fields not listed read as 0.
      - ``CNT_STALLS``
      - RW
      - 0
-     - Pieces that entered the wait queue, redirects held by a log drain
-       among them; a write clears it
+     - Entries into the wait queue: a piece that waits for a free place
+       counts when it enters one, and a write that waits again at its
+       decision after its release counts again. Redirects held by a log
+       drain are among them. A write clears it.
    * - 0x040
      - ``GT_INDEX``
      - RW
@@ -950,7 +970,10 @@ Fields not listed read as 0.
 
 Writing both ``READ`` and ``WRITE`` in ``GT_CMD`` or ``BM_CMD`` performs the
 write. A ``BM_CMD`` while ``BM_BUSY`` or ``FILL_BUSY`` is set is ignored, and
-so is a ``FILL_CMD`` while ``BM_BUSY`` is set.
+so is a ``FILL_CMD`` while ``BM_BUSY`` is set. ``BM_CMD`` and ``FILL_CMD``
+use ``BM_ADDR``, ``BM_DATA0`` to ``BM_DATA3``, ``FILL_FIRST`` and
+``FILL_COUNT`` as they are when the command is written. A bitmap read
+replaces ``BM_DATA`` when ``BM_BUSY`` clears.
 
 Counters are 32 bits and wrap. A counter counts an event one cycle after
 it happens. When a clearing write and an event meet in one cycle, the
