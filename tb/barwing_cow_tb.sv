@@ -793,6 +793,16 @@ module barwing_cow_tb;
   // pclk edge of the setup phase of the latest access
   longint apb_setup_edge = 0;
 
+  // last pclk edge with apb_pready low, which is the edge that registered the latest answer
+  longint pready_low_edge_ps = 0;
+
+  // delay of psel after the pclk edge at which an access starts
+  real apb_psel_delay_ns = 0.0;
+
+  always @(posedge pclk)
+    if (apb_pready !== 1)
+      pready_low_edge_ps = now_ps();
+
   // APB outputs low during the APB reset
   always @(posedge pclk) begin
     settle_presetn();
@@ -826,6 +836,8 @@ module barwing_cow_tb;
     forever begin
       wait (apb_requests.size() > 0);
       request = apb_requests.pop_front();
+      if (apb_psel_delay_ns > 0)
+        #(apb_psel_delay_ns);
       apb_aborted = 0;
       apb_read_data[apb_completed] = '0;
       apb_error[apb_completed] = 0;
@@ -3066,6 +3078,8 @@ module barwing_cow_tb;
 
     for (int on_edge = 1; on_edge >= 0; on_edge--)
       reset_at_instant(on_edge);
+    wait_idle();
+    bridge_reset_phases();
     finish_test();
   endtask
 
@@ -3793,6 +3807,298 @@ module barwing_cow_tb;
     finish_test();
   endtask
 
+  // Main resets that meet an APB access, and the first access after a main reset
+
+  string bridge_phase = "both";
+  string bridge_kind_name[3] = '{"read of ID", "write of FILL_FIRST", "write of CTRL.ENABLE"};
+  logic [11:0] bridge_address[3] = '{REG_ID, REG_FILL_FIRST, REG_CTRL};
+  logic [31:0] bridge_value[3] = '{32'h0, 32'h0002_A5A5, 32'h1};
+  logic [31:0] bridge_mask[3] = '{32'hFFFF_FFFF, 32'h0003_FFFF, 32'h3};
+  string bridge_register[3] = '{"ID", "FILL_FIRST", "CTRL"};
+
+  // cmd_ready seen high since the reset of a case fell
+  bit ready_watch = 0;
+  bit ready_seen = 0;
+
+  always @(posedge clk) begin
+    settle_rst_n();
+    if (ready_watch && cmd_ready === 1)
+      ready_seen = 1;
+  end
+
+  // An access from the pclk edge after five idle ones, with psel 20 ps after that edge, so that every fall below
+  // stays off the pclk edges. rst_n falls fall_ns after psel and stays low 20.3 ns; with fall_ns 0 there is no reset
+  // and the access is the reference. The reset must refuse the access (pslverr, no effect) unless apb_pready had
+  // already risen at a pclk edge before the fall.
+  task automatic reset_through_access(int kind, real fall_ns, output bit failed, output real done_ns);
+    bit write = kind != 0;
+    string why = $sformatf("main reset through an access, %s, rst_n falls %0.1f ns after psel, clk %0.3f ns",
+                           bridge_kind_name[kind], fall_ns, period_ns);
+    string problems = "";
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    bit error;
+    bit readback_error;
+    bit done;
+    longint psel_ps;
+    longint fall_ps;
+    longint answer_ps;
+    longint done_ps;
+
+    if (fall_ns == 0)
+      why = $sformatf("main reset through an access, %s, reference without a reset, clk %0.3f ns", bridge_kind_name[kind],
+                      period_ns);
+    repeat (5)
+      @(posedge pclk);
+    if (kind == 2)
+      control_changing = 1;
+    ready_seen = 0;
+    apb_start();
+    psel_ps = now_ps() + 20;
+    apb_psel_delay_ns = 0.02;
+    done = 0;
+    fork
+      begin
+        apb_access(write, bridge_address[kind], bridge_value[kind], data, error);
+        answer_ps = pready_low_edge_ps;
+        done_ps = now_ps();
+        done = 1;
+      end
+    join_none
+
+    // reset, with the cmd_ready check of the bench held off for ENABLE, which ready_watch covers
+    fall_ps = -1;
+    if (fall_ns > 0) begin
+      #(announce_rst_n(0.02 + fall_ns));
+      rst_n = 0;
+      fall_ps = now_ps();
+      ready_watch = kind == 2;
+      #0.02;
+      if (kind == 2)
+        control_changing = 1;
+      move_rst_n(1, 20.28);
+    end
+    wait (done);
+    apb_psel_delay_ns = 0.0;
+    done_ns = (done_ps - psel_ps) / 1000.0;
+
+    // judge the answer by the edge that registered it
+    if (fall_ps < 0 || answer_ps < fall_ps) begin
+      if (error)
+        problems = {problems, $sformatf(" ended with pslverr at the pclk edge %0.1f ns after psel, answered %0.1f ns after psel, before any fall;",
+                                        done_ns, (answer_ps - psel_ps) / 1000.0)};
+      else if (!write && data !== BLOCK_ID)
+        problems = {problems, $sformatf(" ended OKAY with prdata %h, expected %h;", data, BLOCK_ID)};
+    end else if (!error) begin
+      string read_data = "";
+      if (!write)
+        read_data = $sformatf(" with prdata %h", data);
+      problems = {problems, $sformatf(" ended OKAY%s at the pclk edge %0.1f ns after psel, answered %0.1f ns after psel, after the fall, expected pslverr;",
+                                      read_data, done_ns, (answer_ps - psel_ps) / 1000.0)};
+    end
+
+    // back to idle after the synchronizers
+    wait_cycles(2);
+    repeat (5)
+      @(posedge pclk);
+    ready_watch = 0;
+    if ((cmd_ready !== 0 && !(kind == 2 && fall_ps < 0)) || be_valid !== 0 || log_valid !== 0 || axi_arvalid !== 0
+        || axi_awvalid !== 0 || axi_wvalid !== 0)
+      problems = {problems, $sformatf("%s high when idle after the access;", outputs_high())};
+    if (ready_seen)
+      problems = {problems, " cmd_ready rose after rst_n fell;"};
+
+    // read a written register back: the written value without a reset, else the reset value
+    if (write) begin
+      expected = fall_ps < 0 ? bridge_value[kind] : 32'h0;
+      apb_start();
+      apb_access(0, bridge_address[kind], 0, readback, readback_error);
+      if (readback_error)
+        problems = {problems, $sformatf(" the read-back of %s ended with pslverr;", bridge_register[kind])};
+      else if ((readback & bridge_mask[kind]) !== expected)
+        problems = {problems, $sformatf(" %s then read %h, expected %h;", bridge_register[kind], readback, expected)};
+      if (kind == 2 && readback[0] !== 0) begin
+        apb_start();
+        apb_access(1, REG_CTRL, 0, data, error);
+      end
+    end
+    if (kind == 2) begin
+      control = 0;
+      control_cycle = cycle;
+      control_changing = 0;
+    end
+
+    failed = problems != "";
+    if (failed)
+      fail($sformatf("%s:%s", why, problems.substr(0, problems.len() - 2)));
+  endtask
+
+  // The three kinds of access, with rst_n falling at every 0.5 ns from psel to a pclk period past the completion
+  // edge of the reference.
+  task automatic reset_through_accesses();
+    for (int kind = 0; kind < 3; kind++) begin
+      real done_ns;
+      real reference_ns;
+      bit failed;
+      int cases = 0;
+      int failures = 0;
+
+      phase($sformatf("main reset through an access, %s", bridge_kind_name[kind]));
+      reset_through_access(kind, 0.0, failed, reference_ns);
+      for (int step = 1; step <= int'((reference_ns + 10.0) / 0.5); step++) begin
+        reset_through_access(kind, step * 0.5, failed, done_ns);
+        cases++;
+        failures += failed;
+      end
+      $display("test %s: main reset through an access, %s: %0d cases, %0d passed, %0d failed (falls 0.5 to %0.1f ns after psel, reference completed %0.1f ns after psel)",
+               test, bridge_kind_name[kind], cases, cases - failures, failures, cases * 0.5, reference_ns);
+    end
+  endtask
+
+  // A reference access after five idle pclk cycles, psel offset_ns after the pclk edge E that starts it, then
+  // rst_n low for 30 ns, rising lead_ns before the pclk edge E0, edges pclk periods after E, and the same access
+  // with psel offset_ns after E0. With lead_ns 0 there is no reset and only the reference runs. A case whose psel
+  // does not rise after the second clk edge that follows the rise of rst_n is skipped.
+  task automatic first_access_after_reset(int kind, real lead_ns, real offset_ns, int edges, output int verdict,
+                                          output int reference_cycles);
+    bit write = kind != 0;
+    string why = $sformatf("first access after a main reset, %s, rst_n rises %0.2f ns before E0, psel %0.1f ns after E0, clk %0.3f ns",
+                           bridge_kind_name[kind], lead_ns, offset_ns, period_ns);
+    string problems = "";
+    logic [31:0] reference_value = 32'h0001_5A5A;
+    logic [31:0] data;
+    logic [31:0] readback;
+    bit error;
+    bit readback_error;
+    int cycles;
+    longint period_ps = rise_ps - rise_before_ps;
+    longint reference_ps;
+    longint edge_ps;
+    longint rise_at_ps;
+    longint release_ps;
+
+    verdict = 0;
+    repeat (5)
+      @(posedge pclk);
+    reference_ps = now_ps();
+
+    // skip before the reference when psel would not follow the release
+    edge_ps = reference_ps + edges * 10000;
+    rise_at_ps = edge_ps - longint'(lead_ns * 1000.0);
+    release_ps = rise_ps + ((rise_at_ps - rise_ps) / period_ps + 2) * period_ps;
+    if (lead_ns > 0 && edge_ps + longint'(offset_ns * 1000.0) <= release_ps) begin
+      verdict = 2;
+      return;
+    end
+
+    apb_psel_delay_ns = offset_ns;
+    apb_access(write, bridge_address[kind], reference_value, data, error);
+    apb_psel_delay_ns = 0.0;
+    reference_cycles = int'(pclk_cycle - apb_setup_edge);
+    if (error || (!write && data !== BLOCK_ID))
+      problems = {problems, $sformatf(" reference access ended with pslverr %b, prdata %h;", error, data)};
+
+    if (lead_ns > 0 && now_ps() + 40000 > rise_at_ps)
+      problems = {problems, $sformatf(" case not reached: the reference access ended only %0.1f ns before E0;",
+                                      (edge_ps - now_ps()) / 1000.0)};
+    else if (lead_ns > 0) begin
+      // Reset and the access after it. The fall stays announced for 20 ps, because a fall on a clk edge must
+      // let the checks of that edge settle.
+      #(announce_rst_n((rise_at_ps - 30000 - now_ps()) / 1000.0));
+      rst_n = 0;
+      #0.02;
+      move_rst_n(1, 29.98);
+      #((edge_ps - now_ps()) / 1000.0);
+      apb_psel_delay_ns = offset_ns;
+      apb_access(write, bridge_address[kind], bridge_value[kind], data, error);
+      apb_psel_delay_ns = 0.0;
+      cycles = int'(pclk_cycle - apb_setup_edge);
+      if (error)
+        problems = {problems, " ended with pslverr;"};
+      else if (!write && data !== BLOCK_ID)
+        problems = {problems, $sformatf(" ended OKAY with prdata %h, expected %h;", data, BLOCK_ID)};
+      if (cycles != reference_cycles)
+        problems = {problems, $sformatf(" took %0d pclk cycles, the reference %0d;", cycles, reference_cycles)};
+      if (write) begin
+        repeat (5)
+          @(posedge pclk);
+        apb_start();
+        apb_access(0, bridge_address[kind], 0, readback, readback_error);
+        if (readback_error)
+          problems = {problems, " the read-back of FILL_FIRST ended with pslverr;"};
+        else if ((readback & bridge_mask[kind]) !== bridge_value[kind])
+          problems = {problems, $sformatf(" FILL_FIRST then read %h, expected %h;", readback, bridge_value[kind])};
+      end
+    end
+
+    if (problems != "") begin
+      verdict = 1;
+      fail($sformatf("%s:%s", why, problems.substr(0, problems.len() - 2)));
+    end
+  endtask
+
+  // The rise of rst_n at every 250 ps through the two clk periods before E0, with psel 2 ns and 6 ns after E0, for
+  // a write of FILL_FIRST and a read of ID. E0 lies a multiple of six pclk periods after the reference's own edge, so
+  // that clk has the same phase at both for every period that divides 60 ns.
+  task automatic first_accesses();
+    real offsets[2] = '{2.0, 6.0};
+    int kinds[2] = '{1, 0};
+    foreach (kinds[k]) begin
+      int cases = 0;
+      int passed = 0;
+      int skipped = 0;
+      int verdict;
+      int reference_cycles;
+      int edges;
+
+      phase($sformatf("first access after a main reset, %s", bridge_kind_name[kinds[k]]));
+      foreach (offsets[o]) begin
+        first_access_after_reset(kinds[k], 0.0, offsets[o], 0, verdict, reference_cycles);
+        edges = 6 * ((reference_cycles + 8 + int'($ceil(2.0 * period_ns / 10.0))) / 6 + 1);
+        for (int step = 1; step * 0.25 <= 2.0 * period_ns + 0.001; step++) begin
+          first_access_after_reset(kinds[k], step * 0.25, offsets[o], edges, verdict, reference_cycles);
+          cases++;
+          passed += verdict == 0;
+          skipped += verdict == 2;
+        end
+      end
+      $display("test %s: first access after a main reset, %s: %0d cases, %0d passed, %0d failed, %0d skipped with psel before the release (rise 0.25 to %0.2f ns before E0, psel 2 and 6 ns after E0)",
+               test, bridge_kind_name[kinds[k]], cases, passed, cases - passed - skipped, skipped,
+               $floor(2.0 * period_ns / 0.25 + 0.001) * 0.25);
+      if (skipped == cases)
+        fail($sformatf("first access after a main reset, %s, clk %0.3f ns: case not reached: psel rose before the release in every case",
+                       bridge_kind_name[kinds[k]], period_ns));
+    end
+  endtask
+
+  // Sweep main resets through APB accesses and before the first access after them.
+  // The main_reset run ends with these phases, and the bridge_reset run runs them alone.
+  task automatic bridge_reset_phases();
+    void'($value$plusargs("phase=%s", bridge_phase));
+    if (bridge_phase != "both" && bridge_phase != "through_access" && bridge_phase != "first_access") begin
+      fail($sformatf("unknown phase %s", bridge_phase));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    model.max_errors = 1000;
+    if (!$test$plusargs("watchdog="))
+      watchdog_cycles = cycle + longint'(400000.0 / period_ns);
+    free_auto = 0;
+    phase("reset");
+    reset_both();
+    reg_expect(REG_ID, BLOCK_ID);
+    if (bridge_phase != "first_access")
+      reset_through_accesses();
+    if (bridge_phase != "through_access")
+      first_accesses();
+  endtask
+
+  task automatic run_bridge_reset();
+    bridge_reset_phases();
+    finish_test();
+  endtask
+
   // run selection and watchdog
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -3821,6 +4127,7 @@ module barwing_cow_tb;
       "apb_reset": run_apb_reset();
       "random": run_random();
       "log_drain": run_log_drain();
+      "bridge_reset": run_bridge_reset();
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
