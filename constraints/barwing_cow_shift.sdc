@@ -95,8 +95,9 @@ set_output_delay {*}$pclk_outside -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # APB crossing
-# Request and acknowledge cross through two-flop synchronizers and the address and data are held
-# while the request is up, so each direction is bounded to one clk period, without clock latency,
+# Request and acknowledge cross through two-flop synchronizers. The address and data are held
+# while the request is up, and the answer while the acknowledge is up, since no reset clears the
+# answer registers. Each direction is therefore bounded to one clk period, without clock latency,
 # and has no hold check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]

@@ -17,7 +17,8 @@ of the signed-off layout. Rows R33 to R35 come from the change of release
 had no part in it and got the requirements, the specification and the
 change. Row R36 comes from a testbench run at the 1 GHz grade, and rows
 R37 and R38 from the seed regression of release 2.1, rows R39 to R44
-from its new bench phases, and row R45 from its release run. Their fixes
+from its new bench phases, and row R45 from its release run. Rows R46 and
+R47 come from a sweep of main resets through APB accesses. Their fixes
 are described in the Barwing-COW specification, sections Pipeline, Wait
 queue, Free list and remap log, Protocol models, Clock gating, and Clocks,
 resets and modes.
@@ -582,3 +583,37 @@ sign-off.
        figure or stimulus changed.
      - ``make bridge-clock-ratios`` on L10's RTL and in the release 2.1 copy,
        12 of 12 each after the move (run Q6).
+   * - R46
+     - moderate
+     - A main reset that falls after the ``clk`` side has answered an APB
+       access, but before the answer is registered on ``pclk``, let the
+       access end OKAY: a read of ``ID`` returned 0, and writes of
+       ``FILL_FIRST`` and ``CTRL.ENABLE`` ended OKAY while the reset cleared
+       the register. The main reset cleared the answer registers at the next
+       ``clk`` edge while the acknowledge was already in the ``pclk`` side's
+       synchronizer, which took the acknowledge ahead of the reset.
+     - The main reset no longer clears the answer registers. The ``pclk``
+       side takes a main reset ahead of the acknowledge, and sets
+       ``apb_pslverr`` with the answer if the catch shows a reset that fell
+       since the last edge. Only an access whose ``apb_pready`` has risen
+       when ``rst_n`` falls completes as answered.
+     - ``+test=main_reset``, its sweep of 480 main resets through a read of
+       ``ID`` and writes of ``FILL_FIRST`` and ``CTRL.ENABLE``, at 1.000 and
+       1.111 ns in sign-off and at twelve periods in ``make
+       bridge-clock-ratios``; ``make bridge-reset-bad``.
+   * - R47
+     - minor
+     - The first APB access after a main reset ended with ``apb_pslverr``
+       when ``rst_n`` rose up to about 1.75 ns before the ``pclk`` edge
+       that precedes the access's setup edge. The bridge's catch of the main
+       reset took the ``clk`` domain's synchronized reset, which releases
+       two ``clk`` edges after ``rst_n`` rises, so the catch released a
+       ``pclk`` edge late.
+     - The catch takes the ``rst_n`` input itself. An access whose setup
+       phase starts after the ``clk`` domain's synchronizer has released
+       completes normally, with no extra ``pclk`` cycle, while the ``clk``
+       frequency is at least 6.67 times that of ``pclk``.
+     - ``+test=main_reset``, its sweep of the rise of ``rst_n`` before a
+       write of ``FILL_FIRST`` and a read of ``ID``, and ``make
+       bridge-clock-ratios``, which runs it alone at ten slower ``clk``
+       periods and gives the least ratio.

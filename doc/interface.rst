@@ -1015,13 +1015,16 @@ Main reset alone
 * An APB access during the main reset completes with ``apb_pslverr`` and no
   effect. This holds for an access that begins before the reset and ends
   after it, however short the reset: a write of ``ENABLE`` that spans a
-  main reset never sets it. Releases 1.0 to 1.2 could let such a write
-  take effect after a reset shorter than two ``pclk`` periods (Barwing-COW
-  design review, row R36).
-* After the main reset, an access that begins once the reset has ended
-  completes normally, with no extra ``pclk`` cycle, while ``clk`` runs well
-  above ``pclk``. With ``clk`` near or below ``pclk`` it may instead end
-  with ``apb_pslverr`` and no effect, and firmware repeats it.
+  main reset never sets it. The reset meets every access whose answer is
+  not yet registered on ``pclk`` when ``rst_n`` falls. Only an access whose
+  ``apb_pready`` has already risen, at the ``pclk`` edge before the one that
+  completes it, may complete as answered when ``rst_n`` falls, and it then
+  carries the register's value.
+* After the main reset, an access whose setup phase starts after the
+  ``clk`` domain's reset synchronizer has released completes normally, with
+  no extra ``pclk`` cycle, while the ``clk`` frequency is at least 6.67
+  times that of ``pclk``. With a slower ``clk`` it may instead end with
+  ``apb_pslverr`` and no effect, and firmware repeats it.
 * The AXI slave must be reset with ``rst_n``, because an AXI4 burst cut off
   by a reset cannot be resumed.
 

@@ -440,24 +440,35 @@ completes a transfer during a reset. What each reset alone does is given in
 the Barwing-COW interface specification, section Resets.
 
 The APB bridge judges the main reset through a reset synchronizer of its own
-on ``pclk`` (``u_main_reset_catch``), which the main reset clears at once and
-which releases two ``pclk`` edges after the reset ends. A main reset that
-begins and ends between two ``pclk`` edges therefore still reads as a reset
-for two samples, so a main reset shorter than two ``pclk`` periods is never
-missed. An access that meets a main reset before the main side has served
-it ends with ``apb_pslverr`` and no effect. Two edges after an access
-starts, the ``pclk`` side refuses it if the catch shows a main reset at any
-time since its first edge, and otherwise raises the request. Because the
-``pclk`` side sees a main reset up to two edges late, it can raise a request
-in between, and after a short reset the main side's stale count may have
-settled before that request arrives. The main side therefore refuses every
-request with an error until the catch's release has crossed to ``clk`` and
-the request has been seen low (``reset_pending``). Neither rule depends on
-the length of the reset or the ratio of the two clocks. Only a clean answer
-to an access that begins after the reset has ended assumes that ``clk`` runs
-well above ``pclk``, as it does in ``func``. With a slower ``clk`` such an
-access can also end with ``apb_pslverr``. The catch adds no ``pclk`` cycle
-to the first access after a main reset.
+on ``pclk`` (``u_main_reset_catch``). It takes the ``rst_n`` input itself,
+not the ``clk`` domain's synchronized reset, so it clears at once and
+releases two ``pclk`` edges after ``rst_n`` rises. A main reset that begins
+and ends between two ``pclk`` edges therefore still reads as a reset for two
+samples, so a main reset shorter than two ``pclk`` periods is never missed.
+The ``pclk`` side registers the catch once more at every edge. Two edges
+after an access starts, it refuses the access if that register shows a main
+reset, and otherwise raises the request. While it waits for the answer, it
+ends the access with ``apb_pslverr`` as soon as the register shows a main
+reset. When the acknowledge arrives it also sets ``apb_pslverr`` if the
+catch itself shows a reset that fell since the last edge. The answer
+registers (``answer_rdata``, ``answer_slverr``) are not cleared by the main
+reset, because the acknowledge that qualifies them can already be in the
+``pclk`` side's synchronizer when the reset comes. An access therefore ends
+with ``apb_pslverr`` and no effect whenever ``rst_n`` falls before the
+``pclk`` edge at which ``apb_pready`` rises, and an access answered OKAY
+carries the register's value.
+
+Because the ``pclk`` side sees a main reset up to two edges late, it can
+raise a request in between, and after a short reset the main side's stale
+count may have settled before that request arrives. The main side therefore
+refuses every request with an error until the catch's release has crossed
+to ``clk`` and the request has been seen low (``reset_pending``). Neither
+rule depends on the length of the reset or the ratio of the two clocks. An
+access whose setup phase starts after the ``clk`` domain's reset
+synchronizer has released completes normally, with no extra ``pclk`` cycle,
+while the ``clk`` frequency is at least 6.67 times that of ``pclk``, as
+``make bridge-clock-ratios`` shows. With a slower ``clk`` such an access can
+also end with ``apb_pslverr`` and no effect.
 
 Scan
 ----
@@ -1478,7 +1489,15 @@ for the memory's own pins, which sit behind the SRAM's hold buffers, so the
 memory port keeps the old choice (``to_memory``) and is written in that
 cycle too, but the pointer does not move and the word is never read. This
 change is release 2.1, made as a functional ECO on the routed layout L10 of
-release 2.0, with the change kept as patches that the build applies to a
-copy of the project. Synthesis of the new RTL gives 49,943 cells, 10,602 of
-them registers. The layout keeps L10's cells and places and adds 15 cells
-(runs, Release 2.1: functional ECO on layout L10).
+release 2.0, with the change kept as patches in eco/. Synthesis of the new
+RTL gives 49,943 cells, 10,602 of them registers. The layout keeps L10's
+cells and places and adds 15 cells (runs, Release 2.1: functional ECO on
+layout L10). The change is now in the sources.
+
+A seventh change followed a sweep of main resets through APB accesses
+(review rows R46 and R47). The main reset no longer clears the bridge's
+answer registers, the ``pclk`` side takes a main reset ahead of the
+acknowledge, and the bridge's catch of the main reset takes the ``rst_n``
+input (see Clocks, resets and modes). No port or register of the interface
+changes. Synthesis of the RTL with the sixth and seventh changes gives
+50,405 cells, 10,602 of them registers, and layout L12 is made from it.

@@ -556,6 +556,7 @@ module barwing_cow
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .rst_n(main_rst_n),
+    .rst_n_in(rst_n),
     .test_enable(scan_en),
     .reg_req(reg_req),
     .reg_addr(reg_addr),

@@ -16,6 +16,7 @@ module cow_apb_bridge (
   // main domain
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_in,
   input  logic test_enable,
   output logic reg_req,
   output logic [11:0] reg_addr,
@@ -91,12 +92,13 @@ module cow_apb_bridge (
   );
 
   // Catch every main reset on the APB side.
-  // This reset synchronizer clears at once with the main reset and releases
-  // two pclk edges after it ends, so a main reset that begins and ends
-  // between two pclk edges still reads as a reset for two pclk samples.
+  // This reset synchronizer takes the reset input itself, not the clk
+  // domain's synchronized reset, so it clears at once and releases two pclk
+  // edges after the input rises. A main reset that begins and ends between
+  // two pclk edges still reads as a reset for two pclk samples.
   cow_reset_sync u_main_reset_catch (
     .clk(pclk),
-    .rst_n_in(rst_n),
+    .rst_n_in(rst_n_in),
     .rst_n_out(main_released)
   );
 
@@ -174,16 +176,19 @@ module cow_apb_bridge (
             apb_state <= APB_WAIT;
           end
         end
+        // Refuse the answer of an access that a main reset has met.
+        // The registered catch shows a reset up to the last edge, and the
+        // catch itself one since then, which only the error flag reads.
         APB_WAIT: begin
-          if (acknowledge_synced) begin
-            apb_prdata <= answer_rdata;
-            pslverr_q <= answer_slverr;
+          if (!main_running_synced) begin
+            apb_prdata <= 32'd0;
+            pslverr_q <= 1'b1;
             pready_q <= 1'b1;
             request <= 1'b0;
             apb_state <= APB_DONE;
-          end else if (!main_running_synced) begin
-            apb_prdata <= 32'd0;
-            pslverr_q <= 1'b1;
+          end else if (acknowledge_synced) begin
+            apb_prdata <= answer_rdata;
+            pslverr_q <= answer_slverr | !main_released;
             pready_q <= 1'b1;
             request <= 1'b0;
             apb_state <= APB_DONE;
@@ -257,8 +262,6 @@ module cow_apb_bridge (
       reg_addr <= 12'd0;
       reg_write <= 1'b0;
       reg_wdata <= 32'd0;
-      answer_rdata <= 32'd0;
-      answer_slverr <= 1'b0;
       abandoned <= 1'b0;
     end else begin
       case (main_state)
@@ -271,8 +274,6 @@ module cow_apb_bridge (
             reg_req <= 1'b1;
             main_state <= MAIN_BUSY;
           end else if (request_synced) begin
-            answer_rdata <= 32'd0;
-            answer_slverr <= 1'b1;
             acknowledge <= 1'b1;
             main_state <= MAIN_ACK;
           end
@@ -285,8 +286,6 @@ module cow_apb_bridge (
           if (reg_ack && (abandoned || !request_synced)) begin
             main_state <= MAIN_IDLE;
           end else if (reg_ack) begin
-            answer_rdata <= reg_rdata;
-            answer_slverr <= reg_slverr;
             acknowledge <= 1'b1;
             main_state <= MAIN_ACK;
           end
@@ -298,6 +297,19 @@ module cow_apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Load the answer as the acknowledge rises.
+  // The main reset leaves these alone, because the acknowledge that qualifies
+  // them can already be in the pclk side's synchronizer when the reset comes.
+  always_ff @(posedge gated_clk_main) begin
+    if (main_state == MAIN_IDLE && request_synced && (stale || reset_pending)) begin
+      answer_rdata <= 32'd0;
+      answer_slverr <= 1'b1;
+    end else if (main_state == MAIN_BUSY && reg_ack && !abandoned && request_synced) begin
+      answer_rdata <= reg_rdata;
+      answer_slverr <= reg_slverr;
     end
   end
 

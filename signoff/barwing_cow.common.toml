@@ -85,14 +85,9 @@ from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.stale"
 reason = "APB request and acknowledge cross by four-phase handshake; the stale flag and the release of the APB side's catch of the main reset are levels"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_main_reset.stage2"]
-reason = "the main reset clears the APB bridge's catch of it on pclk at once, and the catch releases through its own two pclk stages"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.request_addr", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.answer_rdata", "u_apb_bridge.answer_slverr"]
-reason = "held stable while the request or acknowledge that loads them is up"
+reason = "held stable while the request or acknowledge that qualifies them is up: no reset clears the answer registers, and the APB reset clears the request fields only together with the request, to a read of ID, which has no effect"
 
 [[crossing]]
 scheme = "reset"

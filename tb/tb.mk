@@ -76,22 +76,33 @@ sram-gate-bad: $(SRAM_GATE_BAD_DIR)/obj/bench
 
 # The APB bridge at main clock periods around the 1 GHz grade.
 # The main_reset run ends with ENABLE writes that span short main resets, and how the
-# bridge answers them depends on where each reset falls between pclk edges. Every period
-# must pass; a missing verdict, a crash or a time-out fails.
+# bridge answers them depends on where each reset falls between pclk edges. It then sweeps
+# a main reset through an access and the rise of rst_n before the first access after it.
+# Every period must pass; a missing verdict, a crash or a time-out fails.
 BRIDGE_PERIODS := 0.95 0.98 1.00 1.02 1.05 1.08 1.10 1.111 1.12 1.15 1.2 1.25
 BRIDGE_RUN := +test=main_reset +seed=1
+
+# The first access after a main reset at slower main clocks, from a ratio of 8 down to 1
+# against pclk, in that order. Below some ratio the access may take an extra pclk cycle or
+# end with pslverr. The scan reports the least ratio down to which every period passes, and
+# fails only on a period at or above BRIDGE_LEAST_RATIO, the figure measured on the bridge
+# (1.5 ns passed, 2 ns took an extra pclk cycle).
+BRIDGE_RATIO_PERIODS := 1.25 1.5 2 2.5 3 3.333 4 5 6.667 10
+BRIDGE_RATIO_RUN := +test=bridge_reset +phase=first_access +seed=1
+BRIDGE_LEAST_RATIO := 6.67
+BRIDGE_PCLK_NS := 10
 BRIDGE_TIMEOUT_S := 120
 BRIDGE_DIR := $(BENCH_DIR)/bridge_clock_ratios
 BRIDGE_BAD_DIR := $(BENCH_DIR)/bridge_clock_ratios_bad
 BRIDGE_BAD_RTL := $(patsubst rtl/%,$(BRIDGE_BAD_DIR)/rtl/%,$(RTL_FILES))
 
-# Run $(BRIDGE_RUN) in folder $(1) at the period $(2), with the include folder $(3) and the
-# RTL files $(4); the log is $(1)/$(2).log and its exit status $(1)/$(2).status.
+# Run $(BRIDGE_RUN), or the plusargs $(5), in folder $(1) at the period $(2), with the include
+# folder $(3) and the RTL files $(4); the log is $(1)/$(2).log and its exit status $(1)/$(2).status.
 define bridge_run
 	@mkdir -p $(1)
 	@printf '%s\n' --timescale 1ns/1ps -I$(3) $(SIM_MODELS) $(4) $(BENCH_FILES) > $(1)/$(2).f
 	@start=$$(date +%s%N); \
-	timeout $(BRIDGE_TIMEOUT_S) $(SIM) -f $(1)/$(2).f --top $(BENCH_TOP) $(BRIDGE_RUN) +period_ns=$(2) \
+	timeout $(BRIDGE_TIMEOUT_S) $(SIM) -f $(1)/$(2).f --top $(BENCH_TOP) $(or $(5),$(BRIDGE_RUN)) +period_ns=$(2) \
 		> $(1)/$(2).log 2>&1; \
 	echo $$? > $(1)/$(2).status; \
 	awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f\n", (end - start) / 1e9 }' > $(1)/$(2).seconds
@@ -108,26 +119,41 @@ define bridge_verdict
 	else echo "PASS"; fi
 endef
 
-.PHONY: bridge-clock-ratios bridge-clock-ratios-bad bridge-clock-ratios-one bridge-clock-ratios-bad-run
+.PHONY: bridge-clock-ratios bridge-clock-ratios-bad bridge-clock-ratios-one bridge-clock-ratios-bad-run \
+	bridge-ratio-one
 bridge-clock-ratios-one:
 	$(call bridge_run,$(BRIDGE_DIR),$(PERIOD),rtl,$(RTL_FILES))
+
+bridge-ratio-one:
+	$(call bridge_run,$(BRIDGE_DIR)/first_access,$(PERIOD),rtl,$(RTL_FILES),$(BRIDGE_RATIO_RUN))
 
 bridge-clock-ratios-bad-run:
 	$(call bridge_run,$(BRIDGE_BAD_DIR),1.00,$(BRIDGE_BAD_DIR)/rtl,$(BRIDGE_BAD_RTL))
 
 bridge-clock-ratios:
 	@rm -rf $(BRIDGE_DIR)
-	@echo "bridge-clock-ratios: $(BRIDGE_RUN) at $(words $(BRIDGE_PERIODS)) main clock periods, $(BENCH_JOBS) at a time"
-	@for period in $(BRIDGE_PERIODS); do echo $$period; done | \
-		taskset -c 0-$$(( $(BENCH_JOBS) - 1 )) xargs -P $(BENCH_JOBS) -I {} \
-		$(MAKE) -s --no-print-directory bridge-clock-ratios-one PERIOD={}
+	@echo "bridge-clock-ratios: $(BRIDGE_RUN) at $(words $(BRIDGE_PERIODS)) main clock periods, $(BRIDGE_RATIO_RUN) at $(words $(BRIDGE_RATIO_PERIODS)) more, $(BENCH_JOBS) at a time"
+	@{ for period in $(BRIDGE_PERIODS); do echo "bridge-clock-ratios-one PERIOD=$$period"; done; \
+	   for period in $(BRIDGE_RATIO_PERIODS); do echo "bridge-ratio-one PERIOD=$$period"; done; } | \
+		taskset -c 0-$$(( $(BENCH_JOBS) - 1 )) xargs -P $(BENCH_JOBS) -L 1 \
+		$(MAKE) -s --no-print-directory
 	@failed=0; for period in $(BRIDGE_PERIODS); do \
 		verdict=$$($(call bridge_verdict,$(BRIDGE_DIR),$$period)); \
 		echo "bridge-clock-ratios: $$period ns $$verdict, $$(cat $(BRIDGE_DIR)/$$period.seconds 2>/dev/null || echo ?) s"; \
 		[ "$$verdict" = PASS ] || failed=$$((failed + 1)); \
 	done; \
 	echo "bridge-clock-ratios: $$(( $(words $(BRIDGE_PERIODS)) - failed )) passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	least=none; any_failed=0; ratio_failed=0; for period in $(BRIDGE_RATIO_PERIODS); do \
+		ratio=$$(awk -v p=$$period 'BEGIN { printf "%.2f", $(BRIDGE_PCLK_NS) / p }'); \
+		verdict=$$($(call bridge_verdict,$(BRIDGE_DIR)/first_access,$$period)); \
+		echo "bridge-clock-ratios: first access at $$period ns, ratio $$ratio, $$verdict, $$(cat $(BRIDGE_DIR)/first_access/$$period.seconds 2>/dev/null || echo ?) s"; \
+		if [ "$$verdict" != PASS ]; then any_failed=1; \
+			awk -v r=$$ratio 'BEGIN { exit !(r >= $(BRIDGE_LEAST_RATIO) - 0.005) }' && ratio_failed=$$((ratio_failed + 1)); \
+		elif [ $$any_failed -eq 0 ]; then least=$$ratio; fi; \
+	done; \
+	echo "bridge-clock-ratios: least clk/pclk ratio down to which every period passed: $$least (required: $(BRIDGE_LEAST_RATIO))"; \
+	echo "bridge-clock-ratios: $$ratio_failed failed at a ratio of $(BRIDGE_LEAST_RATIO) or more"; \
+	[ $$failed -eq 0 ] && [ $$ratio_failed -eq 0 ]
 
 # tests/cases/bridge_reset_unfixed.patch takes the catch of short main resets out of the
 # bridge, in a copy of the RTL; the run at 1.00 ns must then fail on cmd_ready.
@@ -186,7 +212,7 @@ bench-seeds-bad: $(SEED_BAD_DIR)/obj/bench
 # its run fails on the phase's own message; a run that passes, or fails only elsewhere, fails the check.
 PHASE_BAD_DIR := $(BENCH_DIR)/phase_bad
 PHASE_BAD_CHECKS := drain-main-reset-bad drain-copy-error-early-bad drain-copy-error-held-bad drain-apb-reset-bad \
-	reset-edge-bad
+	reset-edge-bad bridge-reset-bad
 
 drain-main-reset-bad: PHASE_PATCH := drain_hold_kept_in_reset
 drain-main-reset-bad: PHASE_RUN := +test=log_drain +seed=1
@@ -208,6 +234,10 @@ reset-edge-bad: PHASE_PATCH := reset_gate_latched
 reset-edge-bad: PHASE_RUN := +test=main_reset +seed=1
 reset-edge-bad: PHASE_MESSAGE := ERROR.*rst_n falls on a clk edge at [0-9]* ps:.* still high 10 ps later
 
+bridge-reset-bad: PHASE_PATCH := bridge_reset_2_1
+bridge-reset-bad: PHASE_RUN := +test=main_reset +seed=1
+bridge-reset-bad: PHASE_MESSAGE := ERROR.*main reset through an access, .*ended OKAY.*expected pslverr
+
 .PHONY: bench-phases-bad $(PHASE_BAD_CHECKS)
 bench-phases-bad: $(PHASE_BAD_CHECKS)
 
@@ -223,6 +253,7 @@ drain-copy-error-early-bad: $(PHASE_BAD_DIR)/copy_error_ends_drain/obj/bench
 drain-copy-error-held-bad: $(PHASE_BAD_DIR)/copy_error_holds_drain/obj/bench
 drain-apb-reset-bad: $(PHASE_BAD_DIR)/apb_reset_stops_drain/obj/bench
 reset-edge-bad: $(PHASE_BAD_DIR)/reset_gate_latched/obj/bench
+bridge-reset-bad: $(PHASE_BAD_DIR)/bridge_reset_2_1/obj/bench
 $(PHASE_BAD_CHECKS):
 	@log=$(PHASE_BAD_DIR)/$(PHASE_PATCH)/run.log; \
 	echo "$@: $(PHASE_RUN) at $(BENCH_PERIOD_NS) ns with tests/cases/$(PHASE_PATCH).patch"; \
