@@ -83,5 +83,5 @@ idle-power-bad: $(POWER_DIR)/figures.tcl
 	@echo "idle-power-bad: the tight limits were caught"
 	@if LIMITS=tests/cases/idle_power_stale_row.tcl tclsh scripts/idle_power_check.tcl $< > $(POWER_DIR)/check_stale.log 2>&1; then \
 		cat $(POWER_DIR)/check_stale.log; echo "idle-power-bad: the check passed with a stale pending row"; exit 1; fi
-	@grep "but idle_power_block_mw is still listed" $(POWER_DIR)/check_stale.log
+	@grep "but idle_power_ratio is still listed" $(POWER_DIR)/check_stale.log
 	@echo "idle-power-bad: the stale pending row was caught"
