@@ -36,14 +36,14 @@ barwing_cow,timed_endpoints,48566
 barwing_cow,wire_length_um,901167
 barwing_cow_1ghz,bench_alternating_owned_decisions_per_cycle,1
 barwing_cow_1ghz,bench_alternating_redirect_decisions_per_cycle,1
-barwing_cow_1ghz,bench_busy_end_ns,10820.5
+barwing_cow_1ghz,bench_busy_end_ns,10819.5
 barwing_cow_1ghz,bench_busy_start_ns,4543.7
 barwing_cow_1ghz,bench_chunk_decisions_per_cycle,1
 barwing_cow_1ghz,bench_command_latency_cycles,7
 barwing_cow_1ghz,bench_copy_beats_per_cycle,1
 barwing_cow_1ghz,bench_half_rate_log_records_per_cycle,0.4746
-barwing_cow_1ghz,bench_idle_end_ns,13020.5
-barwing_cow_1ghz,bench_idle_start_ns,11020.5
+barwing_cow_1ghz,bench_idle_end_ns,13019.5
+barwing_cow_1ghz,bench_idle_start_ns,11019.5
 barwing_cow_1ghz,bench_log_drain_records_per_cycle,0.9609
 barwing_cow_1ghz,bench_log_full_decisions_per_cycle,0
 barwing_cow_1ghz,bench_log_full_release_decisions_per_cycle,0.9355
@@ -56,19 +56,19 @@ barwing_cow_1ghz,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow_1ghz,bench_stalled_log_decisions_per_cycle,1
 barwing_cow_1ghz,bench_third_rate_log_records_per_cycle,0.334
 barwing_cow_1ghz,bench_waiting_read_decisions_per_cycle,1
-barwing_cow_1ghz,cell_area_um2,9150.31
+barwing_cow_1ghz,cell_area_um2,9195.65
 barwing_cow_1ghz,core_area_um2,50920.4
 barwing_cow_1ghz,die_area_um2,52970.9
 barwing_cow_1ghz,excepted_endpoints,344
 barwing_cow_1ghz,exceptions,14
-barwing_cow_1ghz,hold_slack_ns,0.010159
+barwing_cow_1ghz,hold_slack_ns,0.006391
 barwing_cow_1ghz,max_delays_ns,11
 barwing_cow_1ghz,period_ns,1
-barwing_cow_1ghz,power_mw,54.8512
-barwing_cow_1ghz,setup_slack_ns,0.036142
-barwing_cow_1ghz,synth_cells,50476
+barwing_cow_1ghz,power_mw,55.0803
+barwing_cow_1ghz,setup_slack_ns,0.056204
+barwing_cow_1ghz,synth_cells,50389
 barwing_cow_1ghz,timed_endpoints,48566
-barwing_cow_1ghz,wire_length_um,901167
+barwing_cow_1ghz,wire_length_um,943592
 barwing_cow_eco,bench_alternating_owned_decisions_per_cycle,1
 barwing_cow_eco,bench_alternating_redirect_decisions_per_cycle,1
 barwing_cow_eco,bench_busy_end_ns,11522
