@@ -8,16 +8,16 @@ you need to place, clock, power, time and connect an instance. Each port,
 register and field is specified in the Barwing-COW interface specification,
 and the design behind them in the Barwing-COW specification.
 
-Release 2.1 is layout L11, a functional ECO on L10 that lets the remap log
-take a push into a head place that a leaving record frees (review row R38,
-runs/eco_l11.rst). It adds 15 cells beside the remap log and keeps every
-cell of L10 in place, with the same ports, pins, outline and clock tree, so
-the abstract, the pin table and the clock figures below hold for L11. Its
-sign-offs are S14 at 1 GHz (setup +32.1 ps, now into the log memory's
-address; hold +10.2 ps *(estimate)* at FF; 54.85 mW) and S15 at 900 MHz,
-its own checks O4 and I4 gave L10's clock, area and idle figures, and the
-hand-off of release 2.1 is written from L11 (run R6). The figures below are
-L10's unless they name one of these runs.
+Layout L12, which main builds, is a new layout from the RTL with release
+2.1's fix of the remap log (review row R38) and the APB bridge mended at a
+main reset (rows R46 and R47, runs/bridge_l12.rst). It keeps L10's outline,
+floorplan and pin placement, so the pin table below holds for it. Its
+sign-offs are S16 at 1 GHz (setup +56.2 ps, hold +6.4 ps *(estimate)* at
+FF, 55.08 mW) and S17 at 900 MHz, and its own checks O5 and I5 (skew
+37.9 ps and insertion 290.7 ps at SS, idle block power 4.024 mW, over its
+4 mW target). H5 is ``make handoff`` on L12. Release 2.1 was layout L11, a functional ECO on L10
+(runs/eco_l11.rst). The figures below are L10's unless they name one of
+these runs.
 
 Every figure below names the run that made it. Release 2.0 is layout L10, a
 new layout from the RTL of commit ``9029f2e`` for the 1 GHz grade. The RTL

@@ -5,7 +5,38 @@ Every release of Barwing-COW is one tagged commit, signed off by a single
 run of ``make signoff`` and then ``make handoff`` on a clean checkout with
 an empty build folder and an empty home folder. The README's release table
 names each release's tag, commit, layout and sign-off runs, and the README
-gives the targets and results of the current release, 2.1.
+gives the targets and results of layout L12, which main builds.
+
+Layout L12, the APB bridge at a main reset
+------------------------------------------
+
+Layout L12 is made from rtl/, which now carries the sixth RTL change after
+freeze (review row R38, the remap log's head) and the seventh (review rows
+R46 and R47, the APB bridge at a main reset). It is a new layout from the
+RTL in L10's outline, floorplan and pin placement, with the same flow and
+the same 525 spare cells, which stay unused. The ECO of release 2.1 (its
+makefile, patches and sign-off configurations in eco/) is no longer part of
+the build or CI. It runs at commit ``68c2880``, where ``make eco-layout``
+makes L11 from L10.
+
+* A main reset that fell after the ``clk`` side had answered an access, but
+  before the answer was registered on ``pclk``, let the access end OKAY,
+  with read data 0, or with a write that the reset then cleared (R46). The
+  main reset no longer clears the answer registers, and the ``pclk`` side
+  refuses the answer of an access that a reset has met.
+* The first access after a short main reset could end with ``apb_pslverr``,
+  because the bridge's catch of the reset released a ``pclk`` edge late
+  (R47). The catch now takes the ``rst_n`` input. ``make
+  bridge-clock-ratios`` scans the first access at slower main clocks and
+  gives the least ratio of ``clk`` to ``pclk`` at which it completes
+  normally, 6.67.
+* The ``main_reset`` bench run ends with the sweeps that found both faults,
+  and ``make bridge-reset-bad`` shows them failing on the release 2.1
+  bridge.
+
+L12 is signed off at both grades by S16 and S17, each with ``--record``.
+It is not a release: no clean-checkout run of ``make signoff`` and ``make
+handoff`` has been made of it, so no tag names it.
 
 Release 2.1, the bench at every seed and a functional ECO
 ---------------------------------------------------------
@@ -529,10 +560,23 @@ other failing target:
   checks whatever the design does: bench run ``main_reset`` fails seeds 2,
   3, 5 and 8 at 1.08 ns on the RTL before and after the bridge fix. Seed 1
   passes at every period of ``make bridge-clock-ratios``, and the sign-off
-  runs use seed 1 only. With ``clk`` near or below ``pclk`` (25 ns was
-  tried), a clean access right after a main reset can end with
-  ``apb_pslverr``, never with an effect. No Murphi model carries the
-  bridge.
+  runs use seed 1 only. No Murphi model carries the bridge.
+* Below a ``clk`` to ``pclk`` frequency ratio of 6.67 the first access
+  after a main reset is not clean: ``make bridge-clock-ratios`` saw one to
+  four extra ``pclk`` cycles at ratios of 5 down to 1, and never an error
+  or an effect there, while with ``clk`` below ``pclk`` (25 ns was tried on
+  an earlier bridge) such an access ended with ``apb_pslverr``. The scan
+  runs no ratio between 5 and 6.67.
+* The bridge's error flag at the edge that registers an answer reads the
+  catch of the main reset, whose flip-flops the reset clears
+  asynchronously. A fall of ``rst_n`` inside that ``pclk`` edge's setup
+  window can leave ``apb_pslverr`` metastable for a while; it has the rest
+  of the ``pclk`` period, about 10 ns, to settle before the edge that
+  completes the access, and either value is then allowed.
+* The APB reset clears the bridge's request fields together with the
+  request, which the ``clk`` side may still see for two edges. The cleared
+  fields are a read of ``ID``, which has no effect, so this was reasoned
+  through and is driven by no dedicated bench phase.
 * The block's idle power is 3.933 mW *(estimate)*, 67 uW inside its 4 mW
   target at 1 GHz; the 75 spare flip-flops, which take the clock in every
   cycle, draw 0.09 mW of it (runs/speed_grade.rst).
@@ -705,7 +749,8 @@ input.
        at most 4 mW. A missed target passes only as a row of tb/pending,
        and a listed target that is met fails
      - ``idle-power-bad``: tight limits (tests/cases/idle_power_limits_tight.tcl),
-       and a pending row for a met target (tests/cases/idle_power_stale_row.tcl)
+       and a pending row for a met target, the idle ratio
+       (tests/cases/idle_power_stale_row.tcl)
    * - ``make sram-gate-bad``
      - The SRAM wrappers' assertion that each gate is open at every access
        fires when a gate takes its chip enable a cycle late
@@ -718,8 +763,11 @@ input.
      - ``bench-fourstate-bad``: ``apb_pslverr`` left floating
        (tests/cases/control_undriven.sv)
    * - ``make bridge-clock-ratios``
-     - Bench run ``main_reset`` of the locked bench at twelve main clock
-       periods, 0.95 to 1.25 ns; a failed, missing or timed-out run fails
+     - Bench run ``main_reset`` at twelve main clock periods, 0.95 to
+       1.25 ns; a failed, missing or timed-out run fails. Then the first
+       access after a main reset alone at ten slower periods, 1.25 to 10 ns,
+       which prints the least clock ratio down to which every period passes
+       and fails on a period at a ratio of 6.67 or more
      - ``bridge-clock-ratios-bad``: the bridge without its main-reset catch
        (tests/cases/bridge_reset_unfixed.patch, applied to a copy of the
        RTL), whose run at 1.00 ns must fail on ``cmd_ready``
@@ -732,9 +780,10 @@ input.
        ``main_reset`` runs must fail on ``cmd_ready``
    * - ``make drain-main-reset-bad``, ``drain-copy-error-early-bad``,
        ``drain-copy-error-held-bad``, ``drain-apb-reset-bad``,
-       ``reset-edge-bad``
-     - The bench phases of release 2.1, each on a copy of the RTL patched to
-       break its rule
+       ``reset-edge-bad``, ``bridge-reset-bad``
+     - The bench phases of release 2.1 and the sweep of main resets through
+       APB accesses, each on a copy of the RTL patched to break its rule
+       (the last on the release 2.1 bridge)
      - Each is the bad input itself (the patches in tests/cases/), and passes only
        when its run fails on its own phase's message
    * - ``make handoff``
@@ -747,6 +796,5 @@ input.
        moved by 0.2 ps
 
 ``make own-checks`` runs them all, and ``make signoff`` runs them after the
-whole sign-off. In release 2.1 the layout checks read L11 (8_function)
-with the release's bench for power, and the checks of the RTL and bench
-run in the copy that carries release 2.1's patches (build/eco/src).
+whole sign-off. The layout checks read L12 (7_eco), and the checks of the
+RTL and bench run on rtl/ and tb/.
