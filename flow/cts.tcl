@@ -184,6 +184,66 @@ set ::clock_tree_built 1
 read_constraints
 set_scene slow
 estimate_parasitics -placement
+
+# Size the leaves of the free-running tree to their loads
+# These buffers switch in every cycle, while the block idles too, and the tree builder gives
+# every leaf the same large buffer. A smaller one is kept only where no register or gate on its
+# net moves by more than 3 ps and the slew there stays within 45 ps at SS.
+proc free_running_leaves {net tree_cells} {
+  set todo [list $net]
+  set leaves {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || [lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set inner 0
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [lsearch -exact $tree_cells [[[$load getInst] getMaster] getName]] >= 0} {
+          set inner 1
+        }
+      }
+      if {$inner} {
+        lappend todo $output
+      } elseif {![$inst isDoNotTouch]} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaf_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set leaves [free_running_leaves [[$block findBTerm clk] getNet] $tree_cells]
+set resized {}
+foreach leaf $leaves {
+  set original [$leaf getMaster]
+  set loads [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction==input"]
+  set arrivals [lmap pin $loads { get_property $pin arrival_max_rise }]
+  foreach cell $leaf_cells {
+    $leaf swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set fits 1
+    foreach pin $loads arrival $arrivals {
+      if {abs([get_property $pin arrival_max_rise] - $arrival) > 3.0 || [get_property $pin slew_max_rise] > 45.0} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      dict incr resized $cell
+      break
+    }
+  }
+  if {!$fits} {
+    $leaf swapMaster $original
+    estimate_parasitics -placement
+  }
+}
+puts "cts: [llength $leaves] leaves of the free-running tree, resized: [expr {[dict size $resized] ? $resized : {none}}]"
 run_hook cts_tree
 report_stage 5_cts_tree
 record_metrics 5_cts_tree

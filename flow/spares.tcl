@@ -135,12 +135,57 @@ puts [format "spares: grid of %d x %d at %.2f x %.2f um, %d groups on it and %d 
   $columns $rows [expr {$pitch_x / double($dbu)}] [expr {$pitch_y / double($dbu)}] \
   $grid_groups [expr {[llength $points] - $grid_groups}]]
 
-# Build the groups, numbered south to north and west to east
-# Every input is tied low by the group's own tie cell, and the flip-flop takes the clock ahead of
-# the tree so that the tree builder gives it a leaf. The flip-flop is left free of dont_touch,
-# because the tree builder cannot connect a cell that has it.
-set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+# Find the registers behind each clock gate of clk
+# Gates that clock an SRAM are left out, since the tree stage takes those apart.
 set clock_net [[$block findBTerm clk] getNet]
+set gated_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set locations {}
+  set macro 0
+  foreach term [$gated_net getITerms] {
+    set load [$term getInst]
+    if {[$term isOutputSignal]} {
+      continue
+    } elseif {[[$load getMaster] isBlock]} {
+      set macro 1
+    } else {
+      lappend locations [$load getLocation]
+    }
+  }
+  if {!$macro && [llength $locations]} {
+    dict set gated_registers [$gated_net getName] $locations
+  }
+}
+puts "spares: [dict size $gated_registers] clock gates of clk clock registers alone"
+
+proc nearest_gated_net {x y} {
+  global gated_registers
+  set best {}
+  set best_distance {}
+  dict for {net locations} $gated_registers {
+    foreach location $locations {
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Build the groups, numbered south to north and west to east
+# Every input is tied low by the group's own tie cell. The flip-flop takes the gated clock of the
+# register nearest it, ahead of the tree, so that the tree builder gives it a leaf and it is timed
+# like any register, but it takes no edge while that gate is shut, as every gate is while the
+# block idles. The flip-flop is left free of dont_touch, because the tree builder cannot connect
+# a cell that has it.
+set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+set gate_distances {}
 set targets {}
 set index 0
 foreach point $points {
@@ -157,7 +202,9 @@ foreach point $points {
         continue
       }
       if {[[$term getMTerm] getName] eq "CLK"} {
-        $term connect $clock_net
+        lassign [nearest_gated_net $cell_x $cell_y] net_name distance
+        $term connect [$block findNet $net_name]
+        lappend gate_distances $distance
       } elseif {[$term isInputSignal] || $kind eq "tie"} {
         $term connect $tie_net
       }
@@ -173,6 +220,9 @@ foreach point $points {
   $tie_net setDoNotTouch 1
   incr index
 }
+
+puts [format "spares: each flip-flop on the gated clock of the nearest register, at most %.2f um away" \
+  [expr {[tcl::mathfunc::max {*}$gate_distances] / double($dbu)}]]
 
 # Legalize the spares alone
 # Every cell that stood before is LOCKED around legalization and gets its own status back after it.
