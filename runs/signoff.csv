@@ -56,19 +56,19 @@ barwing_cow_1ghz,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow_1ghz,bench_stalled_log_decisions_per_cycle,1
 barwing_cow_1ghz,bench_third_rate_log_records_per_cycle,0.334
 barwing_cow_1ghz,bench_waiting_read_decisions_per_cycle,1
-barwing_cow_1ghz,cell_area_um2,9195.65
+barwing_cow_1ghz,cell_area_um2,9148.19
 barwing_cow_1ghz,core_area_um2,50920.4
 barwing_cow_1ghz,die_area_um2,52970.9
 barwing_cow_1ghz,excepted_endpoints,344
 barwing_cow_1ghz,exceptions,14
-barwing_cow_1ghz,hold_slack_ns,0.006391
+barwing_cow_1ghz,hold_slack_ns,0.009684
 barwing_cow_1ghz,max_delays_ns,11
 barwing_cow_1ghz,period_ns,1
-barwing_cow_1ghz,power_mw,55.0803
-barwing_cow_1ghz,setup_slack_ns,0.056204
+barwing_cow_1ghz,power_mw,54.5424
+barwing_cow_1ghz,setup_slack_ns,0.067757
 barwing_cow_1ghz,synth_cells,50389
 barwing_cow_1ghz,timed_endpoints,48566
-barwing_cow_1ghz,wire_length_um,943592
+barwing_cow_1ghz,wire_length_um,949608
 barwing_cow_eco,bench_alternating_owned_decisions_per_cycle,1
 barwing_cow_eco,bench_alternating_redirect_decisions_per_cycle,1
 barwing_cow_eco,bench_busy_end_ns,11522
