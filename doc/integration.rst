@@ -8,16 +8,18 @@ you need to place, clock, power, time and connect an instance. Each port,
 register and field is specified in the Barwing-COW interface specification,
 and the design behind them in the Barwing-COW specification.
 
-Layout L12, which main builds, is a new layout from the RTL with release
+Layout L13, which main builds, is a new layout from the RTL with release
 2.1's fix of the remap log (review row R38) and the APB bridge mended at a
-main reset (rows R46 and R47, runs/bridge_l12.rst). It keeps L10's outline,
+main reset (rows R46 and R47, runs/bridge_l12.rst). Its spare flip-flops
+take gated clocks, and the leaves of its free-running clock tree have
+buffers sized to their loads (runs/idle_l13.rst). It keeps L10's outline,
 floorplan and pin placement, so the pin table below holds for it. Its
-sign-offs are S16 at 1 GHz (setup +56.2 ps, hold +6.4 ps *(estimate)* at
-FF, 55.08 mW) and S17 at 900 MHz, and its own checks O5 and I5 (skew
-37.9 ps and insertion 290.7 ps at SS, idle block power 4.024 mW, over its
-4 mW target). H5 is ``make handoff`` on L12. Release 2.1 was layout L11, a functional ECO on L10
-(runs/eco_l11.rst). The figures below are L10's unless they name one of
-these runs.
+sign-offs are S18 at 1 GHz (setup +67.8 ps, hold +9.7 ps *(estimate)* at
+FF, 54.54 mW) and S19 at 900 MHz, and its own checks O6 and I6 (skew
+53.5 ps and insertion 309.2 ps at SS, idle block power 3.492 mW against
+its 4 mW target). H6 is ``make handoff`` on L13. Release 2.1 was layout
+L11, a functional ECO on L10 (runs/eco_l11.rst). The figures below are
+L10's unless they name one of these runs.
 
 Every figure below names the run that made it. Release 2.0 is layout L10, a
 new layout from the RTL of commit ``9029f2e`` for the 1 GHz grade. The RTL
@@ -445,13 +447,13 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree inside the block runs from the ``clk`` pin up the centre column, on
-one level of clock gates, to 10,584 flip-flops (75 of them spare cells), and
+one level of clock gates, to 10,592 flip-flops (83 of them spare cells), and
 through a gate of its own to each of the 16 SRAM clock pins, all at most
 350 ps from the pin at every corner. Balance the chip's clock to the mean
 arrival at the registers, because the port budgets count from it. These
-means come from the ``clocks`` check of run S12, which takes each register
+means come from the ``clocks`` check of run S18, which takes each register
 midway between its early and late arrival. The other figures come from the
-clock report of layout L10 (run O3), which gives late arrivals with the
+clock report of layout L13 (run O6), which gives late arrivals with the
 derates of the constraints, so every arrival there is later than the
 midpoint that the mean takes for that register.
 
@@ -463,40 +465,40 @@ midpoint that the mean takes for that register.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean arrival at the registers (S12)
-     - 245.2
-     - 184.6
-     - 150.8
-   * - ``clk``, flip-flops, earliest to latest (O3)
-     - 241.6 to 292.5
-     - 181.4 to 222.5
-     - 147.3 to 183.9
-   * - ``clk``, skew across the flip-flops (O3)
-     - 51.0
-     - 41.1
-     - 36.5
-   * - ``clk``, SRAM clock pins, earliest to latest (O3)
-     - 273.8 to 300.4 *(estimate)*
-     - 204.5 to 227.1 *(estimate)*
-     - 165.3 to 186.3 *(estimate)*
-   * - ``pclk``, mean arrival at the registers (S12)
-     - 81.9
-     - 61.0
-     - 48.9
-   * - ``pclk``, 93 flip-flops, earliest to latest (O3)
-     - 84.6 to 89.8
-     - 63.3 to 67.0
-     - 50.4 to 53.9
+   * - ``clk``, mean arrival at the registers (S18)
+     - 251.1
+     - 189.4
+     - 154.9
+   * - ``clk``, flip-flops, earliest to latest (O6)
+     - 255.7 to 309.2
+     - 190.3 to 229.5
+     - 153.5 to 188.9
+   * - ``clk``, skew across the flip-flops (O6)
+     - 53.5
+     - 39.2
+     - 35.4
+   * - ``clk``, SRAM clock pins, earliest to latest (O6)
+     - 280.7 to 309.7 *(estimate)*
+     - 208.2 to 236.8 *(estimate)*
+     - 168.1 to 197.0 *(estimate)*
+   * - ``pclk``, mean arrival at the registers (S18)
+     - 83.7
+     - 61.4
+     - 48.8
+   * - ``pclk``, 93 flip-flops, earliest to latest (O6)
+     - 88.0 to 90.6
+     - 64.2 to 66.5
+     - 50.6 to 52.8
 
-The port registers of ``clk`` lie within 17.1 ps of the mean at the slow
-corner (run S12, limit 50 ps). The SRAM insertion delays are estimates,
-because the clock pin's load comes from the SRAM views. Each SRAM is clocked
-through its own gate, which makes it up to 7.9 ps later than the latest
-flip-flop at the slow corner (run O3). The ``clocks`` check takes registers
-only, so the SRAMs do not move the means above.
+The port registers of ``clk`` lie within 19.3 ps of the mean (run S18,
+limit 50 ps). The SRAM insertion delays are estimates, because the clock
+pin's load comes from the SRAM views. Each SRAM is clocked through its own
+gate, which makes it up to 8.1 ps later than the latest flip-flop at the
+fast corner (run O6). The ``clocks`` check takes registers only, so the
+SRAMs do not move the means above.
 
-The excerpt below is the slow corner of the clock report of layout L10, run
-O3 (build/flow/reports/clock_7_eco_slow.rpt, written by
+The excerpt below is the slow corner of the clock report of layout L13, run
+O6 (build/flow/reports/clock_7_eco_slow.rpt, written by
 scripts/clock_report.tcl through ``make clock-report``). Its arrivals are
 late, with the derates of the constraints, measured from the edge at the
 clock pin with extracted parasitics. Each corner has its own report,
@@ -508,73 +510,75 @@ build/flow/reports/clock_7_eco_CORNER_sram_paths.rpt.
 
 ::
 
-    clk    10584 flip-flops  earliest  241.6 ps  u_copy_engine.out_data[206]$_DFFE_PP_/CLK
-    clk                      latest    292.5 ps  u_bitmap.g_buffer[7].word_q[6]$_SDFFE_PP0P_/CLK
-    clk   skew   51.0 ps (limit 80)  insertion  292.5 ps (limit 350)
+    clk    10592 flip-flops  earliest  255.7 ps  u_scoreboard.g_entry[28].new_chunk_q[2]$_SDFFE_PP0P_/CLK
+    clk                      latest    309.2 ps  u_bitmap.s3_bit_copy[0][5]$_SDFFE_PP0P_/CLK
+    clk   skew   53.5 ps (limit 80)  insertion  309.2 ps (limit 350)
 
-    pclk      93 flip-flops  earliest   84.6 ps  u_apb_bridge.u_main_reset_catch.stage2$_DFF_PN0_/CLK
-    pclk                     latest     89.8 ps  u_apb_bridge.apb_prdata[29]$_SDFFE_PP0P_/CLK
-    pclk  skew    5.1 ps (limit 80)  insertion   89.8 ps (limit 350)
+    pclk      93 flip-flops  earliest   88.0 ps  u_apb_bridge.u_main_reset_catch.stage1$_DFF_PN0_/CLK
+    pclk                     latest     90.6 ps  u_apb_bridge.request_wdata[6]$_SDFFE_PP0P_/CLK
+    pclk  skew    2.6 ps (limit 80)  insertion   90.6 ps (limit 350)
 
     SRAM clock pins
     pin                                          master               net                           insertion
-    u_bitmap.g_bank[0].u_bank.u_macro/clk        fakeram_256x128      _012859_                       300.4 ps
-    u_bitmap.g_bank[1].u_bank.u_macro/clk        fakeram_256x128      _012860_                       300.3 ps
-    u_bitmap.g_bank[2].u_bank.u_macro/clk        fakeram_256x128      _012861_                       281.6 ps
-    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012862_                       273.8 ps
-    u_bitmap.g_bank[4].u_bank.u_macro/clk        fakeram_256x128      _012863_                       285.2 ps
-    u_bitmap.g_bank[5].u_bank.u_macro/clk        fakeram_256x128      _012864_                       285.2 ps
-    u_bitmap.g_bank[6].u_bank.u_macro/clk        fakeram_256x128      _012865_                       292.5 ps
-    u_bitmap.g_bank[7].u_bank.u_macro/clk        fakeram_256x128      _012866_                       291.6 ps
-    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro/clk fakeram7_64x256      _012929_                       274.2 ps
-    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro/clk fakeram7_64x256      _012930_                       274.3 ps
-    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro/clk fakeram7_64x256      _012928_                       292.2 ps
-    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro/clk fakeram7_64x256      _012927_                       296.3 ps
-    u_free_list.g_bank[0].u_bank.u_macro/clk     fakeram7_256x32      _012920_                       289.6 ps
-    u_free_list.g_bank[1].u_bank.u_macro/clk     fakeram7_256x32      _012921_                       289.3 ps
-    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012858_                       294.1 ps
-    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012887_                       290.8 ps
+    u_bitmap.g_bank[0].u_bank.u_macro/clk        fakeram_256x128      _012859_                       302.8 ps
+    u_bitmap.g_bank[1].u_bank.u_macro/clk        fakeram_256x128      _012860_                       302.2 ps
+    u_bitmap.g_bank[2].u_bank.u_macro/clk        fakeram_256x128      _012861_                       295.8 ps
+    u_bitmap.g_bank[3].u_bank.u_macro/clk        fakeram_256x128      _012862_                       280.7 ps
+    u_bitmap.g_bank[4].u_bank.u_macro/clk        fakeram_256x128      _012863_                       296.2 ps
+    u_bitmap.g_bank[5].u_bank.u_macro/clk        fakeram_256x128      _012864_                       295.2 ps
+    u_bitmap.g_bank[6].u_bank.u_macro/clk        fakeram_256x128      _012865_                       291.5 ps
+    u_bitmap.g_bank[7].u_bank.u_macro/clk        fakeram_256x128      _012866_                       290.4 ps
+    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro/clk fakeram7_64x256      _012929_                       287.8 ps
+    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro/clk fakeram7_64x256      _012930_                       287.8 ps
+    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro/clk fakeram7_64x256      _012928_                       309.7 ps
+    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro/clk fakeram7_64x256      _012927_                       309.2 ps
+    u_free_list.g_bank[0].u_bank.u_macro/clk     fakeram7_256x32      _012920_                       289.5 ps
+    u_free_list.g_bank[1].u_bank.u_macro/clk     fakeram7_256x32      _012921_                       289.2 ps
+    u_lookup.u_table.u_macro/clk                 fakeram_256x64       _012858_                       292.6 ps
+    u_remap_log.u_memory.u_macro/clk             fakeram7_128x64      _012887_                       292.9 ps
 
     SRAM clock gates
     Each SRAM's gate, the gate's clock arrival, the SRAM's insertion, the gate's enable net and the
     slack of that enable against the gate's clock (setup and hold, ps).
 
     SRAM                                                 gate master            gate in   SRAM in    setup     hold  enable net
-    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       249.8     300.4    196.1    230.3  _047319_
-    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       250.0     300.3    179.8    211.0  _049922_
-    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       230.8     281.6    165.2    181.2  _047331_
-    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       227.2     273.8    162.0    146.8  _047343_
-    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       236.5     285.2    136.5    270.2  _049910_
-    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       236.6     285.2    122.2    219.9  _049934_
-    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       242.1     292.5    175.3    162.4  _049947_
-    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       242.3     291.6    186.8    159.1  _049960_
-    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL       224.9     274.2    316.9    251.3  _034763_
-    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL       225.2     274.3    321.5    209.8  _034764_
-    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL       242.8     292.2    305.6    269.2  net3343
-    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL       248.2     296.3    307.4    242.1  net3342
-    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       238.0     289.6    260.5    137.2  _033675_
-    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       238.1     289.3    270.4    154.5  _044067_
-    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       243.8     294.1    385.1    364.4  net6345
-    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       238.7     290.8    319.6    158.4  _018746_
+    u_bitmap.g_bank[0].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       249.0     302.8    168.7    254.2  _047389_
+    u_bitmap.g_bank[1].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       248.8     302.2    148.9    210.4  _047390_
+    u_bitmap.g_bank[2].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       242.7     295.8    190.6    185.8  _047422_
+    u_bitmap.g_bank[3].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       227.9     280.7    200.9    172.1  _047424_
+    u_bitmap.g_bank[4].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       243.8     296.2    121.6    196.5  _047431_
+    u_bitmap.g_bank[5].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       243.6     295.2    122.5    198.9  _047432_
+    u_bitmap.g_bank[6].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       239.0     291.5    133.5    195.3  _047433_
+    u_bitmap.g_bank[7].u_bank.u_macro                    ICGx5_ASAP7_75t_SL       238.8     290.4    150.1    187.2  _047426_
+    u_copy_engine.u_staging.gen_bank[0].u_sram.u_macro   ICGx5_ASAP7_75t_SL       235.5     287.8    378.3    200.6  _034668_
+    u_copy_engine.u_staging.gen_bank[1].u_sram.u_macro   ICGx5_ASAP7_75t_SL       235.6     287.8    372.2    203.6  _034669_
+    u_copy_engine.u_staging.gen_bank[2].u_sram.u_macro   ICGx5_ASAP7_75t_SL       255.2     309.7    356.3    218.2  net3533
+    u_copy_engine.u_staging.gen_bank[3].u_sram.u_macro   ICGx5_ASAP7_75t_SL       255.0     309.2    357.2    195.0  net3532
+    u_free_list.g_bank[0].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       237.7     289.5    339.3    146.2  _043394_
+    u_free_list.g_bank[1].u_bank.u_macro                 ICGx5_ASAP7_75t_SL       237.8     289.2    348.5    170.4  _036134_
+    u_lookup.u_table.u_macro                             ICGx5_ASAP7_75t_SL       240.4     292.6    299.1    308.8  net2368
+    u_remap_log.u_memory.u_macro                         ICGx5_ASAP7_75t_SL       239.0     292.9    405.6    200.3  _037264_
 
 Clock gating
 ~~~~~~~~~~~~
 
-The block has 90 clock gates on ``clk`` (clock report of layout L10,
-run O3), all instantiated in the RTL and one level deep: 74 for registers
-and one for each SRAM. A gated register sees the trunk buffers, its gate and
-a leaf buffer. Each SRAM's gate (``ICGx5_ASAP7_75t_SL``) stands 2 um outside
+The block has 90 clock gates on ``clk`` (clock report of layout L10, run
+O3), all instantiated in the RTL and one level deep: 74 for registers and
+one for each SRAM. A gated register sees the trunk buffers, its gate and a
+leaf buffer. Each SRAM's gate (``ICGx5_ASAP7_75t_SL``) stands 2 um outside
 the SRAM's pin edge, hangs on the net that drives the nearest ungated
 register leaf buffer, and drives the SRAM's clock pin alone, so an SRAM sees
 the trunk buffers and its gate. Its enable is the SRAM's chip enable, so the
 SRAM takes a clock edge only in a cycle in which it is read or written; each
 wrapper asserts that rule in simulation. The 93 flip-flops on ``pclk`` are
-not gated. Neither are ``u_remap_log.draining``, which holds admission while
-the log's memory drains, and the 75 spare flip-flops, which take every edge
-of ``clk``. Every gate's test enable is ``scan_en``, so every gate is open
-in ``shift``. Most enables are also high while the main reset is asserted,
-so that the registers behind them take their synchronous reset. The fan-out
-is that of each gate, as the report gives it.
+not gated. Neither is ``u_remap_log.draining``, which holds admission while
+the log's memory drains. The 83 spare flip-flops hang behind the gates of
+the registers nearest them (see Spare cells). Every gate's test enable is
+``scan_en``, so every gate is open in ``shift``. Most enables are also high
+while the main reset is asserted, so that the registers behind them take
+their synchronous reset. The fan-out is that of each gate, as the report
+gives it. In L13 each spare flip-flop adds one to the fan-out of the gate
+that it hangs behind (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -1056,7 +1060,7 @@ Each instance has 16 scan chains, chains 0 to 14 on ``clk`` and chain 15 on
 ``pclk``, which hold 10,596 flip-flops in all. Every flip-flop is on a
 chain except the two stages of each of the three reset synchronizers
 (``u_main_reset``, ``u_apb_reset`` and the APB bridge's
-``u_main_reset_catch``) and the 75 spare flip-flops (see Spare cells). Each
+``u_main_reset_catch``) and the 83 spare flip-flops (see Spare cells). Each
 scan flip-flop gives only an inverted output, and the chains also pass
 inverting buffers, so whether a chain delivers its pattern inverted depends
 on the whole chain. The scan shift check of run O3 (layout L10) traced each
@@ -1090,8 +1094,8 @@ both clocks with ``scan_en`` at 1, as the ``shift`` constraints give.
 Spare cells
 -----------
 
-Layout L10 contains 75 groups of spare cells for metal-only ECOs, 525 cells
-in all, of 62.3 um2 (area report of run O3). They are added after placement
+Layout L13 contains 83 groups of spare cells for metal-only ECOs, 581 cells
+in all, of 69.0 um2 (area report of run O6). They are added after placement
 by flow/spares.tcl. Each group holds seven LVT cells, and its tie cell
 drives every input of the group:
 
@@ -1120,7 +1124,8 @@ drives every input of the group:
        is a 2-input mux, because the kit has no mux cell.
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_L``
-     - CLK on a leaf of the ``clk`` tree, D, SI and SE tied low, QN open
+     - CLK on the gated clock of the nearest register, D, SI and SE tied
+       low, QN open
    * - ``tie``
      - ``TIELOx1_ASAP7_75t_L``
      - L drives the group's tie net
@@ -1131,32 +1136,33 @@ tie net of a group is ``spare_gNN_low``, named apart from the tie cell
 because a net and a cell of one name stop sign-off's netlist reader. Every spare except the flip-flop has
 dont_touch, and so has every tie net, so timing repair never resizes or
 removes them. The flip-flops cannot have dont_touch, because the clock tree
-could not connect them. They hang on leaves of the ``clk`` tree like any
-register. They hold 0, are on no scan chain, and count as neither scan
+could not connect them. Each takes the gated clock of the register nearest
+it, among the 74 clock gates of ``clk`` that clock registers alone, so it
+is timed and balanced as a register behind that gate, and takes no edge
+while the gate is shut, as every gate is while the block idles. The
+farthest stands 51.0 um from a register of its gate in L13. They hold 0, are on no scan chain, and count as neither scan
 flip-flops nor function cells in the area report.
 
 Count and grid
 ~~~~~~~~~~~~~~
 
 The spares are meant to be about 1% of the cells of synthesis. For the
-50,476 cells of L10's synthesis (run S12) that is about 505 cells, or 72
-groups of seven, before the grid rounds the number. The core
-(277.3 x 183.6 um) is divided into 10 columns by 7 rows of 27.7 x 26.2 um.
-Each grid cell that has a free point, at least the 2 um macro halo away from
-every macro, gets one group at the free point nearest its centre. A grid
-cell whose centre lies on a macro therefore still gets a group, in the
-channel or strip beside that macro. This gave 67 groups in L9. ECOs most
-often touch the admission and scoreboard logic (``u_decide`` and
-``u_scoreboard``, placed in L9 between x = 147.2 and 223.2 um and y = 46.0
-and 142.4 um). Each inner grid corner in that box that is free of macros
-gets one more group, which added 8 in L9 and doubles the grid's density
-there. Legalization moves only the spares, by 0.21 um on average and at most
-2.92 um in L9. L10 has the same 75 groups (run O3), but its split between
-grid and box, the box itself and the legalization distances were not
-measured on L10. On a trial placement with 79 groups the nearest group was
-on average 8.8 um away inside that box and 11.5 um outside it, at most 17.8
-and 33.2 um (Manhattan distance from any row site). That was not measured
-again on L9 or L10.
+50,405 cells of L13's synthesis that is about 504 cells, or 72 groups of
+seven, before the grid rounds the number. The core (277.3 x 183.6 um) is
+divided into 10 columns by 7 rows of 27.7 x 26.2 um. Each grid cell that
+has a free point, at least the 2 um macro halo away from every macro, gets
+one group at the free point nearest its centre. A grid cell whose centre
+lies on a macro therefore still gets a group, in the channel or strip
+beside that macro. This gives 67 groups in L13. ECOs most often touch the
+admission and scoreboard logic (``u_decide`` and ``u_scoreboard``, placed
+in L13 between x = 137.5 and 227.8 um and y = 45.8 and 140.0 um). Each
+inner grid corner in that box that is free of macros gets one more group,
+which adds 16 in L13 and doubles the grid's density there. Legalization
+moves only the spares, by 0.24 um on average and at most 3.08 um in L13.
+On a trial placement with 79 groups the nearest group was on average
+8.8 um away inside that box and 11.5 um outside it, at most 17.8 and
+33.2 um (Manhattan distance from any row site). That was not measured
+again on a later layout.
 
 Using a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1174,7 +1180,10 @@ moved, and the base layers stay as they are.
    and the output, to the nets of the change. Leave the unused inputs tied.
    For a mux, the select drives the inverter and A2, the inverter's output
    drives B2, and the data go to A1 and B1.
-4. A spare flip-flop already takes its clock, so connect only D and QN.
+4. A spare flip-flop takes the gated clock of a nearby register. If the
+   change needs that clock, connect only D and QN. If it needs another,
+   move CLK to a leaf net of that clock near the spare, since a new
+   register clocked behind an unrelated enable takes only some edges.
    QN is inverted, and the group's inverter gives the true output. Leave SI
    and SE tied, so that the flip-flop stays off the scan chains.
 5. Set dont_touch again on the tie net. Remove the wires of every net
@@ -1186,4 +1195,5 @@ The ECO of release 2.1 used no spare. It needs ``log_ready`` one gate from
 each of the eight write-pointer bits, and each group holds one AO22, so the
 eight groups nearest the pointer lie 25 to 75 um from it. The forms built
 from spares missed setup by 202 to 496 ps (runs E11 to E13), and the ECO
-adds 15 cells instead. All 525 spares are still free in L11.
+adds 15 cells instead. All 525 spares were still free in L11, and all
+581 of L13 are free.

@@ -523,7 +523,8 @@ One target is open, listed in tb/pending and reported as OPEN by the
 idle-power check:
 
 * SRAM power in the idle window, at most 2 mW: 2.062 mW *(estimate)* on
-  layouts L7 (run I1), L8 (run I2), L10 (run I3) and L11 (run I4). With every SRAM gate closed, the SRAMs' clock power
+  layouts L7 (run I1), L8 (run I2), L10 (run I3), L11 (run I4), L12 (run
+  I5) and L13 (run I6). With every SRAM gate closed, the SRAMs' clock power
   there is 0.000 mW, and all 2.062 mW is the leakage that their views state,
   128.9 uW for each of the 16 instances, with no condition that lowers it.
   No gating, sizing or placement reaches below it, and the kit has no power
@@ -533,18 +534,18 @@ idle-power check:
   the 16 macros of the frozen outline would. The gating is the one attempt
   that was run on this figure: no second or third attempt was made, because
   none of the changes open to this release (enables, tree, layout, macro
-  choice) can change a constant leakage. The block's idle power, 3.933 mW
-  on L10 (3.42 mW on L8), meets its own 4 mW target.
+  choice) can change a constant leakage. The block's idle power, 3.492 mW
+  on L13 (run I6), which main builds, meets its own 4 mW target.
 
 No sign-off item stands open, so there is no signoff/pending.
 
 Weaknesses found by the runs, the checks and by reading the design, with no
 other failing target:
 
-* The latest SRAM clock pin is 300.4 ps at the slow corner *(estimate)*
-  in L10 (332.3 ps in L8), 49.6 ps inside the 350 ps limit: each SRAM's
-  gate is slower than a leaf buffer, so the SRAMs are clocked up to 8 ps
-  after the latest flip-flop.
+* The latest SRAM clock pin is 309.7 ps at the slow corner *(estimate)*
+  in L13 (run O6), 40.3 ps inside the 350 ps limit: each SRAM's gate is
+  slower than a leaf buffer, so the SRAMs are clocked up to 8.1 ps after
+  the latest flip-flop (at the fast corner).
 * The worst setup path at both grades, ``axi_wready`` into the copy
   engine's skid counter (+36.1 ps at 1 GHz, S12), carries two hold buffers
   (64.4 ps) on the input's shared stem, which the tree stage's and the
@@ -577,9 +578,12 @@ other failing target:
   request, which the ``clk`` side may still see for two edges. The cleared
   fields are a read of ``ID``, which has no effect, so this was reasoned
   through and is driven by no dedicated bench phase.
-* The block's idle power is 3.933 mW *(estimate)*, 67 uW inside its 4 mW
-  target at 1 GHz; the 75 spare flip-flops, which take the clock in every
-  cycle, draw 0.09 mW of it (runs/speed_grade.rst).
+* The block's idle power is 3.492 mW *(estimate)* on L13 (run I6), 508 uW
+  inside its 4 mW target at 1 GHz, and 2.062 mW of it is the SRAMs'
+  leakage. Most of the rest, 1.024 mW, is the free-running part of the
+  ``clk`` tree, which the tree builder lays out anew with each layout:
+  L12's drew 92 uW more than L10's and missed the target
+  (runs/idle_l13.rst).
 * The drain hold is checked by simulation: the bench's stall, full-log and
   slow-consumer phases on seed 1, and the review's stimulus, which is not
   part of the bench. A main reset or a copy error during a drain was
@@ -634,8 +638,8 @@ other failing target:
   comparison with sign-off in ``shift`` therefore covers few paths. Sign-off
   times every register in both modes.
 * The idle-power figures are at the typical corner with zero-delay activity,
-  so glitch power is not counted. The ratio is 11.31% against the 15%
-  limit on L10 (I3), and the check runs at 1 GHz only.
+  so glitch power is not counted. The ratio is 8.77% against the 15%
+  limit on L13 (I6), and the check runs at 1 GHz only.
 * Two mutants of sign-off's draw survive the bench in runs S3, S4, S6, S7,
   R2, F1, S8, R4, S11, S12 and S13, and both are argued to be equivalent at the ports. In
   release 1.2's draw the second is numbered 97, not 96. Mutant 22 removes the reset

@@ -549,16 +549,18 @@ Idle state
 With the clocks running and no commands, every gate's enable is low and
 every SRAM gate is closed. The registers that still take the clock are the
 pipeline valid bits, the registers that sample a port in every cycle, the
-APB side on ``pclk``, and the bitmap channels' registers, which stay
-ungated because the tree stage hangs the bitmap banks' gates beside their
-leaf buffers. The idle standard-cell power must then be at most 15% of full
-load, the SRAMs' idle power at most 2 mW and the block's at most 4 mW (see
-Verification). The SRAM views give each instance a constant leakage of
-128.9 uW, 2.06 mW for the 16, with no state that lowers it and no power
-switch in the kit, so the 2 mW for the SRAMs is below what any gating
-reaches. Every SRAM view of the kit states the same 128.9 uW whatever its
-size, so no other macro choice lowers it while the outline keeps 16 macros.
-It stands as a listed miss.
+APB side on ``pclk``, and the bitmap channels' registers, which stay ungated
+because the tree stage hangs the bitmap banks' gates beside their leaf
+buffers. The spare flip-flops hang behind the clock gates, and the leaves of
+the tree ahead of the gates have buffers sized to their loads, because that
+tree draws most of the idle standard-cell power. The idle standard-cell
+power must then be at most 15% of full load, the SRAMs' idle power at most
+2 mW and the block's at most 4 mW (see Verification). The SRAM views give each
+instance a constant leakage of 128.9 uW, 2.06 mW for the 16, with no state
+that lowers it and no power switch in the kit, so the 2 mW for the SRAMs is
+below what any gating reaches. Every SRAM view of the kit states the same
+128.9 uW whatever its size, so no other macro choice lowers it while the
+outline keeps 16 macros. It stands as a listed miss.
 
 Clock tree
 ----------
@@ -1470,10 +1472,11 @@ adder missed setup by 61.3 ps on the first placement (run T1). The function
 is unchanged cycle for cycle, and equivalence of each placed netlist with
 the RTL proves it.
 
-The 1 GHz layout also carries 525 spare cells in 75 groups for metal-only
+The 1 GHz layout also carries 581 spare cells in 83 groups for metal-only
 ECOs (integration notes, section Spare cells). They are outside the
 function: their inputs are tied low, their outputs are open, and the spare
-flip-flops are clocked but on no scan chain.
+flip-flops are on no scan chain. Each spare flip-flop takes the gated clock
+of the register nearest it, so it takes no edge while the block idles.
 
 A sixth change followed the seed regression of release 2.1, in which
 ``+test=streams`` at seeds 2, 6 and 8 measured 0.9590 to 0.9792 decisions
