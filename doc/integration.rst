@@ -46,7 +46,7 @@ Hand-off views
 --------------
 
 ``make handoff`` (flow/handoff.mk) writes the views from the signed-off
-database of L10 into build/handoff/, with manifest.txt, which gives the
+database of L13 into build/handoff/, with manifest.txt, which gives the
 commit and the checksum of every file. The hand-off is of the 1 GHz grade.
 It reads the netlist, the SPEF and the generated constraints in a plain
 timing session, and stops unless setup and hold agree with the 1 GHz
@@ -70,11 +70,11 @@ sign-off run within 2% of the period (20 ps of the 1,000 ps of ``clk``).
      - Everything inside the outline. No wire of the chip may cross the
        block on M1 to M9.
    * - ``barwing_cow.v``
-     - Final netlist of L10, with the clock tree, the hold buffers, the
+     - Final netlist of L13, with the clock tree, the hold buffers, the
        spare cells and the stitched scan chains
      - Taps and fillers, which have no logic
    * - ``barwing_cow.spef``
-     - Parasitics of every net, extracted from L10
+     - Parasitics of every net, extracted from L13
      - Variation of the wires between corners. The kit has one set of
        extraction rules, so this one SPEF serves every corner.
    * - ``barwing_cow_func.sdc``, ``barwing_cow_shift.sdc``
@@ -91,7 +91,7 @@ sign-off run within 2% of the period (20 ps of the 1,000 ps of ``clk``).
        input is driven by a ``BUFx2_ASAP7_75t_L`` and each output loaded
        with 10 fF.
    * - ``barwing_cow_clock.rpt``
-     - Clock report of L10: arrival range and skew at each corner, each SRAM
+     - Clock report of L13: arrival range and skew at each corner, each SRAM
        clock pin's insertion delay, each SRAM's own gate with its enable and
        the enable's setup and hold slack, and every clock gate with its
        enable
@@ -107,56 +107,56 @@ sign-off run within 2% of the period (20 ps of the 1,000 ps of ``clk``).
        them), hold checks at ``rst_n`` and ``presetn``, and any arc from
        ``rst_n`` to the outputs that it clears (see Timing at the chip)
    * - ``manifest.txt``
-     - Commit, checksums of the layout files of L10 and of every view
+     - Commit, checksums of the layout files of L13 and of every view
      -
 
 The views of a corner are at the kit's conditions: slow 0.63 V and 100 C,
 typical 0.70 V and 25 C, fast 0.77 V and 0 C. The scan shift mode has
 views at the slow and fast corners only.
 
-Run H4 is ``make handoff`` on L10, compared with S12. Its plain timing
-session clocked all 10,693 rising-edge registers in ``func``, and in each
+Run H6 is ``make handoff`` on L13, compared with S18. Its plain timing
+session clocked all 10,701 rising-edge registers in ``func``, and in each
 of its four sessions (``func`` and ``shift``, slow and fast corner) its
-worst setup and hold came within 8.3 ps of S12's.
+worst setup and hold came within 9.5 ps of S18's.
 
-.. list-table:: Plain timing of run H4 against sign-off S12 (ps)
+.. list-table:: Plain timing of run H6 against sign-off S18 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Session
-     - Setup, H4
-     - Setup, S12
-     - Hold, H4
-     - Hold, S12
+     - Setup, H6
+     - Setup, S18
+     - Hold, H6
+     - Hold, S18
    * - ``func`` slow
-     - 35.4
-     - 36.1
-     - 33.8
-     - 33.6
+     - 58.3
+     - 67.8
+     - 31.0
+     - 30.4
    * - ``func`` fast
-     - 214.0
-     - 214.9
-     - 12.8
-     - 10.2
+     - 235.3
+     - 233.2
+     - 10.4
+     - 9.7
    * - ``shift`` slow
-     - 5,519.1
-     - 5,527.4
-     - 38.0
-     - 33.6
+     - 5,655.1
+     - 5,658.2
+     - 31.7
+     - 30.4
    * - ``shift`` fast
-     - 5,727.5
-     - 5,731.2
-     - 13.4
-     - 10.2
+     - 5,795.5
+     - 5,796.9
+     - 10.4
+     - 9.7
 
-The largest difference is setup in ``shift`` at the slow corner, 8.3 ps
-against the 200 ps that 2% of the 10 ns shift period allows. The check of
-the views passed as well: the abstract is 281.880 x 187.920 um, the size of
-the die, and the abstract and every timing view hold all 1,176 port bits of
-the netlist. The ``barwing_cow.lef`` of H4 has the SHA-256 checksum
+The largest difference is setup in ``func`` at the slow corner, 9.5 ps
+against the 20 ps that 2% of the 1 ns period allows. The check of the views
+passed as well: the abstract is 281.880 x 187.920 um, the size of the die,
+and the abstract and every timing view hold all 1,176 port bits of
+the netlist. The ``barwing_cow.lef`` of H6 has the SHA-256 checksum
 ``7a1baf0eeb265a9321dba17aec7eb311bd309869077d8305158b939e7685bb09``,
 which the hand-off manifests of releases 1.0, 1.1 and 1.2 give as well
-(runs/README.rst, runs R2, R3 and R4). The abstract of L10 is therefore
+(runs/README.rst, runs R2, R3 and R4). The abstract of L13 is therefore
 identical to release 1.2's, and a chip that holds that ``barwing_cow.lef``
 can keep it. Run R5, the release run of 2.0 from a clean checkout, wrote
 the same views again from a layout equal to H4's: every file byte for

@@ -5,7 +5,30 @@ Every release of Barwing-COW is one tagged commit, signed off by a single
 run of ``make signoff`` and then ``make handoff`` on a clean checkout with
 an empty build folder and an empty home folder. The README's release table
 names each release's tag, commit, layout and sign-off runs, and the README
-gives the targets and results of layout L12, which main builds.
+gives the targets and results of layout L13, which main builds.
+
+Layout L13, the block's idle power
+----------------------------------
+
+Layout L13 is made from the same RTL as L12, in the same outline,
+floorplan, pin placement and placement, with two changes to the flow that
+meet the block's idle power target of 4 mW again, which L12 missed at
+4.024 mW (runs/idle_l13.rst):
+
+* Each spare flip-flop hangs on the gated clock of the register nearest
+  it, so it takes no edge while the block idles. It is timed and balanced
+  as a register behind that gate. An ECO that needs another clock for it
+  moves its clock pin to a leaf of that clock (integration notes, section
+  Spare cells).
+* Each leaf of the free-running ``clk`` tree gets the smallest buffer that
+  moves none of its loads by more than 3 ps, where it had the tree
+  builder's ``BUFx12`` or ``BUFx12f`` whatever its load.
+
+The tree ahead of the gates has 76 buffers against 110, and the block
+draws 3.492 mW in the idle window *(estimate)*. L13 is signed off at both
+grades by S18 and S19, each with ``--record``. It is not a release: no
+clean-checkout run of ``make signoff`` and ``make handoff`` has been made
+of it, so no tag names it.
 
 Layout L12, the APB bridge at a main reset
 ------------------------------------------

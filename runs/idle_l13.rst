@@ -124,3 +124,113 @@ taken out of tb/pending::
 
 The idle window now has 78 switching nets, against 113 on L12. Busy power
 of the standard cells fell too, from 16.862 to 16.308 mW.
+
+Sign-off
+--------
+
+S18 is the whole sign-off of L13 under the 1 GHz configuration with
+``--record``, 5,160 s, beside the own checks and the idle-power check for
+its first 50 minutes::
+
+    PASS  bench        16 of 16 items passed, 1198 s
+    PASS  slack        42 of 42 items passed, 1512 s
+    PASS  mutants      2 of 2 items passed, 2698 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS barwing_cow_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+S19_SECTION
+
+Own checks
+----------
+
+O6 is ``make own-checks`` on L13, run check by check from 01:48 to 02:24
+beside S18, with the idle-power check I6 run alone before it and again
+among the others. Every check and every bad case passed::
+
+    clock_report: clk skew 53.5 ps, insertion 309.2 ps
+    area_report: spare cells 581 (area 69.0 um2)
+    scan_chains: 83 spare flip-flops, on no chain
+    scan-shift: PASS
+    idle_power_check: PASS, block idle power is 3.492 mW, at most 4.000 mW allowed
+    bench-seeds: 240 passed, 0 open, 0 failed, 348 s
+    bridge-clock-ratios: least clk/pclk ratio down to which every period passed: 6.67 (required: 6.67)
+
+H6 is ``make handoff`` on L13 against S18's report, followed by ``make
+handoff-bad``, run to its end this time. The views, the constraint
+comparisons and the plain timing passed, and every bad case was caught::
+
+    check: views PASS
+    PASS func slow setup: plain 58.3 ps, sign-off 67.8 ps, difference -9.5 ps
+    check: plain timing PASS
+    handoff-bad: the missing pin was caught
+    handoff-bad: the sourced helper was caught
+    handoff-bad: the moved arrival was caught
+
+The abstract has the same checksum as L10's and release 1.2's.
+
+When the idle-power check and the clock report were started side by side
+on one build folder, both wrote the ECO stage's input stamp at once, and one
+printed "inputs of eco changed" after a failed ``mv``. Neither stage ran
+again, because the stamp's content had not changed, but the flow's stamps
+are not safe for two ``make`` runs on one build folder at the same time.
+
+Before and after
+----------------
+
+.. list-table:: L12 against L13 at 1 GHz
+   :header-rows: 1
+
+   * - Figure
+     - L12 (S16, O5, I5)
+     - L13 (S18, O6, I6)
+   * - Setup at SS, ``func``
+     - +56.2 ps
+     - +67.8 ps
+   * - Hold at FF *(estimate)*, SS
+     - +6.4 ps, +27.4 ps
+     - +9.7 ps, +30.4 ps
+   * - Setup in ``shift`` at SS
+     - +5.66 ns
+     - +5.66 ns
+   * - Cells at sign-off, placed
+     - 50,389, 68,875
+     - 50,389, 68,152
+   * - Wire
+     - 943.59 mm
+     - 949.61 mm
+   * - Power *(estimate)*, SRAMs' share, clock network
+     - 55.08 mW, 46.34 mW, 2.57 mW
+     - 54.54 mW, 46.34 mW, 2.18 mW
+   * - Static drop *(estimate)*
+     - 1.21%
+     - 1.32%
+   * - Skew SS / TT / FF (clock report)
+     - 37.9 / 35.7 / 36.0 ps
+     - 53.5 / 39.2 / 35.4 ps
+   * - Sign-off's skew, port skew, clock-pin slew
+     - 38.6 ps, 14.2 ps, 32.3 ps
+     - 51.1 ps, 19.3 ps, 41.0 ps
+   * - Insertion, flip-flops / SRAM pins *(estimate)*
+     - 290.7 / 302.8 ps
+     - 309.2 / 309.7 ps
+   * - SRAM gate enables, setup SS / hold FF *(estimate)*
+     - +94.3 / +67.5 ps
+     - +121.6 / +71.2 ps
+   * - Hold buffers, SLVT
+     - 7.78%, 0.33%
+     - 7.24%, 0.37%
+   * - Idle ratio, SRAMs, block
+     - 11.63%, 2.062 mW, **4.024 mW**
+     - 8.77%, 2.062 mW, 3.492 mW
+   * - Bench figures
+     - chunk decisions 1, copy beats 1, latency 7, drain 0.9609, 0.9805,
+       0.9355
+     - the same
+
+The cost of the fix is in the clock. Skew at SS rose from 37.9 to 53.5 ps
+against the 80 ps limit, the worst clock-pin slew at the typical corner
+from 32.3 to 41.0 ps against sign-off's 60 ps, and the flip-flops'
+insertion by 18.5 ps, to 40.8 ps inside its 350 ps limit. The tree was
+built again with the spares in new places, so how much of that the leaf
+sizing takes, which moves each leaf's loads by at most 3 ps, was not
+separated.
