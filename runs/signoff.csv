@@ -21,19 +21,19 @@ barwing_cow,bench_slow_memory_copy_beats_per_cycle,1
 barwing_cow,bench_stalled_log_decisions_per_cycle,1
 barwing_cow,bench_third_rate_log_records_per_cycle,0.334
 barwing_cow,bench_waiting_read_decisions_per_cycle,1
-barwing_cow,cell_area_um2,9195.65
+barwing_cow,cell_area_um2,9148.19
 barwing_cow,core_area_um2,50920.4
 barwing_cow,die_area_um2,52970.9
 barwing_cow,excepted_endpoints,344
 barwing_cow,exceptions,14
-barwing_cow,hold_slack_ns,0.006391
+barwing_cow,hold_slack_ns,0.009684
 barwing_cow,max_delays_ns,11.111
 barwing_cow,period_ns,1.111
-barwing_cow,power_mw,54.1803
-barwing_cow,setup_slack_ns,0.167203
+barwing_cow,power_mw,53.6964
+barwing_cow,setup_slack_ns,0.178757
 barwing_cow,synth_cells,50389
 barwing_cow,timed_endpoints,48566
-barwing_cow,wire_length_um,943592
+barwing_cow,wire_length_um,949608
 barwing_cow_1ghz,bench_alternating_owned_decisions_per_cycle,1
 barwing_cow_1ghz,bench_alternating_redirect_decisions_per_cycle,1
 barwing_cow_1ghz,bench_busy_end_ns,10819.5
