@@ -15,7 +15,7 @@ take gated clocks, and the leaves of its free-running clock tree have
 buffers sized to their loads (runs/idle_l13.rst). It keeps L10's outline,
 floorplan and pin placement, so the pin table below holds for it. Its
 sign-offs are S18 at 1 GHz (setup +67.8 ps, hold +9.7 ps *(estimate)* at
-FF, 54.54 mW) and S19 at 900 MHz, and its own checks O6 and I6 (skew
+FF, 54.54 mW) and S19 at 900 MHz (setup +178.8 ps), and its own checks O6 and I6 (skew
 53.5 ps and insertion 309.2 ps at SS, idle block power 3.492 mW against
 its 4 mW target). H6 is ``make handoff`` on L13. Release 2.1 was layout
 L11, a functional ECO on L10 (runs/eco_l11.rst). The figures below are

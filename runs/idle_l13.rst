@@ -138,7 +138,17 @@ its first 50 minutes::
     PASS  goals        11 of 11 items passed, 0 s
     SIGNOFF PASS barwing_cow_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-S19_SECTION
+S19 is the whole sign-off of L13 under the 900 MHz configuration with
+``--record``, 5,340 s, beside the hand-off H6 and CI run ci8::
+
+    PASS  slack        42 of 42 items passed, 1624 s
+    PASS  bench        16 of 16 items passed, 1999 s
+    PASS  mutants      2 of 2 items passed, 2645 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS barwing_cow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at 1.111 ns is +178.8 ps, hold the same as S18's, power 53.70 mW
+*(estimate)* with the SRAMs' 46.07 mW, static drop 1.21%.
 
 Own checks
 ----------
