@@ -36,8 +36,8 @@ Layout L12, the APB bridge at a main reset
 Layout L12 is made from rtl/, which now carries the sixth RTL change after
 freeze (review row R38, the remap log's head) and the seventh (review rows
 R46 and R47, the APB bridge at a main reset). It is a new layout from the
-RTL in L10's outline, floorplan and pin placement, with the same flow and
-the same 525 spare cells, which stay unused. The ECO of release 2.1 (its
+RTL in L10's outline, floorplan and pin placement, with the same flow, and
+its 581 spare cells stay unused. The ECO of release 2.1 (its
 makefile, patches and sign-off configurations in eco/) is no longer part of
 the build or CI. It runs at commit ``68c2880``, where ``make eco-layout``
 makes L11 from L10.
